@@ -1,0 +1,20 @@
+// Behavioural model of the kit's scan clock-gate cell for simulation
+module sg13g2_slgcp_1 (
+  output GCLK,
+  input  GATE,
+  input  CLK,
+  input  SCE
+);
+
+  reg enable_latched;
+
+  // latch the enable while the clock is low
+  always @(CLK or GATE or SCE) begin
+    if (!CLK) begin
+      enable_latched = GATE | SCE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
