@@ -1,0 +1,769 @@
+Tinamou-NVC specification
+=========================
+
+Tinamou-NVC is the power-loss vault controller of a flash-backed DRAM module.
+When the module loses power, the block takes the DRAM image from a 64-bit
+AXI4-Stream, stripes it over four NAND channels of two dies each, protects every
+512-byte sector with a binary BCH code that corrects 12 bits, and skips bad
+blocks. At boot it reads the image back, corrects it and streams it out again.
+The block is built on IHP SG13G2 for a 133 MHz core clock and a 15-year grade at
+125 C junction.
+
+You drive the block from a host over AXI4-Lite. You build the bad-block maps
+with a scan and arm the vault, which erases the blocks that a dump may use. The
+block then dumps by itself when ``power_fail`` is asserted. After the next boot
+you scan again and start a restore. Ports, streams and registers are given in
+the interface description of this block.
+
+
+Levels and instances
+--------------------
+
+The block has two levels. The channel partition is hardened once and placed four
+times. It takes no parameter override, and nothing inside it depends on the
+channel that it serves.
+
+=========  ===============  =======================  =================
+Level      Module           Instances                Planned cells
+=========  ===============  =======================  =================
+top        ``tinamou_nvc``  1                        18,000 of its own
+partition  ``nvc_channel``  4 (``u_channel0`` to 3)  14,000 each
+=========  ===============  =======================  =================
+
+The whole block holds about 74,000 placed cells and 16 SRAMs. Partition
+``u_channel0`` serves channel 0, and so on up to ``u_channel3``. Where the top
+needs a single number for one of its eight dies, it uses the die index
+``channel * 2 + die`` (0 to 7).
+
+=====================  ===================  =======================================================================================================
+Instance               Module               Job
+=====================  ===================  =======================================================================================================
+``u_sequencer``        ``onfi_sequencer``   reset, status, erase, program, read, marker read and marker program on two dies, with die interleaving
+``u_datapath``         ``onfi_datapath``    one byte a clock to and from the PHY, DQ and DQS enables, read request pacing
+``u_encoder``          ``bch_encoder``      8-bit parallel encoder, 156 parity bits per sector
+``u_syndrome``         ``bch_syndrome``     the 12 odd syndromes, one byte a clock
+``u_chien``            ``bch_chien``        ``CHIEN_ROOTS`` positions a clock over all 4,256 frame bits, with a locator holding register
+``u_correct``          ``bch_correct``      restore buffer control, bit-to-byte realignment, correction, corrected-bit count and uncorrectable flag
+``u_control``          ``channel_control``  command queue, responses, syndrome and locator beats
+``u_restore_buffer``   ``sram_2p_256x32``   restored data bytes waiting for their error locations
+``u_staging_buffer``   ``sram_2p_256x32``   dump bytes waiting across command and address cycles
+``u_solver``           ``bm_solver``        inversionless Berlekamp-Massey, shared by the four channels
+``u_arbiter``          ``solver_arbiter``   a syndrome holding register per channel, round-robin grant
+``u_striper``          ``striper``          lane striping, records, padding after ``tlast``
+``u_gatherer``         ``gatherer``         per-channel FIFOs, record vote, lane assembly
+``u_allocator0`` to 7  ``block_allocator``  next good block of one die, erase limit
+``u_map0`` to 7        ``sram_1p_256x32``   bad-block map of one die
+``u_vault``            ``vault_control``    scan, arm, dump and restore sequences, ``power_fail``, host map port
+``u_regs``             ``reg_file``         AXI4-Lite slave, registers, ``irq``
+=====================  ===================  =======================================================================================================
+
+The first nine rows are inside every partition and the rest are at the top.
+SRAMs, clock gates and synchronizers are used only through the wrappers
+``sram_2p_256x32``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff`` and
+``reset_sync``. Every SRAM output is registered in its wrapper, so read data is
+valid two clocks after the read enable. The macros' ``A_DLY`` and ``B_DLY`` pins
+are tied to 1, the bit masks to all ones, and the BIST ports are held inactive.
+
+==============  ===================================  =====  ===============  ========================================
+Memory          Macro                                Count  Size (um)        Use
+==============  ===================================  =====  ===============  ========================================
+restore buffer  ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4      702.83 x 136.97  one in each partition, 1,024 bytes
+dump staging    ``RM_IHPSG13_2P_256x32_c2_bm_bist``  4      702.83 x 136.97  one in each partition, 1,024 bytes
+bad-block map   ``RM_IHPSG13_1P_256x32_c2_bm_bist``  8      416.64 x 118.78  one bit for each of a die's 8,192 blocks
+==============  ===================================  =====  ===============  ========================================
+
+All macro pins lie on one long edge (the bottom edge in R0), and the supply pins
+are on Metal4.
+
+
+Clocks, resets and test
+-----------------------
+
+========  ======  =============================================  =======================================
+Clock     Period  Source                                         Domain
+========  ======  =============================================  =======================================
+clk       7.5 ns  west-edge pin                                  both levels, except the AXI4-Lite slave
+axil_clk  15 ns   west-edge pin, divided from clk outside the    AXI4-Lite slave and register file
+                  block, rising edges aligned with those of clk
+========  ======  =============================================  =======================================
+
+Both clocks are defined at their ports, and the crossing between them is timed
+as synchronous. The axil_clk tree is built to the same insertion delay as the clk
+tree at the register file.
+
+``rst_n`` resets the clk domain and ``axil_rst_n`` the axil_clk domain. Both are
+active low, asserted asynchronously and released through a ``reset_sync`` in
+each domain of each level. Every partition takes the raw ``rst_n`` and has its
+own synchronizer. Control flip-flops have an asynchronous reset, and only wide
+data registers and SRAM-side data paths may go without one.
+
+``power_fail`` and the two ready/busy inputs of each channel are asynchronous and
+pass through two-stage synchronizers (``sync_2ff``). The path from each
+asynchronous input to its synchronizer is bounded by a maximum delay of 7.5 ns.
+
+Timing is closed in three modes (``func``, ``shift`` and ``capture``) and at the
+kit's corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``.
+Setup is closed at the slow corner with 5% OCV on cells and nets, an 8% late
+aging derate on all cell delays and 0.25 ns of uncertainty. Hold is closed at the
+slow and fast corners with 50 ps of uncertainty. Data nets are held to 0.8 ns of
+transition and clock nets to 0.4 ns. These derates and limits are applied by
+script from the installed kit at build time, and they only tighten it.
+
+In ``shift`` and ``capture``, ``test_mode`` is 1 and both clocks run at 50 ns
+(20 MHz) from their pins. ``scan_en`` selects shift. While ``test_mode`` is 1,
+every ``reset_sync`` passes its raw reset input straight through. Every
+asynchronous reset then comes from ``rst_n`` or ``axil_rst_n`` directly, and every
+clock gate is held open through its test input, which is driven by
+``test_mode``. The scan ports are declared in the RTL, and the chains are
+stitched after synthesis.
+
+=========  =================  ======  ==============================
+Level      Scan ports         Chains  Content
+=========  =================  ======  ==============================
+partition  ``scan_in[3:0]``,  4       the partition's clk flip-flops
+           ``scan_out[3:0]``
+top        bits 4c+3 to 4c    16      the chains of partition c
+top        bits 22 to 16      7       the top's own clk flip-flops
+top        bit 23             1       the axil_clk flip-flops
+=========  =================  ======  ==============================
+
+The partition's ``scan_out`` and the top's ``scan_out[23:16]`` are tied to 0 in
+the RTL until the chains are stitched. No chain is longer than 700 flip-flops,
+and none ends on the first stage of a synchronizer. Because each chain holds one
+clock domain, no lockup latch is needed. If the axil_clk domain grows beyond 700
+flip-flops, it takes bit 22 as well.
+
+
+Data flow
+---------
+
+During a dump the striper registers each beat of ``s_axis``, splits it into four
+16-bit lanes and feeds lane c to channel c as a byte stream. It appends the
+record of every page and pads the last page after ``tlast``. The partition keeps
+the bytes in its staging buffer while the command and address cycles go out,
+encodes each 512-byte sector and sends the page to the PHY at one byte a clock.
+``vault_control`` issues the channel commands, and each die's block allocator
+hands out the next good block below that die's erase limit.
+
+During a restore each partition reads the page's field area first and passes the
+record bytes straight to its ``rd`` stream. It then reads the codewords. Every
+codeword byte goes into the syndrome unit, and the data bytes wait in the restore
+buffer. The syndromes go to the shared solver at the top, and the error locator
+comes back to the partition's Chien search, which finds the error positions. The
+correction unit flips those bits as the bytes leave the buffer. The gatherer
+votes on each page's record, assembles the four lanes into 64-bit beats and
+drives ``m_axis``.
+
+Inside a page, each channel moves one byte a clock in both directions, which is a
+532-byte codeword every 532 clocks. The AXI4-Stream then carries 4 bytes a clock
+on average, half of its width. The solver serves four channels, and each asks at
+most once every 532 clocks.
+
+
+Formats
+-------
+
+Page
+~~~~
+
+A channel writes pages of 8,640 columns. The budget follows Table 1 in section III
+of "NAND Flash Memory Array Controller IP Block", whose four-channel logical page
+of 34,560 bytes gives each channel 8,640 bytes: 8,192 of data, 320
+of parity (16 sectors of 20 bytes), 22 for the marker and the field area, and 106
+in reserve.
+
+==============  ===========================================================================
+Columns         Content
+==============  ===========================================================================
+0 to 8,191      codewords 0 to 14 (7,980 bytes), then the first 212 bytes of codeword 15
+8,192           factory bad-block marker, sent as 0xFF and so never programmed
+8,193 to 8,512  the last 320 bytes of codeword 15
+8,513 to 8,533  field area, a 7-byte record written three times (at 8,513, 8,520 and 8,527)
+8,534 to 8,639  reserved, not sent
+==============  ===========================================================================
+
+A codeword may not cover column 8,192, because that column carries the factory
+marker in a block's first and last page. Byte o (0 to 531) of codeword s sits at column
+``532 s + o``, plus one when that sum is 8,192 or more. Data byte d of a page (0 to
+8,191) is byte ``d mod 512`` of codeword ``d / 512``.
+
+Record
+~~~~~~
+
+======  =====  ====================================
+Byte    Field  Content
+======  =====  ====================================
+0, 1    LBN    logical block number, low byte first
+2 to 5  AGE    dump count, low byte first
+6       FLAGS  page state
+======  =====  ====================================
+
+The flag codes follow section III.A of the same paper, which also writes its
+fields three times. This block writes only 0xFC (written) and 0xF8 (written, and
+the last page of the image). An erased page reads 0xFF (ready), and 0xF0
+(reserve) is never written. LBN is the logical block within the die, counted
+from 0 in the order in which the dump uses blocks, and AGE is the value of the AGE
+register at the start of the dump.
+
+Striping and padding
+~~~~~~~~~~~~~~~~~~~~
+
+Lane c of a beat (bits 16c+15 to 16c) belongs to channel c, low byte
+(bits 16c+7 to 16c) first. The four channels therefore advance together, each
+taking 2 bytes a beat, and a stripe of 4,096 beats fills one page on every
+channel. Stripe k is placed as follows::
+
+    die                = k mod 2
+    die page q         = k / 2
+    LBN                = q >> PPB_LOG2
+    page in the block  = q mod 2^PPB_LOG2
+    row                = block << 8 | page
+
+The block is the die's good block number LBN in map order, counting from 0, and
+the page field of the row is always 8 bits wide. The beat that carries ``tlast`` is taken whole,
+because the stream has no byte enables. The rest of its stripe is padded with
+0xFF, and that stripe's records carry the flag 0xF8 on all four channels. Every other
+stripe carries 0xFC.
+
+
+BCH code
+--------
+
+===========  =================================================================
+Parameter    Value
+===========  =================================================================
+field        GF(2^13), p(x) = x^13 + x^4 + x^3 + x + 1 (0x201B), alpha = x
+correction   t = 12 bits per sector
+generator    LCM of the minimal polynomials of alpha^1 to alpha^23, degree 156
+code length  4,252 bits (4,096 data and 156 parity), shortened from 8,191
+frame        the code word and 4 pad bits at 0, 532 bytes (4,256 bits)
+===========  =================================================================
+
+Element bit k is the coefficient of x^k. The 12 odd-indexed minimal polynomials
+are distinct and of degree 13, and the generator has roots alpha^1 to alpha^24.
+
+A frame is sent byte 0 first and bit 7 of each byte first. Stream bit i is
+``8 * byte + (7 - bit)``, and it is the coefficient of x^(4255 - i) in the frame
+polynomial. Bytes 0 to 511 are data. Bytes 512 to 531 carry the parity bits p155
+to p0, p155 first (bit 7 of byte 512), and then the 4 pad bits, which are the low
+nibble of byte 531. The parity is ``r(x) = m(x) x^156 mod g(x)``, with the first
+data bit as the highest degree of m(x). The frame polynomial is then
+``x^4 (m(x) x^156 + r(x))``, a multiple of g(x).
+
+The receiver masks the pad nibble to 0 before the syndrome unit, and errors
+there are ignored. The syndrome unit computes ``S_j = R(alpha^j)`` for j = 1, 3, ... 23.
+The solver takes the even syndromes as ``S_2k = S_k^2`` and runs this
+inversionless binary form of Berlekamp-Massey, with k a signed count::
+
+    lambda(x) = 1, b(x) = 1, gamma = 1, k = 0
+    for r = 0, 2, 4, ... 22
+        delta   = sum over i = 0 to 12 of lambda_i * S_(r+1-i), with S_j = 0 for j < 1
+        lambda' = gamma * lambda(x) + delta * x * b(x)
+        if delta != 0 and k >= 0
+            b(x) = x * lambda(x), gamma = delta, k = -k
+        else
+            b(x) = x^2 * b(x), k = k + 2
+        lambda(x) = lambda'(x), terms above x^12 dropped
+
+One solver step (a GF(2^13) multiply summed into its register) takes one clock,
+and an iteration takes two steps. lambda_0 can be any nonzero value, because only
+the roots are used. Frame bit i is in error when
+``lambda(alpha^-(4255 - i)) = 0``. The Chien search tests all 4,256 positions in
+stream order, and roots in the parity and pad are counted too. A sector is
+uncorrectable when the root count differs from the degree of lambda (its highest
+nonzero coefficient). The correction unit flips data bits (i below 4,096) that
+are in error and leaves the parity alone. An uncorrectable sector is passed on
+uncorrected and flagged before its last data byte leaves.
+
+Chien roots per clock
+~~~~~~~~~~~~~~~~~~~~~
+
+``CHIEN_ROOTS`` in ``nvc_pkg`` sets how many positions the Chien search tests a
+clock, and so most of the partition's size. It is planned at 8 and may be set
+from 4 to 8. Its value is 8, to be confirmed by the first synthesis, which keeps
+the value whose partition comes nearest 14,000 cells. A search takes
+``ceil(4,256 / CHIEN_ROOTS)`` clocks, and the channel paces its reads to match, so
+the restore rate of a channel scales with it. At 5, 6 and 7 a clock's group of
+positions does not end on a byte, and the correction unit realigns the groups to
+bytes.
+
+===========  ===============  =====================  ======================
+CHIEN_ROOTS  Clocks a sector  Restore bytes a clock  Restore MB/s a channel
+===========  ===============  =====================  ======================
+8            532              1.000                  133.3
+7            608              0.875                  116.7
+6            710              0.749                  99.9
+5            852              0.624                  83.3
+4            1,064            0.500                  66.7
+===========  ===============  =====================  ======================
+
+MB is 10^6 bytes here and below, and the rates count every byte of the
+codewords.
+
+
+Sequences
+---------
+
+You start a sequence with a write to CONTROL while the block is idle. Every
+sequence samples GEOMETRY, ARM_BLOCKS, SCAN_BLOCKS, AGE and RESTORE_LEN at its
+start and uses those values to its end. Each sequence ends by setting its done
+bit in IRQ_STATUS, whether it completed or was stopped, once every command that
+it issued has been answered.
+
+Boot
+~~~~
+
+When ``rst_n`` is released, ``vault_control`` sends RESET to every channel, which
+resets both dies. STATUS shows busy until all four channels have answered. The
+bad-block maps are SRAMs and have no reset, so you must run a scan, or write
+every map word, before you arm or restore.
+
+Scan
+~~~~
+
+The scan rebuilds the map of every die from the markers, in the way that section
+4.1 of "Standardized, configurable universal design for onboard solid state
+memory controllers" builds its block table. For every block below SCAN_BLOCKS on
+every die, the scan reads column 8,192 of the block's first page and of its last
+page (page 2^PPB_LOG2 - 1). A marker byte that has four or more bits at 0 marks
+the block bad, and the map bit is written as 1 for a bad block and 0 for a good
+one. Blocks from SCAN_BLOCKS up keep their map bits.
+
+A byte with three or fewer zero bits is read as 0xFF (good), because an erased
+marker can pick up read errors. A rule of "any value but 0xFF" would turn about
+2% of good blocks bad on every read at the raw error rate that the code is sized
+for, and the next scan would then rebuild a different map from the one the dump
+used. Factory markers and this block's own markers are 0x00.
+
+Arm
+~~~
+
+Arming erases, on every die at once, the good blocks in map order from block 0
+until ARM_BLOCKS of them have been erased or the die has no block left. Each die
+keeps an erase limit, the first block not yet erased. The erase limits are set to
+0 when arming starts and move past each block when its erase ends, so a dump
+started at any time uses only blocks that are erased. A die is armed when its
+erase limit is above 0.
+
+A block whose erase fails is set bad in the map and marked on the NAND, with the
+single byte 0x00 programmed at column 8,192 of its page 0. The next scan then rebuilds
+the same map, and the restore replays the dump's block order. The failed block
+does not count towards ARM_BLOCKS. The result of the marker program is not
+checked, because the map bit is set either way.
+
+Dump
+~~~~
+
+A dump starts when ``power_fail`` is seen high and any die is armed, from idle or
+during arming. A dump takes the stream until ``tlast`` and cannot be stopped.
+It clears PROGRAM_FAILS, LAST_FAIL, DUMP_BEATS and STRIPES at its start.
+
+Stripe k goes to die k mod 2 of every channel. Each die moves through its own good
+blocks in map order from block 0, and only through blocks below its erase limit. Every channel
+gets a PROGRAM for each stripe and uses cache program (15h), which lets one die
+program while the other takes data. When the stripe after k has no
+erased block left on its die in any channel, the vault is full. Stripe k is then
+the last one written, its records carry 0xF8, and the top sets ``cmd_final`` on
+its programs. The dump sets IRQ bit 7 and takes and drops the rest of the stream
+up to ``tlast``. If stripe 0 has no erased block, nothing is written.
+
+The last stripe of a dump closes every die. The partition programs a page with
+10h, and reports it as final, when ``cmd_final`` is set or when the page's first
+record copy carries 0xF8 (column 8,519). When the dump ends at ``tlast``, only the
+record tells the partition, because ``tlast`` can arrive after the page's command
+has gone out.
+The final page also collects the result of the other die's last cache program.
+
+A page whose program fails is lost. Its block keeps its place in the order, so
+the four channels stay in step and the block's other pages stay readable. The
+page is counted in PROGRAM_FAILS, recorded in LAST_FAIL and reported with IRQ
+bit 5. The staging buffer holds only 1,024 bytes and cannot keep a page for a
+retry. The next arming erases the block again and retires it only if that erase
+fails.
+
+The dump ends when ``tlast`` has been taken and every channel has answered its
+final program. AGE then becomes the dump's AGE plus 1, and every erase limit goes
+to 0, so the vault is no longer armed and a further ``power_fail`` does nothing.
+
+Restore
+~~~~~~~
+
+A restore reads stripe after stripe in the dump's order. Each die moves through
+its good blocks in map order from block 0, without an erase limit. You must set
+GEOMETRY as it was for the dump and AGE to the dump's AGE. A restore clears
+RESTORE_BEATS, CORRECTED_BITS, UNCORRECTABLE and UNCONFIRMED at its start.
+
+The field area of each page is read first, and a page is confirmed before its
+data is streamed. The gatherer takes the bitwise majority of the three copies and
+compares it with the expected record: the stripe's LBN, the AGE register and a
+flag of 0xFC or 0xF8. The page is confirmed when one of these holds:
+
+* the majority matches LBN and AGE exactly and its flag is 0xFC or 0xF8,
+* one copy is within three bits (Hamming distance over its 56 bits) of the
+  expected record with flag 0xFC or with flag 0xF8.
+
+The flag of a confirmed page comes from the majority when it matched, and
+otherwise from the first matching copy in column order, as whichever of 0xFC and
+0xF8 is nearer. The two differ in one bit, so there is no tie. An unconfirmed
+page is counted in UNCONFIRMED and reported with IRQ bit 6, and its data is still
+streamed. The three-bit allowance keeps a sound page from being reported, since
+at the raw error rate the bare majority is wrong on about one page in 750.
+
+The restore ends at the first of these:
+
+* the last beat of the stripe in which any channel confirmed flag 0xF8,
+* RESTORE_LEN beats, when RESTORE_LEN is not 0,
+* the last beat of stripe k, when stripe k+1 has no good block left on its die in
+  some channel.
+
+``tlast`` marks the last beat sent. With RESTORE_LEN at 0 the last stripe is sent
+whole, padding included. To restore the exact length, you set RESTORE_LEN to the
+image length in beats, which DUMP_BEATS gave after the dump. Bytes that the
+channels deliver after the end are dropped, and the counters cover only what was
+sent. A sector counts when its last data byte is sent, and a page counts when any
+of its bytes is sent.
+
+ABORT and power_fail
+~~~~~~~~~~~~~~~~~~~~
+
+A write of ABORT stops a scan, an arming or a restore. The block then issues no
+new command and ends the sequence when the commands in flight have been answered.
+A scan keeps the map bits written so far, and an arming keeps the erase limits
+reached so far. A stopped restore ends the stream without ``tlast``.
+
+``power_fail`` counts as high when two consecutive synchronized samples are high.
+A pulse shorter than 7.5 ns is never taken, and one of 22.5 ns or more always is.
+
+=======  ==============================================================================================================
+State    Effect of ``power_fail``
+=======  ==============================================================================================================
+idle     the dump starts if any die is armed, otherwise nothing happens
+scan     the scan stops, then the dump starts if any die is armed
+arm      no new erase is issued, the erases in flight end and move the limits, then the dump starts if any die is armed
+dump     none
+restore  the restore stops, then the dump starts if any die is armed
+=======  ==============================================================================================================
+
+Nothing is armed during the boot reset, because a core reset clears every erase
+limit.
+
+While ``power_fail`` counts as high, every CONTROL write is ignored and sets IRQ
+bit 8. After a power cycle nothing is armed, and a power failure during the boot
+restore leaves the NAND untouched.
+
+
+NAND interface
+--------------
+
+Each channel has two dies, each with its own chip enable and ready/busy line,
+8,192 blocks per die and 2^PPB_LOG2 pages per block (4 to 128). A command for
+one die may start while the other die is busy. Commands are otherwise executed
+in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 64 24
+
+   * - Operation
+     - Bus cycles
+     - Used by
+   * - reset
+     - FFh, wait for ready
+     - boot
+   * - status
+     - 70h, wait tWHR, one read request
+     - after every erase and program
+   * - erase
+     - 60h, 3 row bytes, D0h, wait for ready, status
+     - arming
+   * - program
+     - 80h, 5 address bytes (column 0), wait tADL, columns 0 to 8,533, then 15h
+       (cache) or 10h (final), wait for ready, status
+     - dump
+   * - read
+     - 00h, 5 address bytes (column 8,513), 30h, wait for ready, wait tRR, 21 read
+       requests, then 05h, 2 column bytes (column 0), E0h, wait tCCS, 8,513 read
+       requests, with the byte of column 8,192 dropped
+     - restore
+   * - marker
+     - 00h, 5 address bytes (column 8,192), 30h, wait for ready, wait tRR, one
+       read request
+     - scan
+   * - mark bad
+     - 80h, 5 address bytes (column 8,192), wait tADL, the byte 0x00, 10h, wait
+       for ready
+     - arming, after a failed erase
+
+The address is two column bytes, low first, then three row bytes, low first,
+with ``row = block << 8 | page``. The status byte gives RDY (bit 6, equal to
+ready/busy), ARDY (bit 5, array idle), FAILC (bit 1, the program before the last
+completed one) and FAIL (bit 0, the last completed program or erase). A 1 means
+fail. After a cache program, FAILC reports the page before the one just taken.
+Before the final program closes, the partition polls the other die with 70h
+until ARDY is 1 and takes FAIL for that die's last page. No read or erase is sent
+to a die whose array is still programming.
+
+The design waits these counts of 7.5 ns clocks, which are the minimums that the
+NAND model checks. tRR is counted from the synchronized ready/busy, and the
+synchronizer's two clocks come on top of it.
+
+======  ======  =====================================================================
+Timing  Clocks  Interval
+======  ======  =====================================================================
+tADL    10      last address cycle to first data-in byte
+tWHR    11      70h to the status read request
+tCCS    40      E0h to the first read request after a column change
+tRR     3       ready/busy seen high after its synchronizer to the first read request
+======  ======  =====================================================================
+
+Sustained rate
+~~~~~~~~~~~~~~
+
+A program moves 8,534 bytes and 17 clocks of command, address and tADL, 8,551
+clocks (64.1 us) in all. A read moves 8,534 bytes in about 8,590 clocks. Both fit
+in the 8,640 clocks of one page transfer, ``T = 8,640 x 7.5 ns = 64.8 us``, which
+this section uses as the transfer time. With pages alternating between the two
+dies and cache program, a die gets a page every 2T, so a channel keeps one byte a
+clock while the program time is at most 2T = 129.6 us. Without cache read, a die
+must finish one transfer before its next read, so the read time must be at most
+T = 64.8 us. For slower parts the rate, as a fraction of one byte a clock, is::
+
+    program  f = min(1, 2T / tPROG)
+    read     f = min(1, 2T / (tR + T))
+
+===========  ==========  ============  =========================
+Part time    Fraction f  Channel MB/s  Image MB/s, four channels
+===========  ==========  ============  =========================
+tPROG 129.6  1.000       133.3         505.7
+tPROG 150    0.864       115.2         436.9
+tPROG 200    0.648       86.4          327.7
+tPROG 300    0.432       57.6          218.5
+tPROG 400    0.324       43.2          163.9
+tR 64.8      1.000       133.3         505.7
+tR 75        0.927       123.6         468.8
+tR 100       0.786       104.9         397.7
+===========  ==========  ============  =========================
+
+Times are in us. The channel figure counts every bus byte, and the image figure
+counts the 8,192 data bytes of each 8,640-column page on four channels. The
+restore rate is also bounded by ``CHIEN_ROOTS``. The testbench's NAND model uses
+tPROG 100 us, tCBSY 2 us, tR 25 us and tBERS 150 us unless a run states other
+times, and every run prints the times that it uses.
+
+Inside a page, consecutive codewords start 532 clocks apart. The marker column,
+the record and the command cycles add 39 clocks a page. Over a long dump a
+codeword therefore takes 534.4 clocks of bus time.
+
+
+Budgets
+-------
+
+Syndrome-to-locator round trip
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+====================================================================  ======
+Step                                                                  Clocks
+====================================================================  ======
+partition output register, top input register                         2
+arbitration and first syndrome beat (the solver starts on the first)  1
+12 iterations of two steps                                            24
+seven beats of two coefficients                                       7
+top output register, partition input register, Chien load             3
+total without contention                                              37
+====================================================================  ======
+
+The limit is 44 clocks. A far partition may need one more register stage each
+way, which gives 39 and still leaves 5 clocks. A solve holds the solver for 32
+clocks (one to load, 24 steps, 7 beats out). Four channels share it round robin,
+so a channel waits at most three other solves, 96 clocks. A channel sends a new
+syndrome set at most once every 532 clocks, which is longer than the wait and the
+solve together (128 clocks). Its holding register at the top is therefore always
+free.
+
+The Chien search starts a sector at the later of the locator's arrival and the end
+of the search before it. The holding register in the partition keeps a locator
+that arrives while the previous search still runs.
+
+Restore buffer
+~~~~~~~~~~~~~~
+
+The buffer holds the data bytes of a sector until the search has covered them.
+Its largest fill is::
+
+    512   data bytes of the sector, in the buffer when its syndromes are complete
+  +  39   bytes arriving during the round trip with the extra stages
+  +  96   bytes arriving during the longest wait for the solver (three solves of 32)
+  +  20   bytes arriving while the search covers the 160 parity and pad positions,
+          because the sector's last data byte is held until the search ends
+  = 667   of 1,024 bytes
+
+The 20 parity clocks after a sector's data bring no data into the buffer, and
+they cover the syndrome unit's own latency. With ``CHIEN_ROOTS`` below 8 the
+reads are paced down with the search, and the fill does not grow. The channel
+stops its read requests while the buffer has fewer than 64 free bytes beyond
+those already requested, which covers the PHY's read latency of up to 8 clocks.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every partition port is registered inside the partition, and every top-level path
+is a register, a wire and a register. The partition's constraints give its ports
+these budgets against the mean clock arrival:
+
+=======================================  ======================  ==========================
+Ports                                    Input and output delay  Left inside the partition
+=======================================  ======================  ==========================
+ports to and from the top                5.5 ns                  7.5 - 5.5 - 0.25 = 1.75 ns
+NAND channel ports (``nand_*``)          3.4 + 0.4 = 3.8 ns      7.5 - 3.8 - 0.25 = 3.45 ns
+every port in ``shift`` and ``capture``  40% of 50 ns = 20 ns    50 - 20 - 0.25 = 29.75 ns
+=======================================  ======================  ==========================
+
+The 5.5 ns outside the partition belong to the top. About 0.5 ns of it goes to the
+clock-to-output or setup time of the top's flip-flop, which leaves about 5 ns
+for buffered wire, or about 2.5 mm. The top's boundary register for a partition
+can therefore sit anywhere within 2.5 mm of that partition's pins, and the path
+on from it is a full clock inside the top. The partitions' signal pins are at
+about 960, 2,130, 3,300 and 4,470 um from the west edge. The pins of partition 3
+are therefore about 2.1 mm east of the solver at the die's centre, or about
+2.4 mm of wire with the climb into the top strip, and that partition may need the
+extra register stage.
+
+The channel ports keep the top's 3.4 ns budget at the die edge and add 0.4 ns for
+the short wire from the partition's south edge to the die edge. The top keeps
+3.0 ns on the AXI4-Stream ports and 8.0 ns on AXI4-Lite, each way.
+
+IR drop
+~~~~~~~
+
+The static IR-drop limit is 3% per rail, and the drops of the two levels add. It
+is shared out as 1.5% in the partition and 1.5% at the top, which is 18 mV each
+at 1.20 V. Sign-off feeds each level where the chip's TopMetal2 straps cross its
+TopMetal1 straps, taking TopMetal2 as horizontal on the kit's 75.6 um pitch.
+
+Clock skew
+~~~~~~~~~~
+
+Skew across both levels, measured flat to the flip-flops, is at most 0.6 ns.
+
+
+Floorplan
+---------
+
+The die is a 5:1 rectangle wedged between the DRAM controller and the PHY row.
+The four partitions stand in a row along the south edge, channel 0 at the west
+end, and the top's logic is a strip along the north edge. The sizes below assume
+an average cell area of 16 um2, an estimate for this kit that the first synthesis
+replaces.
+
+=========================  ===============================================  ===========
+Quantity                   Arithmetic                                       Result
+=========================  ===============================================  ===========
+partition cell area        14,000 x 16 um2                                  224,000 um2
+open core at 52%           224,000 / 0.52                                   430,800 um2
+SRAM strip width           702.83 + 40 (east halo)                          743 um
+SRAM strip height          2 x 136.97 + 10 (gap) + 2 x 40 (pin-edge halos)  364 um
+SRAM strip area            743 x 364                                        270,500 um2
+partition area             430,800 + 270,500                                701,300 um2
+partition pitch            15 TopMetal1 strap pitches of 78 um              1,170 um
+partition width            1,170 - 20 (channel)                             1,150 um
+partition height           701,300 / 1,150 = 610, rounded up                615 um
+die width                  4 x 1,150 + 3 x 20 + 2 x 15 (edge margins)       4,690 um
+die height                 4,690 / 5                                        938 um
+top strip height           938 - 15 - 615 - 20 (channel above partitions)   288 um
+map row, each end          4 x 416.64 + 3 x 10                              1,697 um
+top centre                 4,660 - 2 x 1,697                                1,266 um
+logic band under the maps  288 - 118.78 - 20 (pin-edge halo)                149 um
+=========================  ===============================================  ===========
+
+At 615 um the partition starts at 51.3% instead of 52%, which leaves about 1% for
+the cell area to grow. The first synthesis sets the height that gives 52%. Each
+1 um2 of average cell area adds about 23 um of height (14,000 / 0.52 / 1,150),
+which comes out of the top strip. If the strip then gets too shallow for the top's
+logic, the die grows in width and keeps its 5:1 shape. The
+top's 18,000 cells (288,000 um2) use about 33% of the strip once the maps and
+their halos are taken out. The solver needs about 175,000 um2 of cells (26
+GF(2^13) multipliers and about 700 flip-flops), 48% of the centre, and it may
+spill into the bands under the nearest maps. Plain channels between the
+partitions are 20 um wide, within the 30 um allowed. Utilization is measured as
+cell area over the core less the macros and their halos.
+
+Partition
+~~~~~~~~~
+
+The two SRAMs form a strip against the partition's west edge. The restore buffer
+is placed in R0 with its pins facing south, and the staging buffer above it in MX
+with its pins facing north, 10 um apart. Each has a 40 um halo on its pin edge,
+and the strip has a 40 um halo on its east side. The strip sits in the middle of
+the partition's height, with a band of about 125 um above and below it. The east
+column (407 um wide) and the two bands hold the logic. The datapath, syndrome,
+Chien search and correction go south of the strip, next to the restore buffer's
+pins and the channel pins, and the Chien search takes the widest open region. The
+encoder and staging control go north of it. The channel pins are on the south
+edge, and every other signal pin, the clock pin among them, is on the north edge
+within the east column.
+
+Top
+~~~
+
+The eight map SRAMs stand along the north edge with their pins facing south,
+four at each end (channels 0 and 1 west, channels 2 and 3 east), 10 um apart.
+The AXI4-Stream pins, the striper, the gatherer and the solver take the centre.
+The register file sits at the west end, next to the AXI4-Lite pins, and each
+partition's boundary registers sit in the logic band above its pins.
+
+Pins
+~~~~
+
+=====  ================================================================================================================
+Edge   Pins
+=====  ================================================================================================================
+north  AXI4-Stream ports (134 pins), within the centre
+south  the four NAND channels (28 pins each), each under its partition's east column and so within its quarter
+west   AXI4-Lite and ``irq`` (99 pins), ``power_fail``, clocks, resets, ``test_mode``, ``scan_en`` and the 48 scan pins
+east   none
+=====  ================================================================================================================
+
+A partition has 28 pins on its south edge and 170 on its north edge.
+
+Power grid
+~~~~~~~~~~
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1. The Metal5 straps run horizontally and reach the SRAMs' Metal4 supply
+pins. The TopMetal1 straps run vertically, are the partition's supply pins, and
+are placed as VDD and VSS pairs on a 78 um pitch, the first pair 39 um in from
+the partition's west edge. The partition pitch of 1,170 um is 15 strap pitches,
+so the top's TopMetal1 straps, on the same pitch at 54 um from the die's west
+edge, continue into every partition's straps. The top routes up to TopMetal1,
+and TopMetal2 is left to the chip. A partition 615 um tall is crossed by 8
+TopMetal2 straps at 75.6 um.
+
+
+Clock tree
+----------
+
+The clock enters at the west edge and runs on a trunk to the die's centre. From
+there a balanced binary tree reaches the four partitions' clock pins and the
+top's own leaf clusters. The partition pins are all at the same height, on the
+partitions' north edges. Because they sit in the east columns, the branch to
+partitions 0 and 1 is shorter than the one to partitions 2 and 3, and the tree is
+balanced by delay rather than by length.
+
+The tree is balanced at the flip-flops, not at the pins. Each partition's pin is
+reached earlier than a top leaf by the partition's own insertion delay, which is
+taken from the partition's timing view (about 1.2 ns, against about 0.25 ns for
+the top's leaves). Skew is measured flat across both levels. Every clock net that
+drives clock buffers runs on Metal4 and Metal5 at double width and double
+spacing, and a script report shows that no such wiring, pin access aside, is off
+those layers or off the double-width rule.
+
+
+References
+----------
+
+* "NAND Flash Memory Array Controller IP Block" (in Russian), section III and
+  its Table 1, for the four-channel page budget, the spare-area fields, their
+  flag codes and the three copies.
+* "Standardized, configurable universal design for onboard solid state memory
+  controllers", section 4.1, for building the bad-block table at start-up from
+  the marks in the spare areas.

@@ -1,0 +1,57 @@
+# Top-level sign-off configuration
+
+include = "signoff/tinamou_nvc.limits.toml"
+design = "design.json"
+related_clocks = [["clk", "axil_clk"]]
+
+[files]
+synth = "build/flow/tinamou_nvc/results/1_synth.v"
+def = "build/flow/tinamou_nvc/results/6_final.def"
+gds = "build/flow/tinamou_nvc/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tinamou_nvc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tinamou_nvc.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/tinamou_nvc.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "nvc_channel"
+lef = "build/views/nvc_channel.lef"
+gds = "build/flow/nvc_channel/results/6_final.gds"
+lib = { slow = "build/views/nvc_channel_slow_1p08V_125C.lib", typical = "build/views/nvc_channel_typ_1p20V_25C.lib", fast = "build/views/nvc_channel_fast_1p32V_m40C.lib" }
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["power_fail", "ch0_rb_n", "ch1_rb_n", "ch2_rb_n", "ch3_rb_n"]
+reason = "power-fail and the dies' ready/busy pins are asynchronous"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axil_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axil_rst_n"]
+modes = ["shift", "capture"]
+reason = "test modes drive every reset from its pin through the synchronizer bypass"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
