@@ -1,0 +1,2 @@
+model/bch_model_pkg.sv
+model/format_model_pkg.sv
