@@ -1,0 +1,77 @@
+# Tools and their options
+
+# Programs
+SYNTH_EXE := gatesyn
+export OPENROAD_EXE := /usr/local/bin/laypnr
+EQUIV_EXE := eqcheck
+
+# Layout sessions outside the flow's own steps
+LAYOUT_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
+
+# Synthesis settings
+SYNTH_THREADS := 6
+SYNTH_EFFORT := medium
+SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dly* \
+	sg13g2_antennanp sg13g2_decap* sg13g2_fill*
+SYNTH_SDC_DIRS = /opt/signoff $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+SYNTH_SETTINGS = $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_DONT_USE)
+
+# Synthesize one level into build/synth/LEVEL
+$(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha tools/synth.tcl
+	@echo "synthesis: $* from $(words $(SYNTH_RTL_$*)) sources"
+	@rm -rf $(@D)/stages
+	cd $(CURDIR) && DESIGN_NAME=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) TECH_LEF=$(TECH_LEF) \
+	  SYNTH_LIBS="$(SYNTH_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEFS_$*)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SYNTH_RTL_$*)" \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	  $(SYNTH_EXE) tools/synth.tcl \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+
+# Reference of the RTL for the equivalence check, scan ports as in the RTL
+$(BUILD)/equiv/%/ref/ref.v: $(BUILD)/synth/%/inputs.sha
+	@mkdir -p $(@D)
+	$(SYNTH_EXE) ref --top $* $(foreach lib,$(SYNTH_LIBS_$*),--lib $(lib)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
+	  --findings $(@D)/findings.txt -o $@ $(SYNTH_RTL_$*) > $(@D)/ref.log 2>&1 \
+	  || { tail -20 $(@D)/ref.log; exit 1; }
+
+# Prove a netlist of the flow equal to the RTL. The check refuses inputs in its
+# working folder and paths through links, so it runs in the resolved folder with
+# the designs one level below. The control rule is off because the kit's only
+# flop with a set pin is a scan flop: a register that resets to 1 is built as
+# a reset flop holding the complement, and then has no partner in the reference.
+EQUIV_WALL_S := 1800
+define equivalence_check
+	@mkdir -p $(BUILD)/equiv/$(1)/in
+	cp $(2) $(BUILD)/equiv/$(1)/in/netlist.v
+	cp $(BUILD)/equiv/$(1)/ref/ref.v $(BUILD)/equiv/$(1)/ref/ref.v.boxes $(BUILD)/equiv/$(1)/in/
+	rm -rf $(BUILD)/equiv/$(1)/in/stages
+	cp -r $(BUILD)/synth/$(1)/stages $(BUILD)/equiv/$(1)/in/stages
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/netlist.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: '$(1)'"; \
+	  echo "verilog_design2_top: '$(1)'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(SYNTH_LIBS_$(1)),'$(lib)'))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: free"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "constants: {scan_en: 0}"; \
+	  echo "control_rule: off"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "threads: $(NUM_CORES)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'equiv.log'"; } > $(BUILD)/equiv/$(1)/job.yaml
+	cd $$(realpath $(BUILD)/equiv/$(1)) && $(EQUIV_EXE) --config job.yaml > run.log 2>&1; \
+	  status=$$?; tail -5 run.log; \
+	  if [ $$status -ne 0 ]; then echo "equivalence: $(1) FAILED (exit $$status)"; exit 1; fi; \
+	  echo "equivalence: $(1) passed"
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
