@@ -1,0 +1,202 @@
+# Tinamou-NVC build
+
+BUILD := $(CURDIR)/build
+NUM_CORES := 6
+export NUM_CORES
+
+include tools/flow.mk
+
+PLATFORM := ihp-sg13g2
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+CELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+CELL_LIB_slow := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+CELL_LIB_typ := $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+CELL_LIB_fast := $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+SRAM_2P := RM_IHPSG13_2P_256x32_c2_bm_bist
+SRAM_1P := RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_CORNER_slow := slow_1p08V_125C
+SRAM_CORNER_typ := typ_1p20V_25C
+SRAM_CORNER_fast := fast_1p32V_m55C
+CORNERS := slow typ fast
+
+.PHONY: all synth-channel place-channel abstract-channel synth-top place-top ci-flow \
+	equiv-channel check-channel check-top lint-rtl clean FORCE
+all: place-top
+
+# Sources
+COMMON_RTL := rtl/nvc_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
+CHANNEL_UNITS := bch_encoder bch_syndrome bch_chien bch_correct onfi_sequencer \
+	onfi_datapath channel_control
+TOP_UNITS := bm_solver solver_arbiter striper gatherer block_allocator vault_control reg_file
+CHANNEL_RTL ?= $(COMMON_RTL) rtl/sram_2p_256x32.sv $(CHANNEL_UNITS:%=rtl/%.sv) rtl/nvc_channel.sv
+TOP_RTL ?= $(COMMON_RTL) rtl/sram_1p_256x32.sv $(TOP_UNITS:%=rtl/%.sv) rtl/tinamou_nvc.sv
+CHANNEL_SDC ?= constraints/nvc_channel.sdc
+TOP_SDC ?= constraints/tinamou_nvc.sdc
+SDC_INCLUDES := $(wildcard constraints/*.tcl)
+
+# Partition views made from its placed database
+CHANNEL_VIEWS := $(BUILD)/nvc_channel/views
+CHANNEL_LEF := $(CHANNEL_VIEWS)/nvc_channel.lef
+CHANNEL_LIB = $(CHANNEL_VIEWS)/nvc_channel_$(1).lib
+
+# Synthesis inputs by level
+SYNTH_RTL_nvc_channel = $(CHANNEL_RTL)
+SDC_nvc_channel = $(CHANNEL_SDC)
+SYNTH_LIBS_nvc_channel := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_slow).lib
+SYNTH_LEFS_nvc_channel := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
+SYNTH_BLACKBOXES_nvc_channel :=
+
+SYNTH_RTL_tinamou_nvc = $(TOP_RTL)
+SDC_tinamou_nvc = $(TOP_SDC)
+SYNTH_LIBS_tinamou_nvc := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_slow).lib \
+	$(call CHANNEL_LIB,slow)
+SYNTH_LEFS_tinamou_nvc := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(CHANNEL_LEF)
+SYNTH_BLACKBOXES_tinamou_nvc :=
+
+# Record the content of a stage's inputs, so that the stage is redone when
+# that content changes and not when a checkout only touches the files.
+define record_inputs
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo "$(2)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $@"; fi
+endef
+
+$(BUILD)/synth/nvc_channel/inputs.sha: FORCE
+	$(call record_inputs,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_nvc_channel),$(SYNTH_SETTINGS))
+
+$(BUILD)/synth/tinamou_nvc/inputs.sha: FORCE $(call CHANNEL_LIB,slow) $(CHANNEL_LEF)
+	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_tinamou_nvc),$(SYNTH_SETTINGS))
+
+synth-channel: $(BUILD)/synth/nvc_channel/netlist.v
+synth-top: $(BUILD)/synth/tinamou_nvc/netlist.v
+
+# Layout with the flow, one work folder per level
+FLOW_WORK = $(BUILD)/flow/$(1)
+FLOW_RESULTS = $(BUILD)/flow/$(1)/results/$(PLATFORM)/$(1)/base
+FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call FLOW_WORK,$(1)) \
+	BUILD=$(BUILD) SDC_FILE=$(abspath $(SDC_$(1))) NUM_CORES=$(NUM_CORES) \
+	OPENROAD_EXE=$(OPENROAD_EXE) \
+	-o $(call FLOW_RESULTS,$(1))/1_2_yosys.v -o $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc
+
+# Hooks by level
+HOOKS_nvc_channel := channel
+HOOKS_tinamou_nvc := top
+PDN_HOOKS_tinamou_nvc := flow/partition_power.tcl
+
+# Steps of the flow and the project files that each one reads
+STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) $(LEVEL_VIEWS_$(1))
+STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.tcl \
+	flow/scan_swap.tcl tools/flow.mk
+STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl
+STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
+STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
+FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop
+
+# Copy the netlist in, and remove the result of each step whose inputs changed;
+# the flow then redoes that step and every later one. The flow's copy of the
+# constraints sources the project's file, which reads its neighbours.
+define flow_prepare
+	@mkdir -p $(call FLOW_RESULTS,$(1))
+	@cmp -s $(BUILD)/synth/$(1)/netlist.v $(call FLOW_RESULTS,$(1))/1_2_yosys.v \
+	  || cp $(BUILD)/synth/$(1)/netlist.v $(call FLOW_RESULTS,$(1))/1_2_yosys.v
+	@echo "source $(abspath $(SDC_$(1)))" > $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc.new
+	@cmp -s $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc.new $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc \
+	  && rm $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc.new \
+	  || mv $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc.new $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc
+	@$(foreach step,$(FLOW_STEPS),sum=$$(cat $(call STEP_INPUTS_$(step),$(1)) | sha256sum | cut -c1-32); \
+	  record=$(call FLOW_WORK,$(1))/$(step).sha; \
+	  if [ "$$sum" != "$$(cat $$record 2>/dev/null)" ]; then \
+	    echo "flow: $(1) $(step) inputs changed"; \
+	    rm -f $(call FLOW_RESULTS,$(1))/$(step).odb; \
+	    echo $$sum > $$record; \
+	  fi;)
+endef
+
+# Views for timing and pictures by level
+LEVEL_VIEWS_tinamou_nvc = $(CHANNEL_LEF) $(foreach corner,$(CORNERS),$(call CHANNEL_LIB,$(corner)))
+LEFS_nvc_channel := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
+LEFS_tinamou_nvc := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(CHANNEL_LEF)
+LIBS_nvc_channel_slow := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_slow).lib
+LIBS_tinamou_nvc_slow := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_slow).lib \
+	$(call CHANNEL_LIB,slow)
+
+# Place a level; then time it at the slow corner, write its DEF and draw it
+define level_rules
+$(BUILD)/$(1)/placed.odb: $(BUILD)/synth/$(1)/netlist.v $$(LEVEL_VIEWS_$(1)) FORCE
+	$$(call flow_prepare,$(1))
+	$$(call FLOW_MAKE,$(1)) $$(call FLOW_RESULTS,$(1))/3_place.odb $$(call FLOW_RESULTS,$(1))/3_place.sdc
+	@mkdir -p $(BUILD)/$(1)
+	@cmp -s $$(call FLOW_RESULTS,$(1))/3_place.odb $$@ || cp $$(call FLOW_RESULTS,$(1))/3_place.odb $$@
+	@cmp -s $$(call FLOW_RESULTS,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc \
+	  || cp $$(call FLOW_RESULTS,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb
+	LEVEL_LIBS="$$(LIBS_$(1)_slow)" DESIGN_DB=$$< DESIGN_SDC=$(BUILD)/$(1)/placed.sdc \
+	  REPORT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(LAYOUT_CMD) flow/report_place.tcl > $(BUILD)/$(1)/report_place.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/report_place.log; exit 1; }
+	@cat $(BUILD)/$(1)/timing_summary.txt
+
+$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/placed.def
+	LEVEL_LEFS="$(TECH_LEF) $$(LEFS_$(1))" DESIGN_DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -exit flow/save_image.tcl > $(BUILD)/$(1)/save_image.log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/save_image.log; exit 1; }
+	@echo "picture: $$@"
+endef
+$(eval $(call level_rules,nvc_channel))
+$(eval $(call level_rules,tinamou_nvc))
+
+place-channel: $(BUILD)/nvc_channel/placed.def $(BUILD)/nvc_channel/nvc_channel_placed.png
+place-top: $(BUILD)/tinamou_nvc/placed.def $(BUILD)/tinamou_nvc/tinamou_nvc_placed.png
+
+# Partition views, one session for each corner. The constraints lose their
+# driving cells, which would otherwise be counted into every arc of the view.
+$(CHANNEL_VIEWS)/views.sdc: $(BUILD)/nvc_channel/placed.odb
+	@mkdir -p $(@D)
+	grep -v "^ *set_driving_cell" $(BUILD)/nvc_channel/placed.sdc > $@
+
+$(call CHANNEL_LIB,%) $(CHANNEL_VIEWS)/nvc_channel_%.lef: $(CHANNEL_VIEWS)/views.sdc flow/abstract.tcl
+	CORNER=$* CORNER_LIBS="$(CELL_LIB_$*) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_$*).lib" \
+	  DESIGN_DB=$(BUILD)/nvc_channel/placed.odb DESIGN_SDC=$< VIEW_DIR=$(CHANNEL_VIEWS) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYOUT_CMD) flow/abstract.tcl > $(CHANNEL_VIEWS)/abstract_$*.log 2>&1 \
+	  || { tail -20 $(CHANNEL_VIEWS)/abstract_$*.log; exit 1; }
+
+$(CHANNEL_LEF): $(call CHANNEL_LIB,slow)
+	cp $(CHANNEL_VIEWS)/nvc_channel_slow.lef $@
+
+abstract-channel: $(CHANNEL_LEF) $(foreach corner,$(CORNERS),$(call CHANNEL_LIB,$(corner)))
+
+# Floorplan and placement checks on a placed level
+check-channel: $(BUILD)/nvc_channel/placed.odb
+	DESIGN_DB=$< LEVEL=nvc_channel $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+check-top: $(BUILD)/tinamou_nvc/placed.odb
+	DESIGN_DB=$< LEVEL=tinamou_nvc $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+# Continuous integration: synthesis, the flow through global placement of the
+# partition, its checks, and the proof of its last netlist against the RTL
+ci-flow: $(BUILD)/synth/nvc_channel/netlist.v
+	$(call flow_prepare,nvc_channel)
+	$(call FLOW_MAKE,nvc_channel) $(call FLOW_RESULTS,nvc_channel)/3_3_place_gp.odb
+	BUILD=$(BUILD) RESULTS=$(call FLOW_RESULTS,nvc_channel) LEVEL=nvc_channel \
+	  LAYOUT_CMD="$(LAYOUT_CMD)" LEVEL_LIBS="$(LIBS_nvc_channel_slow)" \
+	  PLATFORM_DIR=$(PLATFORM_DIR) scripts/ci_flow.sh; \
+	  status=$$?; $(MAKE) --no-print-directory equiv-channel || status=1; exit $$status
+
+equiv-channel: $(BUILD)/equiv/nvc_channel/ref/ref.v
+	$(call equivalence_check,nvc_channel,$(BUILD)/ci/nvc_channel/netlist.v)
+
+lint-rtl:
+	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module nvc_channel \
+	  $(CHANNEL_RTL) $(SRAM_DIR)/verilog/$(SRAM_2P).v \
+	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/ci \
+	  $(BUILD)/nvc_channel $(BUILD)/tinamou_nvc
+
+FORCE:

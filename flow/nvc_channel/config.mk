@@ -1,0 +1,61 @@
+# Channel partition
+
+export DESIGN_NAME = nvc_channel
+export PLATFORM = ihp-sg13g2
+PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+SRAM_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
+
+# Netlist and constraints, copied in by the project's Makefile
+BUILD ?= $(PROJECT)/build
+export SYNTH_NETLIST_FILES = $(BUILD)/synth/nvc_channel/netlist.v
+export SDC_FILE ?= $(PROJECT)/constraints/nvc_channel.sdc
+
+# Corners, with the SRAM views
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+# Floorplan: 2,398 sites by 163 rows, one row and ten sites of margin
+export DIE_AREA = 0 0 1151.04 616.14
+export CORE_AREA = 4.8 3.78 1146.24 612.36
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
+export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export REMOVE_ABC_BUFFERS = 1
+export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
+
+# SRAM strip
+export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/channel_macros.tcl
+export STRIP_SOUTH_BAND = 150
+export STRIP_PIN_HALO = 40
+export STRIP_GAP = 10
+
+# Power grid: TopMetal1 straps are the supply pins
+export PDN_TCL = $(PROJECT)/flow/pdn.tcl
+export PDN_STRAP_PITCH = 78.08
+export PDN_STRAP_WIDTH = 2.2
+export PDN_STRAP_ORIGIN = 19.52
+export PDN_SRAM_WIDTH = 2.0
+export PDN_SRAM_PITCH = 20
+
+# Pins
+export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/channel_pins.tcl
+export IO_PLACER_V = Metal4
+export IO_PLACER_H = Metal3
+export PIN_EDGE_CLEARANCE = 10
+
+# Placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# Clock tree and repair
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.1
+export TNS_END_PERCENT = 100

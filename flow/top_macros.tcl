@@ -1,0 +1,76 @@
+# Top macro placement
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_x1 [expr {double([$core xMin]) / $dbu}]
+set core_y1 [expr {double([$core yMin]) / $dbu}]
+set core_x2 [expr {double([$core xMax]) / $dbu}]
+set core_y2 [expr {double([$core yMax]) / $dbu}]
+set row_height 3.78
+
+proc macro_size { inst } {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
+}
+
+# Line the partitions up along the south edge, channel 0 at the west end.
+# They stand one partition pitch apart, a whole number of strap pitches, so
+# that the top's TopMetal1 straps run on into each of them.
+set partition_y [expr {$core_y1 + $::env(PARTITION_SOUTH_BAND)}]
+set partition_top 0
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  set inst [$block findInst u_channel$channel]
+  if { $inst eq "NULL" } {
+    utl::error FLW 921 "Partition u_channel$channel not found"
+  }
+  set x [expr {$::env(PARTITION_ORIGIN_X) + $channel * $::env(PARTITION_PITCH)}]
+  place_macro -macro_name u_channel$channel -location [list $x $partition_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+  lassign [macro_size $inst] width height
+  set partition_top [expr {$partition_y + $height}]
+
+  # Keep the plain channel to the east free of cells
+  if { $channel < 3 } {
+    create_blockage -region [list [expr {$x + $width}] $partition_y \
+      [expr {$x + $::env(PARTITION_PITCH)}] $partition_top]
+  }
+}
+
+# Find the map SRAMs
+set maps {}
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [string match u_map* [$inst getName]] } {
+    lappend maps [list [$inst getName] $inst]
+  }
+}
+set maps [lsort -dictionary -index 0 $maps]
+if { [llength $maps] != 8 } {
+  utl::error FLW 922 "Expected 8 map SRAMs, found [llength $maps]"
+}
+# Line the maps up along the north edge with their pins facing south, u_map0
+# to u_map3 (channels 0 and 1) from the west end and u_map4 to u_map7
+# (channels 2 and 3) to the east end
+lassign [macro_size [lindex $maps 0 1]] map_width map_height
+set map_y [expr {floor(($core_y2 - $map_height - $core_y1) / $row_height) * $row_height + $core_y1}]
+set gap $::env(MAP_GAP)
+set group_width [expr {4 * $map_width + 3 * $gap}]
+foreach entry $maps {
+  lassign $entry name inst
+  regexp {^u_map([0-9]+)} $name -> index
+  if { $index < 4 } {
+    set x [expr {$core_x1 + $index * ($map_width + $gap)}]
+  } else {
+    set x [expr {$core_x2 - $group_width + ($index - 4) * ($map_width + $gap)}]
+  }
+  set x [expr {round($x / 0.48) * 0.48}]
+  place_macro -macro_name [$inst getName] -location [list $x $map_y] -orientation R0 -exact
+  $inst setPlacementStatus FIRM
+}
+
+# Keep cells out of each group and its pin halo
+set halo_y [expr {$map_y - $::env(MAP_PIN_HALO)}]
+create_blockage -region [list $core_x1 $halo_y [expr {$core_x1 + $group_width}] $core_y2]
+create_blockage -region [list [expr {$core_x2 - $group_width}] $halo_y $core_x2 $core_y2]
+puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f $map_y], centre [format %.2f [expr {$core_x2 - $core_x1 - 2 * $group_width}]] um wide"

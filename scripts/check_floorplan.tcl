@@ -1,0 +1,337 @@
+# Floorplan check
+
+read_db $::env(DESIGN_DB)
+set level $::env(LEVEL)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um { value } {
+  return [expr {double($value) / $::dbu}]
+}
+
+proc report { ok text } {
+  if { $ok } {
+    puts "  pass  $text"
+  } else {
+    puts "  FAIL  $text"
+    incr ::failures
+  }
+}
+
+proc box_list { box } {
+  return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+proc overlaps { a b } {
+  lassign $a ax1 ay1 ax2 ay2
+  lassign $b bx1 by1 bx2 by2
+  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
+}
+
+# Area of a union of rectangles, by cutting the plane at every edge
+proc union_area { boxes } {
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend xs $x1 $x2
+    lappend ys $y1 $y2
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set area 0.0
+  for { set i 0 } { $i < [llength $xs] - 1 } { incr i } {
+    set x1 [lindex $xs $i]
+    set x2 [lindex $xs [expr {$i + 1}]]
+    for { set j 0 } { $j < [llength $ys] - 1 } { incr j } {
+      set y1 [lindex $ys $j]
+      set y2 [lindex $ys [expr {$j + 1}]]
+      foreach box $boxes {
+        if { [overlaps [list $x1 $y1 $x2 $y2] $box] } {
+          set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+          break
+        }
+      }
+    }
+  }
+  return $area
+}
+
+# Targets of each level: macro patterns with their orientation and pin edge,
+# utilization, top routing layer and the pin regions
+set halo 40.0
+if { $level eq "nvc_channel" } {
+  set macro_rules {
+    u_restore_buffer* R0 south
+    u_staging_buffer* MX north
+  }
+  set utilization_target 52.0
+  set utilization_band 5.0
+  set top_layer Metal5
+} else {
+  set macro_rules {
+    u_channel* R0 {}
+    u_map* R0 south
+  }
+  set utilization_target {}
+  set top_layer TopMetal1
+}
+
+set die [box_list [$block getDieArea]]
+set core [box_list [$block getCoreArea]]
+lassign $die die_x1 die_y1 die_x2 die_y2
+lassign $core core_x1 core_y1 core_x2 core_y2
+puts "Floorplan check of $level: die [format %.2f [expr {$die_x2 - $die_x1}]] x [format %.2f [expr {$die_y2 - $die_y1}]] um"
+
+# Sort the instances
+set macros {}
+set cells {}
+set cell_area 0.0
+set scan_flops 0
+set plain_flops {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master isBlock] } {
+    lappend macros $inst
+    continue
+  }
+  if { [$master isFiller] || [$master getType] ne "CORE" } {
+    continue
+  }
+  lappend cells $inst
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  set name [$master getName]
+  if { [string match sg13g2_sdf* $name] } {
+    incr scan_flops
+  } elseif { [regexp {^sg13g2_df} $name] } {
+    lappend plain_flops [$inst getName]
+  }
+}
+
+# Macros: placed, inside the core, orientation and pin edge
+puts "Macros"
+set keepouts {}
+set excluded {}
+foreach {pattern orientation pin_edge} $macro_rules {
+  set found 0
+  foreach inst $macros {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    incr found
+    set name [$inst getName]
+    set box [box_list [$inst getBBox]]
+    lassign $box x1 y1 x2 y2
+    report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "$name is fixed ([$inst getPlacementStatus])"
+    report [expr {$x1 >= $core_x1 - 1e-3 && $y1 >= $core_y1 - 1e-3 && $x2 <= $core_x2 + 1e-3 && $y2 <= $core_y2 + 1e-3}] \
+      "$name lies inside the core"
+    report [expr {[$inst getOrient] eq $orientation}] "$name is in $orientation ([$inst getOrient])"
+    if { $pin_edge eq "" } {
+      lappend excluded $box
+      continue
+    }
+
+    # Find the edge that the signal pins lie on
+    set pin_ys {}
+    foreach iterm [$inst getITerms] {
+      if { [[$iterm getMTerm] getSigType] ne "SIGNAL" } {
+        continue
+      }
+      set pin_box [$iterm getBBox]
+      lappend pin_ys [expr {([um [$pin_box yMin]] + [um [$pin_box yMax]]) / 2}]
+    }
+    set pin_y [expr {([tcl::mathfunc::min {*}$pin_ys] + [tcl::mathfunc::max {*}$pin_ys]) / 2}]
+    set actual [expr {$pin_y < ($y1 + $y2) / 2 ? "south" : "north"}]
+    report [expr {$actual eq $pin_edge}] "$name faces its pins $pin_edge ($actual)"
+
+    # Keep the halo on the pin edge free of cells
+    if { $pin_edge eq "south" } {
+      set keepout [list $x1 [expr {$y1 - $halo}] $x2 $y1]
+    } else {
+      set keepout [list $x1 $y2 $x2 [expr {$y2 + $halo}]]
+    }
+    lappend keepouts $name $keepout
+    lappend excluded $box $keepout
+  }
+  report [expr {$found > 0}] "$found macros match $pattern"
+}
+
+# No two macros overlap
+for { set i 0 } { $i < [llength $macros] } { incr i } {
+  for { set j [expr {$i + 1}] } { $j < [llength $macros] } { incr j } {
+    set a [lindex $macros $i]
+    set b [lindex $macros $j]
+    if { [overlaps [box_list [$a getBBox]] [box_list [$b getBBox]]] } {
+      report 0 "[$a getName] overlaps [$b getName]"
+    }
+  }
+}
+
+# Keep-outs: no cell in a pin-edge halo
+puts "Keep-outs"
+foreach {name keepout} $keepouts {
+  set intruders 0
+  foreach inst $cells {
+    if { [overlaps [box_list [$inst getBBox]] $keepout] } {
+      incr intruders
+    }
+  }
+  report [expr {$intruders == 0}] "$intruders cells in the [format %.0f $halo] um halo on the pins of $name"
+}
+
+# Utilization over the core less macros, halos and hard blockages
+puts "Utilization"
+foreach blockage [$block getBlockages] {
+  if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
+    lappend excluded [box_list [$blockage getBBox]]
+  }
+}
+set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
+set free_area [expr {$core_area - [union_area $excluded]}]
+set utilization [expr {100.0 * $cell_area / $free_area}]
+puts "  cell area [format %.0f $cell_area] um2 over [format %.0f $free_area] um2 free of [format %.0f $core_area] um2 core"
+if { $utilization_target ne "" } {
+  report [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
+    "utilization [format %.1f $utilization]% within $utilization_band points of $utilization_target%"
+} else {
+  puts "  note  utilization [format %.1f $utilization]%"
+}
+
+# Pins: sides and regions
+puts "Pins"
+proc pin_side { bterm } {
+  global die_x1 die_y1 die_x2 die_y2
+  set box [box_list [$bterm getBBox]]
+  lassign $box x1 y1 x2 y2
+  set x [expr {($x1 + $x2) / 2}]
+  set y [expr {($y1 + $y2) / 2}]
+  set sides [list \
+    south [expr {$y - $die_y1}] north [expr {$die_y2 - $y}] \
+    west [expr {$x - $die_x1}] east [expr {$die_x2 - $x}]]
+  set best {}
+  set least 1e9
+  foreach {side distance} $sides {
+    if { $distance < $least } {
+      set least $distance
+      set best $side
+    }
+  }
+  return [list $best $x $y]
+}
+
+proc check_pins { pattern side x_min x_max } {
+  set count 0
+  set wrong {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if { [$bterm getSigType] in {POWER GROUND} || ![string match $pattern [$bterm getName]] } {
+      continue
+    }
+    incr count
+    lassign [pin_side $bterm] actual x y
+    if { $actual ne $side || $x < $x_min || $x > $x_max } {
+      lappend wrong "[$bterm getName] ($actual [format %.1f $x])"
+    }
+  }
+  report [expr {$count > 0 && [llength $wrong] == 0}] \
+    "$count pins $pattern on the $side edge in x [format %.1f $x_min] to [format %.1f $x_max] [lrange $wrong 0 4]"
+}
+
+if { $level eq "nvc_channel" } {
+  set column_x1 0
+  foreach inst $macros {
+    set column_x1 [expr {max($column_x1, [um [[$inst getBBox] xMax]] + $halo)}]
+  }
+  check_pins nand_* south $column_x1 $die_x2
+  foreach pattern {clk rst_n test_mode scan_* cmd_* rsp_* dump_* rd_* syn_* loc_* fill_peak* peak_clear ppb_log2*} {
+    check_pins $pattern north $column_x1 $die_x2
+  }
+} else {
+  set centre [expr {($die_x1 + $die_x2) / 2}]
+  check_pins s_axis_* north [expr {$centre - 635}] [expr {$centre + 635}]
+  check_pins m_axis_* north [expr {$centre - 635}] [expr {$centre + 635}]
+  foreach channel {0 1 2 3} {
+    set partition [$block findInst u_channel$channel]
+    set box [box_list [$partition getBBox]]
+    set quarter_x1 [expr {$die_x1 + $channel * ($die_x2 - $die_x1) / 4}]
+    set quarter_x2 [expr {$die_x1 + ($channel + 1) * ($die_x2 - $die_x1) / 4}]
+    check_pins ch${channel}_* south [expr {max($quarter_x1, [lindex $box 0])}] [expr {min($quarter_x2, [lindex $box 2])}]
+  }
+  foreach pattern {clk axil_clk rst_n axil_rst_n power_fail test_mode scan_* s_axil_* irq} {
+    check_pins $pattern west $die_x1 $die_x2
+  }
+}
+
+# Routing layers: signals and pins no higher than the level's top layer
+puts "Routing layers"
+set tech [$block getTech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+report [expr {[$block getMaxRoutingLayer] == $top_level}] \
+  "signal routing ends on $top_layer (level [$block getMaxRoutingLayer])"
+set high_pins {}
+foreach bterm [$block getBTerms] {
+  if { [$bterm getSigType] in {POWER GROUND} } {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach shape [$bpin getBoxes] {
+      if { [[$shape getTechLayer] getRoutingLevel] > $top_level } {
+        lappend high_pins [$bterm getName]
+      }
+    }
+  }
+}
+report [expr {[llength $high_pins] == 0}] "no signal pin above $top_layer [lrange $high_pins 0 4]"
+
+# Scan: every flop is a scan flop with its enable on the scan_en tree
+puts "Scan"
+report [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
+  "$scan_flops scan flops, [llength $plain_flops] plain flops [lrange $plain_flops 0 4]"
+proc reaches_scan_en { net } {
+  set inversions 0
+  for { set depth 0 } { $depth < 64 } { incr depth } {
+    foreach bterm [$net getBTerms] {
+      if { [$bterm getName] eq "scan_en" } {
+        return [expr {$inversions % 2 == 0}]
+      }
+    }
+    set driver {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" } {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if { [string match *_inv_* $master] } {
+      incr inversions
+    } elseif { ![string match *_buf_* $master] } {
+      return 0
+    }
+    foreach iterm [$driver getITerms] {
+      if { [$iterm isInputSignal] } {
+        set net [$iterm getNet]
+      }
+    }
+  }
+  return 0
+}
+set loose 0
+foreach inst $cells {
+  if { [string match sg13g2_sdf* [[$inst getMaster] getName]] } {
+    set net [[$inst findITerm SCE] getNet]
+    if { $net eq "NULL" || ![reaches_scan_en $net] } {
+      incr loose
+    }
+  }
+}
+report [expr {$loose == 0}] "$loose scan enables off the scan_en tree"
+puts "  note  chains are not stitched yet"
+
+if { $failures > 0 } {
+  puts "Floorplan check of $level: $failures failures"
+  exit 1
+}
+puts "Floorplan check of $level: passed"
