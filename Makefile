@@ -90,7 +90,7 @@ PDN_HOOKS_tinamou_nvc := flow/partition_power.tcl
 STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) $(LEVEL_VIEWS_$(1))
 STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.tcl \
 	flow/scan_swap.tcl tools/flow.mk
-STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl
+STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
 FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop

@@ -5,7 +5,7 @@ set core [$block getCoreArea]
 set dbu [$block getDbUnitsPerMicron]
 set core_x [expr {double([$core xMin]) / $dbu}]
 set core_y [expr {double([$core yMin]) / $dbu}]
-set pin_halo $::env(STRIP_PIN_HALO)
+set pin_halo $::env(SRAM_PIN_HALO)
 set row_height 3.78
 set site_width 0.48
 
@@ -43,3 +43,6 @@ set strip_y1 [expr {$restore_y - $pin_halo}]
 set strip_y2 [expr {$staging_y + $macro_height + $pin_halo}]
 create_blockage -region [list $core_x $strip_y1 $strip_x2 $strip_y2]
 puts "SRAM strip: [format %.2f [expr {$strip_x2 - $core_x}]] x [format %.2f [expr {$strip_y2 - $strip_y1}]] um at ($core_x, [format %.2f $strip_y1])"
+
+# Keep the read registers by their SRAMs
+source [file join [file dirname [info script]] sram_registers.tcl]

@@ -10,7 +10,7 @@ set die_y2 [expr {double([$die yMax]) / $dbu}]
 set strip_x2 0
 foreach inst [$block getInsts] {
   if { [[$inst getMaster] isBlock] } {
-    set strip_x2 [expr {max($strip_x2, double([[$inst getBBox] xMax]) / $dbu + $::env(STRIP_PIN_HALO))}]
+    set strip_x2 [expr {max($strip_x2, double([[$inst getBBox] xMax]) / $dbu + $::env(SRAM_PIN_HALO))}]
   }
 }
 set column_x1 [expr {$strip_x2 + $::env(PIN_EDGE_CLEARANCE)}]

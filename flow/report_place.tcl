@@ -41,10 +41,30 @@ report_checks -path_delay max -group_path_count 10 -format end > $report_dir/tim
 report_wns
 report_tns
 
+# Report apart the paths that start at the test controls, which the flow's
+# constraints leave free at the functional period
+set test_ports {}
+set other_starts [all_registers -clock_pins]
+foreach port [all_inputs] {
+  if { [get_full_name $port] in {test_mode scan_en} } {
+    lappend test_ports $port
+  } else {
+    lappend other_starts $port
+  }
+}
+proc worst_from { starts } {
+  set paths [find_timing_paths -from $starts -path_delay max -group_path_count 1 -sort_by_slack]
+  if { [llength $paths] == 0 } {
+    return "none"
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
 set summary [open $report_dir/timing_summary.txt w]
 puts $summary "design [[ord::get_db_block] getName], slow corner, placement parasitics"
 puts $summary "wns [format %.3f [sta::worst_slack -max]] ns"
 puts $summary "tns [format %.3f [sta::total_negative_slack -max]] ns"
+puts $summary "worst slack from test_mode and scan_en [worst_from $test_ports] ns, from all else [worst_from $other_starts] ns"
 puts $summary "cells $cells (flops $flops), cell area [format %.0f $cell_area] um2, macro area [format %.0f $macro_area] um2"
 close $summary
 

@@ -70,7 +70,10 @@ foreach entry $maps {
 }
 
 # Keep cells out of each group and its pin halo
-set halo_y [expr {$map_y - $::env(MAP_PIN_HALO)}]
+set halo_y [expr {$map_y - $::env(SRAM_PIN_HALO)}]
 create_blockage -region [list $core_x1 $halo_y [expr {$core_x1 + $group_width}] $core_y2]
 create_blockage -region [list [expr {$core_x2 - $group_width}] $halo_y $core_x2 $core_y2]
 puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f $map_y], centre [format %.2f [expr {$core_x2 - $core_x1 - 2 * $group_width}]] um wide"
+
+# Keep the read registers by their SRAMs
+source [file join [file dirname [info script]] sram_registers.tcl]

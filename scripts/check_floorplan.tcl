@@ -67,7 +67,8 @@ if { $level eq "nvc_channel" } {
     u_staging_buffer* MX north
   }
   set utilization_target 52.0
-  set utilization_band 5.0
+  set utilization_below 3.0
+  set utilization_above 8.0
   set top_layer Metal5
 } else {
   set macro_rules {
@@ -191,9 +192,13 @@ set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
 set free_area [expr {$core_area - [union_area $excluded]}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
 puts "  cell area [format %.0f $cell_area] um2 over [format %.0f $free_area] um2 free of [format %.0f $core_area] um2 core"
+# The floorplan starts the partition at its target, and placement adds port
+# buffers, scan ties and repair on top
 if { $utilization_target ne "" } {
-  report [expr {abs($utilization - $utilization_target) <= $utilization_band}] \
-    "utilization [format %.1f $utilization]% within $utilization_band points of $utilization_target%"
+  set low [expr {$utilization_target - $utilization_below}]
+  set high [expr {$utilization_target + $utilization_above}]
+  report [expr {$utilization >= $low && $utilization <= $high}] \
+    "utilization [format %.1f $utilization]% between $low% and $high%, for a start at $utilization_target%"
 } else {
   puts "  note  utilization [format %.1f $utilization]%"
 }

@@ -19,9 +19,9 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# Floorplan: 2,398 sites by 163 rows, one row and ten sites of margin
-export DIE_AREA = 0 0 1151.04 616.14
-export CORE_AREA = 4.8 3.78 1146.24 612.36
+# Floorplan: 2,398 sites by 193 rows, one row and ten sites of margin
+export DIE_AREA = 0 0 1151.04 729.54
+export CORE_AREA = 4.8 3.78 1146.24 725.76
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -31,8 +31,9 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 
 # SRAM strip
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/channel_macros.tcl
-export STRIP_SOUTH_BAND = 150
-export STRIP_PIN_HALO = 40
+export STRIP_SOUTH_BAND = 210
+export SRAM_PIN_HALO = 40
+export SRAM_REGISTER_BAND = 15
 export STRIP_GAP = 10
 
 # Power grid: TopMetal1 straps are the supply pins

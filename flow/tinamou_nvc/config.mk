@@ -20,9 +20,9 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHAN
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/nvc_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/nvc_channel_typ.lib
 
-# Floorplan: 10,316 sites by 262 rows, a 5:1 outline
-export DIE_AREA = 0 0 4951.68 990.36
-export CORE_AREA = 7.68 3.78 4944.0 986.58
+# Floorplan: 10,632 sites by 270 rows, a 5:1 outline
+export DIE_AREA = 0 0 5103.36 1020.6
+export CORE_AREA = 7.68 3.78 5095.68 1016.82
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -33,11 +33,12 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 # Partitions in a row along the south edge, map SRAMs along the north edge.
 # The partition pitch is 15 strap pitches and 2,440 sites.
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
-export PARTITION_ORIGIN_X = 143.52
+export PARTITION_ORIGIN_X = 219.36
 export PARTITION_PITCH = 1171.2
 export PARTITION_SOUTH_BAND = 30.24
 export MAP_GAP = 0
-export MAP_PIN_HALO = 40
+export SRAM_PIN_HALO = 40
+export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
@@ -45,7 +46,7 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/partition_power.tcl
 export PDN_STRAP_PITCH = 78.08
 export PDN_STRAP_WIDTH = 2.2
-export PDN_STRAP_ORIGIN = 163.04
+export PDN_STRAP_ORIGIN = 238.88
 export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
