@@ -93,7 +93,9 @@ STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.t
 STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
-FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop
+STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl
+FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop \
+	3_5_place_dp
 
 # Copy the netlist in, and remove the result of each step whose inputs changed;
 # the flow then redoes that step and every later one. The flow's copy of the

@@ -54,6 +54,7 @@ export PIN_EDGE_CLEARANCE = 10
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8

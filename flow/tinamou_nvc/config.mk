@@ -60,6 +60,7 @@ export STREAM_PIN_SPAN = 1270
 export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
