@@ -14,10 +14,11 @@ SYNTH_EFFORT := medium
 SYNTH_DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_sdf* sg13g2_dly* \
 	sg13g2_antennanp sg13g2_decap* sg13g2_fill*
 SYNTH_SDC_DIRS = /opt/signoff $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
-SYNTH_SETTINGS = $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_DONT_USE)
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_SETTINGS = $(SYNTH_EXE) $(SYNTH_EFFORT) $(SYNTH_DONT_USE) $(SYNTH_SDC_DIRS)
 
 # Synthesize one level into build/synth/LEVEL
-$(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha tools/synth.tcl
+$(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha
 	@echo "synthesis: $* from $(words $(SYNTH_RTL_$*)) sources"
 	@rm -rf $(@D)/stages
 	cd $(CURDIR) && DESIGN_NAME=$* SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
@@ -25,7 +26,7 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha tools/synth.tcl
 	  SYNTH_LIBS="$(SYNTH_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEFS_$*)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SYNTH_RTL_$*)" \
 	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
-	  $(SYNTH_EXE) tools/synth.tcl \
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
