@@ -64,10 +64,10 @@ define record_inputs
 endef
 
 $(BUILD)/synth/nvc_channel/inputs.sha: FORCE
-	$(call record_inputs,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_nvc_channel),$(SYNTH_SETTINGS))
+	$(call record_inputs,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_nvc_channel) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
 
 $(BUILD)/synth/tinamou_nvc/inputs.sha: FORCE $(call CHANNEL_LIB,slow) $(CHANNEL_LEF)
-	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_tinamou_nvc),$(SYNTH_SETTINGS))
+	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_tinamou_nvc) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
 
 synth-channel: $(BUILD)/synth/nvc_channel/netlist.v
 synth-top: $(BUILD)/synth/tinamou_nvc/netlist.v
