@@ -75,5 +75,63 @@ create_blockage -region [list $core_x1 $halo_y [expr {$core_x1 + $group_width}] 
 create_blockage -region [list [expr {$core_x2 - $group_width}] $halo_y $core_x2 $core_y2]
 puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f $map_y], centre [format %.2f [expr {$core_x2 - $core_x1 - 2 * $group_width}]] um wide"
 
+# Fence the solver in the centre of the north strip, between the two groups
+# of maps, where it is equally far from every partition. The fence holds the
+# solver's registers and the logic that feeds them, since only registers keep
+# their unit's name after synthesis.
+proc feeds_stop { inst } {
+  set master [$inst getMaster]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp|tie)} [$master getName]]}]
+}
+set members [dict create]
+set nets {}
+foreach inst [$block getInsts] {
+  if { [string match $::env(SOLVER_UNIT).* [$inst getName]] } {
+    dict set members [$inst getName] $inst
+    foreach iterm [$inst getITerms] {
+      if { [$iterm isInputSignal] && [$iterm getNet] ne "NULL" } {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+}
+set visited [dict create]
+while { [llength $nets] > 0 } {
+  set net [lindex $nets end]
+  set nets [lrange $nets 0 end-1]
+  if { [dict exists $visited [$net getName]] } {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if { ![$iterm isOutputSignal] || [dict exists $members [$driver getName]] || [feeds_stop $driver] } {
+      continue
+    }
+    dict set members [$driver getName] $driver
+    foreach input [$driver getITerms] {
+      if { [$input isInputSignal] && [$input getNet] ne "NULL" } {
+        lappend nets [$input getNet]
+      }
+    }
+  }
+}
+set solver_area 0.0
+dict for {name inst} $members {
+  set master [$inst getMaster]
+  set solver_area [expr {$solver_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set fence_height [expr {$core_y2 - $partition_top}]
+set fence_width [expr {round($solver_area / $::env(SOLVER_DENSITY) / $fence_height / 0.48) * 0.48}]
+set fence_x1 [expr {round(($core_x1 + $core_x2 - $fence_width) / 2 / 0.48) * 0.48}]
+set fence [odb::dbRegion_create $block solver]
+$fence setRegionType EXCLUSIVE
+odb::dbBox_create $fence [expr {round($fence_x1 * $dbu)}] [expr {round($partition_top * $dbu)}] \
+  [expr {round(($fence_x1 + $fence_width) * $dbu)}] [expr {round($core_y2 * $dbu)}]
+dict for {name inst} $members {
+  $fence addInst $inst
+}
+puts "Solver fence: [dict size $members] cells, [format %.0f $solver_area] um2, [format %.1f $fence_width] x [format %.1f $fence_height] um"
+
 # Keep the read registers by their SRAMs
 source [file join [file dirname [info script]] sram_registers.tcl]

@@ -40,6 +40,8 @@ export MAP_GAP = 0
 export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
+export SOLVER_UNIT = u_solver
+export SOLVER_DENSITY = 0.65
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
