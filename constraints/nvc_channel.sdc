@@ -32,6 +32,11 @@ if {$nvc_mode eq "func"} {
   # Capture mode bypasses reset synchronizers and captures functional data.
   set_case_analysis 1 [get_ports test_mode]
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # The flow holds test_mode at its functional value, because the tester sets it
+  # before the clocks start and the test modes are timed at 50 ns by their own
+  # files. scan_en stays free so that shift paths get hold repair.
+  set_case_analysis 0 [get_ports test_mode]
 }
 
 # boundary drive and load
@@ -69,11 +74,18 @@ set_input_delay {*}$outside -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$outside -min 0.0 [get_ports scan_out*]
+if {$nvc_mode eq "flow"} {
+  # Scan enable changes only between shift and capture, which run at 50 ns, so the
+  # flow gives it six functional periods for setup and keeps the hold check.
+  set_multicycle_path 6 -setup -from [get_ports scan_en]
+  set_multicycle_path 5 -hold -from [get_ports scan_en]
+}
 
 # asynchronous inputs
 if {$nvc_mode eq "func" || $nvc_mode eq "flow"} {
   # Ready/busy and the reset are asynchronous and reach only synchronizers, so
   # their paths are bounded by one period and carry no hold check.
+  set_input_delay {*}$outside 0.0 [get_ports {nand_rb_n* rst_n}]
   set_max_delay 7.5 -ignore_clock_latency -from [get_ports {nand_rb_n* rst_n}]
   set_false_path -hold -from [get_ports {nand_rb_n* rst_n}]
 } else {
