@@ -1,0 +1,121 @@
+// Good-block walk of one die
+module block_allocator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  input  logic        use_limit,
+  input  logic        advance,
+  input  logic        limit_write,
+  input  logic [13:0] limit_value,
+  output logic [13:0] erase_limit,
+  output logic        ready,
+  output logic [12:0] block,
+  output logic        block_valid,
+  output logic        map_request,
+  output logic [7:0]  map_address,
+  input  logic        map_grant,
+  input  logic [31:0] map_rdata
+);
+
+  typedef enum logic [1:0] {
+    SEARCH_IDLE,
+    SEARCH_READ,
+    SEARCH_WAIT,
+    SEARCH_TEST
+  } search_state_t;
+
+  search_state_t state;
+  logic [13:0] position;
+  logic        exclusive;
+  logic        limited;
+  logic [13:0] limit;
+  logic [31:0] below;
+  logic [31:0] candidates;
+  logic        word_has_good;
+  logic [4:0]  first_good;
+
+  assign map_request = state == SEARCH_READ && !position[13];
+  assign map_address = position[12:5];
+  assign ready = state == SEARCH_IDLE;
+  assign block = position[12:0];
+
+  // compare with the erase limit or the end of the die
+  assign limit = limited ? erase_limit : 14'd8192;
+  assign block_valid = ready && position < limit;
+
+  // mask the blocks below the search position, and the position itself when stepping on
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      below[i] = 5'(i) < position[4:0] || (exclusive && 5'(i) == position[4:0]);
+    end
+  end
+
+  assign candidates = ~(map_rdata | below);
+  assign word_has_good = candidates != '0;
+
+  // find the lowest good block of the word
+  always_comb begin
+    first_good = '0;
+    for (int i = 31; i >= 0; i--) begin
+      if (candidates[i]) begin
+        first_good = 5'(i);
+      end
+    end
+  end
+
+  // walk the map word by word, holding the position in the block register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= SEARCH_IDLE;
+      position <= 14'd8192;
+      exclusive <= 1'b0;
+      limited <= 1'b0;
+    end else if (start) begin
+      state <= SEARCH_READ;
+      position <= '0;
+      exclusive <= 1'b0;
+      limited <= use_limit;
+    end else begin
+      case (state)
+        SEARCH_IDLE: begin
+          if (advance && !position[13]) begin
+            state <= SEARCH_READ;
+            exclusive <= 1'b1;
+          end
+        end
+
+        SEARCH_READ: begin
+          if (position[13]) begin
+            state <= SEARCH_IDLE;
+          end else if (map_grant) begin
+            state <= SEARCH_WAIT;
+          end
+        end
+
+        SEARCH_WAIT: begin
+          state <= SEARCH_TEST;
+        end
+
+        SEARCH_TEST: begin
+          state <= word_has_good ? SEARCH_IDLE : SEARCH_READ;
+          position <= word_has_good ? {position[13:5], first_good} : {position[13:5] + 9'd1, 5'd0};
+          exclusive <= 1'b0;
+        end
+
+        default: begin
+          state <= SEARCH_IDLE;
+        end
+      endcase
+    end
+  end
+
+  // hold the erase limit
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      erase_limit <= '0;
+    end else if (limit_write) begin
+      erase_limit <= limit_value;
+    end
+  end
+
+endmodule
