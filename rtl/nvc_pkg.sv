@@ -16,6 +16,10 @@ package nvc_pkg;
   localparam int PARITY_BYTES = 20;
   localparam int CODEWORD_BYTES = 532;
   localparam int CODEWORD_BITS = 4256;
+
+  // The pad nibble is masked before the syndromes and never holds an error, so
+  // the Chien search covers only the 4,252 code positions.
+  localparam int SEARCH_BITS = 4252;
   localparam int SECTORS = 16;
   localparam int PAGE_DATA = 8192;
   localparam int MARKER_COLUMN = 8192;
@@ -67,14 +71,20 @@ package nvc_pkg;
   // GF(2^13) power of alpha, for constants
   function automatic logic [GF_M-1:0] gf_alpha_pow(input int exponent);
     logic [GF_M-1:0] value;
+    logic [GF_M-1:0] square;
     int reduced;
     reduced = exponent % 8191;
     if (reduced < 0) begin
       reduced = reduced + 8191;
     end
     value = 13'd1;
-    for (int i = 0; i < reduced; i++) begin
-      value = gf_mul(value, 13'd2);
+    square = 13'd2;
+    while (reduced != 0) begin
+      if (reduced[0]) begin
+        value = gf_mul(value, square);
+      end
+      square = gf_mul(square, square);
+      reduced = reduced >> 1;
     end
     return value;
   endfunction
