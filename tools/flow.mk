@@ -76,3 +76,18 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Top with the partition left a black box, for the early constraint check in CI
+define synthesize_early_top
+	@mkdir -p $(@D)
+	@rm -rf $(@D)/stages
+	cd $(CURDIR) && DESIGN_NAME=tinamou_nvc SYNTH_OUT=$(@D) SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) TECH_LEF=$(TECH_LEF) \
+	  SYNTH_LIBS="$(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_slow).lib" \
+	  SYNTH_LEFS="$(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(TOP_RTL) rtl/nvc_channel.sv" \
+	  SYNTH_BLACKBOXES="nvc_channel" SYNTH_SDC=$(TOP_SDC) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) \
+	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
+	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
+endef
