@@ -21,7 +21,8 @@ SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 CORNERS := slow typ fast
 
-.PHONY: all synth-channel place-channel abstract-channel synth-top place-top ci-flow \
+.PHONY: all synth-channel place-channel abstract-channel synth-top place-top ci-flow ci \
+	model-test unit-test bench early-channel early-top \
 	equiv-channel check-channel check-top lint-rtl clean FORCE
 all: place-top
 
@@ -196,6 +197,39 @@ lint-rtl:
 	verilator --lint-only -Wno-fatal -Wno-lint -Wno-style --top-module nvc_channel \
 	  $(CHANNEL_RTL) $(SRAM_DIR)/verilog/$(SRAM_2P).v \
 	  $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v tb/models/sg13g2_slgcp_1.v
+
+# Top with the partition as a black box, for its early constraint check
+$(BUILD)/synth/early/tinamou_nvc/netlist.v: $(TOP_RTL) rtl/nvc_channel.sv $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_SCRIPT)
+	$(synthesize_early_top)
+
+# Reference model self-test
+model-test:
+	@mkdir -p $(BUILD)/model
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -f model/model.f model/model_selftest.sv \
+	  --top-module model_selftest -Mdir $(BUILD)/model/obj -o model_selftest > $(BUILD)/model/build.log 2>&1 \
+	  || { tail -20 $(BUILD)/model/build.log; exit 1; }
+	$(BUILD)/model/obj/model_selftest +seed=1 > $(BUILD)/model/run.log 2>&1; tail -3 $(BUILD)/model/run.log
+	@grep -q "^MODEL PASS" $(BUILD)/model/run.log
+
+# Chien search and correction at every root count
+unit-test:
+	tests/run_unit.sh
+
+# Testbench on the RTL, by the sign-off command
+bench:
+	signoff run signoff/tinamou_nvc.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# Constraints of each level before routing: the partition as CI places it,
+# the top as synthesized with the partition left a black box
+early-channel:
+	signoff run signoff/nvc_channel.toml --early $(BUILD)/ci/nvc_channel/legalized.def \
+	  --out $(BUILD)/signoff/early_nvc_channel
+early-top: $(BUILD)/synth/early/tinamou_nvc/netlist.v
+	signoff run signoff/tinamou_nvc.toml --early $< --out $(BUILD)/signoff/early_tinamou_nvc
+
+# Everything that continuous integration runs
+ci: model-test unit-test bench ci-flow early-channel early-top
+	@echo "ci: all checks passed"
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/ci \

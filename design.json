@@ -81,7 +81,8 @@
   "model": "model/bch_model_pkg.sv",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "nvc_channel"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

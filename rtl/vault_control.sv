@@ -262,8 +262,12 @@ module vault_control
   logic        maps_settled;
   logic [7:0]  engine_reads;
   logic [7:0]  engine_writes;
+  logic [31:0] length_copy;
   logic [16:0] last_beat_low;
+  logic [19:0] length_high;
+  logic        length_low_set;
   logic [31:0] last_beat;
+  logic [20:0] length_stripes;
 
   // track the power fail level
   always_ff @(posedge clk or negedge rst_n) begin
@@ -341,10 +345,26 @@ module vault_control
   // wait for the maps and the erase limits to settle
   assign maps_settled = engine_idle && limit_pending == '0 && mark_pending == '0;
 
-  // take one from the length in two halves, as the counters add
-  assign last_beat_low = {1'b0, cfg_restore_length[15:0]} + 17'h0FFFF;
-  assign last_beat = {last_beat_low[16] ? cfg_restore_length[31:16] : cfg_restore_length[31:16] - 16'd1,
-                      last_beat_low[15:0]};
+  // Copy the restore length into the core domain and take one from it over three
+  // clocks, because the adders are too long for the path from the register file.
+  // The host's CONTROL write reaches the core several clocks after its length write.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      length_copy <= '0;
+      last_beat_low <= '0;
+      length_high <= '0;
+      length_low_set <= 1'b0;
+      last_beat <= '0;
+      length_stripes <= '0;
+    end else begin
+      length_copy <= cfg_restore_length;
+      last_beat_low <= {1'b0, length_copy[15:0]} + 17'h0FFFF;
+      length_high <= length_copy[31:12];
+      length_low_set <= length_copy[11:0] != '0;
+      last_beat <= {last_beat_low[16] ? length_high[19:4] : length_high[19:4] - 16'd1, last_beat_low[15:0]};
+      length_stripes <= {1'b0, length_high} + 21'(length_low_set);
+    end
+  end
 
   // run the sequences
   always_ff @(posedge clk or negedge rst_n) begin
@@ -439,8 +459,8 @@ module vault_control
             ppb_log2 <= cfg_ppb_log2;
             age <= cfg_age;
             restore_last_beat <= last_beat;
-            length_set <= cfg_restore_length != '0;
-            length_stripes_left <= {1'b0, cfg_restore_length[31:12]} + 21'(cfg_restore_length[11:0] != '0);
+            length_set <= length_copy != '0;
+            length_stripes_left <= length_stripes;
             last_seen <= 1'b0;
             unsummarized <= '0;
           end

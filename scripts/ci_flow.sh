@@ -26,6 +26,7 @@ puts "check: legal placement"
 write_verilog $out/netlist.v
 detailed_placement
 write_db $out/legalized.odb
+write_def $out/legalized.def
 if { [catch { check_placement -verbose -report_file_name $out/placement.rpt } message] } {
   puts "placement: \$message"
 }

@@ -4,9 +4,9 @@ include = "signoff/nvc_channel.limits.toml"
 design = "designs/nvc_channel.json"
 
 [files]
-synth = "build/flow/nvc_channel/results/1_synth.v"
-def = "build/flow/nvc_channel/results/6_final.def"
-gds = "build/flow/nvc_channel/results/6_final.gds"
+synth = "build/synth/nvc_channel/netlist.v"
+def = "build/nvc_channel/final.def"
+gds = "build/flow/nvc_channel/results/ihp-sg13g2/nvc_channel/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -5,9 +5,9 @@ design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
 [files]
-synth = "build/flow/tinamou_nvc/results/1_synth.v"
-def = "build/flow/tinamou_nvc/results/6_final.def"
-gds = "build/flow/tinamou_nvc/results/6_final.gds"
+synth = "build/synth/tinamou_nvc/netlist.v"
+def = "build/tinamou_nvc/final.def"
+gds = "build/flow/tinamou_nvc/results/ihp-sg13g2/tinamou_nvc/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,9 +29,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "nvc_channel"
-lef = "build/views/nvc_channel.lef"
-gds = "build/flow/nvc_channel/results/6_final.gds"
-lib = { slow = "build/views/nvc_channel_slow_1p08V_125C.lib", typical = "build/views/nvc_channel_typ_1p20V_25C.lib", fast = "build/views/nvc_channel_fast_1p32V_m40C.lib" }
+lef = "build/nvc_channel/views/nvc_channel.lef"
+gds = "build/flow/nvc_channel/results/ihp-sg13g2/nvc_channel/base/6_final.gds"
+lib = { slow = "build/nvc_channel/views/nvc_channel_slow.lib", typical = "build/nvc_channel/views/nvc_channel_typ.lib", fast = "build/nvc_channel/views/nvc_channel_fast.lib" }
 
 [[crossing]]
 scheme = "synchroniser"
