@@ -118,8 +118,9 @@ and each stays marked as planned until its result is recorded.
      - minor
      - At 5, 6 or 7 roots the Chien search resolves a fraction of a byte a
        clock, which the correction unit cannot take byte by byte.
-     - ceil(4,256 / ``CHIEN_ROOTS``) clocks a sector and a bit-to-byte
-       realignment stage.
+     - ceil(4,252 / ``CHIEN_ROOTS``) clocks a sector (the 4 pad positions
+       hold no error and are not searched) and a bit-to-byte realignment
+       stage.
      - unit test of the Chien search and correction at each value from 4 to 8
        roots (planned)
    * - R12

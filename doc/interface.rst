@@ -150,7 +150,7 @@ Offset  Name             Access  Reset        Domain  Fields
 0x00    ID               RO      0x4E56_0100          identity
 0x04    CAPABILITY       RO      0x0000_C248          [3:0] ``CHIEN_ROOTS``, [7:4] channels (4), [11:8] dies per channel (2), [19:12] t (12)
 0x08    CONTROL          WO      reads 0              [0] SCAN, [1] ARM, [2] RESTORE, [3] ABORT
-0x0C    STATUS           RO      0x0000_0020  core    [2:0] state, [3] armed, [4] busy, [5] core in reset
+0x0C    STATUS           RO      0x0000_0020  core    [2:0] state, [3] armed, [4] busy, [5] core in reset, [6] solver overrun
 0x10    IRQ_STATUS       RW1C    0            axil    [8:0] events, see Interrupt
 0x14    IRQ_ENABLE       RW      0            axil    [8:0] enables, bits as IRQ_STATUS
 0x18    GEOMETRY         RW      0x7          axil    [2:0] PPB_LOG2, pages per block as log2
@@ -195,7 +195,10 @@ STATUS
   sequence until every command of that sequence has been answered. Armed is 1
   while any die's erase limit is above 0. Busy is 1 while the state is not idle
   or the boot reset of the dies runs. Core in reset is 1 while ``rst_n`` holds
-  the core in reset.
+  the core in reset. Solver overrun is 1 once a syndrome set of any channel has
+  reached the solver while the set before it still waited there, so that the
+  waiting set was lost. It stays 1 until ``rst_n`` resets the core. The solver
+  budget in the specification keeps it at 0 in normal operation.
 
 GEOMETRY
   PPB_LOG2 takes 2 to 7 (4 to 128 pages per block). A write of 0 or 1 stores 2.
@@ -292,7 +295,7 @@ Port                  Dir  Width  Description
 ``rd_data``           out  8      restore byte
 ``rd_record``         out  1      1 on the 21 record bytes that open each page
 ``rd_sector_end``     out  1      1 on the last data byte of each sector
-``rd_uncorrectable``  out  1      with ``rd_sector_end``, the sector was not corrected
+``rd_uncorrectable``  out  1      with ``rd_sector_end``, the sector could not be corrected
 ``rd_corrected``      out  4      with ``rd_sector_end``, bits corrected in the sector (0 to 12)
 ``rd_ready``          in   1      ready with slack
 ``syn_valid``         out  1      syndrome beat valid, 6 beats in a row per sector

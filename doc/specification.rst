@@ -42,7 +42,7 @@ Instance               Module               Job
 ``u_datapath``         ``onfi_datapath``    one byte a clock to and from the PHY, DQ and DQS enables, read request pacing
 ``u_encoder``          ``bch_encoder``      8-bit parallel encoder, 156 parity bits per sector
 ``u_syndrome``         ``bch_syndrome``     the 12 odd syndromes, one byte a clock
-``u_chien``            ``bch_chien``        ``CHIEN_ROOTS`` positions a clock over all 4,256 frame bits, with a locator holding register
+``u_chien``            ``bch_chien``        ``CHIEN_ROOTS`` positions a clock over the 4,252 code bits, with a locator holding register
 ``u_correct``          ``bch_correct``      restore buffer control, bit-to-byte realignment, correction, corrected-bit count and uncorrectable flag
 ``u_control``          ``channel_control``  command queue, responses, syndrome and locator beats
 ``u_restore_buffer``   ``sram_2p_256x32``   restored data bytes waiting for their error locations
@@ -268,22 +268,32 @@ inversionless binary form of Berlekamp-Massey, with k a signed count::
 One solver step (a GF(2^13) multiply summed into its register) takes one clock,
 and an iteration takes two steps. lambda_0 can be any nonzero value, because only
 the roots are used. Frame bit i is in error when
-``lambda(alpha^-(4255 - i)) = 0``. The Chien search tests all 4,256 positions in
-stream order, and roots in the parity and pad are counted too. A sector is
+``lambda(alpha^-(4255 - i)) = 0``. The Chien search tests the 4,252 code
+positions (i from 0 to 4,251) in stream order, and roots in the parity are
+counted too. The 4 pad positions are not searched, because the pad is masked to 0
+before the syndromes and so never holds an error. A root there would belong to a
+wrong locator, and leaving it out of the count flags such a sector. A sector is
 uncorrectable when the root count differs from the degree of lambda (its highest
 nonzero coefficient). The correction unit flips data bits (i below 4,096) that
-are in error and leaves the parity alone. An uncorrectable sector is passed on
-uncorrected and flagged before its last data byte leaves.
+are in error and leaves the parity alone. A sector is flagged uncorrectable with
+its last data byte. Its earlier bytes have already left by then, with any bits
+flipped at the roots that the search had found, so the data of a flagged sector
+is not the data as read and must be treated as lost. Holding a whole sector
+until its search ends would need 1,179 bytes of buffer, more than the 1,024 of
+the restore buffer.
 
 Chien roots per clock
 ~~~~~~~~~~~~~~~~~~~~~
 
 ``CHIEN_ROOTS`` in ``nvc_pkg`` sets how many positions the Chien search tests a
 clock, and so most of the partition's size. It is planned at 8 and may be set
-from 4 to 8. Its value is 8, to be confirmed by the first synthesis, which keeps
-the value whose partition comes nearest 14,000 cells. A search takes
-``ceil(4,256 / CHIEN_ROOTS)`` clocks, and the channel paces its reads to match, so
-the restore rate of a channel scales with it. At 5, 6 and 7 a clock's group of
+from 4 to 8. The first synthesis of the partition gave these cell counts (run
+record "First synthesis and the Chien root count"): 13,135 at 4, 13,713 at 5,
+14,194 at 6, 14,691 at 7 and 15,032 at 8. The value is therefore 6, the count
+nearest 14,000. A search takes ``ceil(4,252 / CHIEN_ROOTS)`` clocks, and the
+channel paces its reads to match, so the restore rate of a channel scales with
+it. Searching the 4,256 frame positions would take 710 clocks at 6 roots, which
+is 532.5 clocks scaled to 8 roots and so over the 532 that a codeword may take. At 5, 6 and 7 a clock's group of
 positions does not end on a byte, and the correction unit realigns the groups to
 bytes.
 
@@ -292,9 +302,9 @@ CHIEN_ROOTS  Clocks a sector  Restore bytes a clock  Restore MB/s a channel
 ===========  ===============  =====================  ======================
 8            532              1.000                  133.3
 7            608              0.875                  116.7
-6            710              0.749                  99.9
-5            852              0.624                  83.3
-4            1,064            0.500                  66.7
+6            709              0.750                  100.0
+5            851              0.625                  83.4
+4            1,063            0.500                  66.7
 ===========  ===============  =====================  ======================
 
 MB is 10^6 bytes here and below, and the rates count every byte of the
@@ -393,6 +403,11 @@ its good blocks in map order from block 0, without an erase limit. You must set
 GEOMETRY as it was for the dump and AGE to the dump's AGE. A restore clears
 RESTORE_BEATS, CORRECTED_BITS, UNCORRECTABLE and UNCONFIRMED at its start.
 
+Two stripes are kept in flight, one on each die. The READ of stripe k+1 goes out
+right after the READ of stripe k, so the page read of one die overlaps the
+transfer from the other, and a channel keeps one byte a clock. The READ of stripe
+k+2 waits until the records of stripe k have been voted on every channel.
+
 The field area of each page is read first, and a page is confirmed before its
 data is streamed. The gatherer takes the bitwise majority of the three copies and
 compares it with the expected record: the stripe's LBN, the AGE register and a
@@ -418,10 +433,16 @@ The restore ends at the first of these:
 
 ``tlast`` marks the last beat sent. With RESTORE_LEN at 0 the last stripe is sent
 whole, padding included. To restore the exact length, you set RESTORE_LEN to the
-image length in beats, which DUMP_BEATS gave after the dump. Bytes that the
-channels deliver after the end are dropped, and the counters cover only what was
-sent. A sector counts when its last data byte is sent, and a page counts when any
-of its bytes is sent.
+image length in beats, which DUMP_BEATS gave after the dump.
+
+No READ is issued after the restore knows its end, and none beyond the stripes
+that RESTORE_LEN covers. The stripe after the one flagged 0xF8 has usually been
+read by the time the flag is seen, so one stripe beyond the end may be read. Its
+pages are drained and dropped, ``m_axis`` stays idle after ``tlast``, and IRQ bit
+3 (restore done) is set only once they have been drained. Bytes that the channels
+deliver after the end are dropped, and the counters cover only what was sent. A
+sector counts when its last data byte is sent, and a page counts when any of its
+bytes is sent.
 
 ABORT and power_fail
 ~~~~~~~~~~~~~~~~~~~~

@@ -17,11 +17,12 @@ module block_allocator (
   input  logic [31:0] map_rdata
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SEARCH_IDLE,
     SEARCH_READ,
     SEARCH_WAIT,
-    SEARCH_TEST
+    SEARCH_TEST,
+    SEARCH_STEP
   } search_state_t;
 
   search_state_t state;
@@ -97,9 +98,15 @@ module block_allocator (
         end
 
         SEARCH_TEST: begin
-          state <= word_has_good ? SEARCH_IDLE : SEARCH_READ;
-          position <= word_has_good ? {position[13:5], first_good} : {position[13:5] + 9'd1, 5'd0};
+          state <= word_has_good ? SEARCH_IDLE : SEARCH_STEP;
+          position[4:0] <= word_has_good ? first_good : 5'd0;
           exclusive <= 1'b0;
+        end
+
+        // The next word is taken in a clock of its own, to keep its increment off the test.
+        SEARCH_STEP: begin
+          state <= SEARCH_READ;
+          position[13:5] <= position[13:5] + 9'd1;
         end
 
         default: begin

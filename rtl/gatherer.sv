@@ -41,20 +41,29 @@ module gatherer
   localparam int PAIR_BITS = 17;
   localparam int BEATS_PER_STRIPE = PAGE_DATA / 2;
 
-  // add in two halves, the upper one chosen by the carry, to keep the carry chain short
-  function automatic logic [31:0] split_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [16:0] low;
-    logic [15:0] high_next;
-    low = {1'b0, value[15:0]} + {1'b0, addend};
-    high_next = value[31:16] + 16'd1;
-    return {low[16] ? high_next : value[31:16], low[15:0]};
+  // add in digits, 6 bits that take the addend and then 8 bits each, an upper digit incremented when
+  // the carry reaches it, to keep the carry chain short
+  function automatic logic [32:0] digit_add(input logic [31:0] value, input logic [5:0] addend);
+    logic [6:0]  low;
+    logic [31:0] sum;
+    logic        carry;
+    low = {1'b0, value[5:0]} + {1'b0, addend};
+    sum[5:0] = low[5:0];
+    carry = low[6];
+    for (int k = 0; k < 3; k++) begin
+      sum[6 + 8*k +: 8] = carry ? value[6 + 8*k +: 8] + 8'd1 : value[6 + 8*k +: 8];
+      carry = carry && value[6 + 8*k +: 8] == '1;
+    end
+    sum[31:30] = carry ? value[31:30] + 2'd1 : value[31:30];
+    carry = carry && value[31:30] == '1;
+    return {carry, sum};
   endfunction
 
   // add and stop at the largest count
-  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [31:0] sum;
-    sum = split_add(value, addend);
-    return (value[31:16] == '1 && sum[31:16] == '0) ? '1 : sum;
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [5:0] addend);
+    logic [32:0] total;
+    total = digit_add(value, addend);
+    return total[32] ? '1 : total[31:0];
   endfunction
 
   // count the bits set in a byte
@@ -80,9 +89,9 @@ module gatherer
   logic [CHANNELS-1:0]  summary_ready;
 
   typedef struct packed {
-    logic [5:0] corrected;
-    logic [2:0] uncorrectable;
-    logic [2:0] unconfirmed;
+    logic [4*CHANNELS-1:0] corrected;
+    logic [CHANNELS-1:0]   uncorrectable;
+    logic [2:0]            unconfirmed;
   } beat_count_t;
 
   // restore state
@@ -98,6 +107,7 @@ module gatherer
   logic        stripe_parity;
   logic [11:0] beat_in_stripe;
   logic [31:0] beat_index;
+  logic [31:0] beat_index_next;
   logic        stripe_open;
   logic        stripe_done;
   logic        fire;
@@ -115,6 +125,10 @@ module gatherer
   beat_count_t skid_count;
   logic        offered;
   beat_count_t offered_count;
+  logic        counted;
+  logic [5:0]  counted_corrected;
+  logic [2:0]  counted_uncorrectable;
+  logic [2:0]  counted_unconfirmed;
 
   for (genvar c = 0; c < CHANNELS; c++) begin : g_lane
     logic        record_byte;
@@ -459,6 +473,7 @@ module gatherer
     end
   end
 
+  assign beat_index_next = 32'(digit_add(beat_index, 6'd1));
   assign length_end = restore_length_set && beat_index == restore_last_beat;
   assign stripe_end = beat_in_stripe == 12'(BEATS_PER_STRIPE - 1)
                    && (end_flag[stripe_parity] || (issue_done && issued_ahead == 3'd1));
@@ -487,7 +502,7 @@ module gatherer
         output_enabled <= 1'b0;
       end
       if (fire) begin
-        beat_index <= split_add(beat_index, 16'd1);
+        beat_index <= beat_index_next;
         beat_in_stripe <= beat_in_stripe + 12'd1;
       end
       if (stripe_done) begin
@@ -496,22 +511,19 @@ module gatherer
     end
   end
 
-  // collect what each beat adds to the counters
+  // collect what each beat adds to the counters, lane by lane
   // A sector counts with the beat that holds its last byte, and a page with the first beat of its stripe.
   always_comb begin
-    beat_count.corrected = '0;
-    beat_count.uncorrectable = '0;
     beat_count.unconfirmed = (beat_in_stripe == '0) ? stripe_missing[stripe_parity] : '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      if (head[c][16]) begin
-        beat_count.corrected = beat_count.corrected + {2'b00, head_corrected[c]};
-        beat_count.uncorrectable = beat_count.uncorrectable + {2'b00, head_uncorrectable[c]};
-      end
+      beat_count.corrected[4*c +: 4] = head[c][16] ? head_corrected[c] : 4'd0;
+      beat_count.uncorrectable[c] = head[c][16] && head_uncorrectable[c];
     end
   end
 
   // hold beats for the stream, with a skid register behind the output
-  // ABORT drops the skid beat, because no beat may be offered after it.
+  // ABORT drops the skid beat, because no beat may be offered after it. The skid register takes every
+  // beat that fires, which keeps m_axis_tready off its enable.
   assign output_taken = m_axis_tready || !m_axis_tvalid;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -546,13 +558,40 @@ module gatherer
       m_axis_tdata <= skid_valid ? skid_data : beat_data;
       offered_count <= skid_valid ? skid_count : beat_count;
     end
-    if (fire && !output_taken) begin
+    if (fire) begin
       skid_data <= beat_data;
       skid_count <= beat_count;
     end
   end
 
-  // count what was offered, one clock later
+  // sum the lanes of what was offered
+  logic [5:0] offered_corrected;
+  logic [2:0] offered_uncorrectable;
+
+  always_comb begin
+    offered_corrected = '0;
+    offered_uncorrectable = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      offered_corrected = offered_corrected + 6'(offered_count.corrected[4*c +: 4]);
+      offered_uncorrectable = offered_uncorrectable + 3'(offered_count.uncorrectable[c]);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted <= 1'b0;
+      counted_corrected <= '0;
+      counted_uncorrectable <= '0;
+      counted_unconfirmed <= '0;
+    end else begin
+      counted <= offered && !restore_start;
+      counted_corrected <= offered_corrected;
+      counted_uncorrectable <= offered_uncorrectable;
+      counted_unconfirmed <= offered_count.unconfirmed;
+    end
+  end
+
+  // count what was offered, two clocks later
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restore_beats <= '0;
@@ -569,33 +608,32 @@ module gatherer
       uncorrectable_event <= 1'b0;
       unconfirmed_event <= 1'b0;
     end else begin
-      uncorrectable_event <= offered && offered_count.uncorrectable != '0;
-      unconfirmed_event <= offered && offered_count.unconfirmed != '0;
-      if (offered) begin
-        restore_beats <= saturating_add(restore_beats, 16'd1);
-        corrected_bits <= saturating_add(corrected_bits, {10'd0, offered_count.corrected});
-        uncorrectable_sectors <= saturating_add(uncorrectable_sectors, {13'd0, offered_count.uncorrectable});
-        unconfirmed_pages <= saturating_add(unconfirmed_pages, {13'd0, offered_count.unconfirmed});
+      uncorrectable_event <= counted && counted_uncorrectable != '0;
+      unconfirmed_event <= counted && counted_unconfirmed != '0;
+      if (counted) begin
+        restore_beats <= saturating_add(restore_beats, 6'd1);
+        corrected_bits <= saturating_add(corrected_bits, counted_corrected);
+        uncorrectable_sectors <= saturating_add(uncorrectable_sectors, {3'd0, counted_uncorrectable});
+        unconfirmed_pages <= saturating_add(unconfirmed_pages, {3'd0, counted_unconfirmed});
       end
     end
   end
 
   assign idle = in_page == '0 && fifo_present == '0 && !m_axis_tvalid && !skid_valid;
 
-  // track the largest restore-buffer fill of any channel, two pairs first
+  // track the largest restore-buffer fill of any channel, two pairs first, a clock for each step
   logic [9:0] larger_low;
   logic [9:0] larger_high;
-  logic [9:0] largest;
-
-  assign larger_low = (fill_peak[9:0] > fill_peak[19:10]) ? fill_peak[9:0] : fill_peak[19:10];
-  assign larger_high = (fill_peak[29:20] > fill_peak[39:30]) ? fill_peak[29:20] : fill_peak[39:30];
-  assign largest = (larger_low > larger_high) ? larger_low : larger_high;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      larger_low <= '0;
+      larger_high <= '0;
       fill_peak_max <= '0;
     end else begin
-      fill_peak_max <= largest;
+      larger_low <= (fill_peak[9:0] > fill_peak[19:10]) ? fill_peak[9:0] : fill_peak[19:10];
+      larger_high <= (fill_peak[29:20] > fill_peak[39:30]) ? fill_peak[29:20] : fill_peak[39:30];
+      fill_peak_max <= (larger_low > larger_high) ? larger_low : larger_high;
     end
   end
 

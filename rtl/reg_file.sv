@@ -48,6 +48,7 @@ module reg_file
   input  logic [2:0]   state_code,
   input  logic         armed,
   input  logic         busy,
+  input  logic [3:0]   solver_overrun,
   input  logic [31:0]  dump_beats,
   input  logic [31:0]  restore_beats,
   input  logic [31:0]  corrected_bits,
@@ -439,7 +440,7 @@ module reg_file
     case (read_register)
       REG_ID: read_value = ID_VALUE;
       REG_CAPABILITY: read_value = CAPABILITY_VALUE;
-      REG_STATUS: read_value = {26'd0, !core_up_axil, busy && core_up_axil, armed, state_code};
+      REG_STATUS: read_value = {25'd0, solver_overrun != '0, !core_up_axil, busy && core_up_axil, armed, state_code};
       REG_IRQ_STATUS: read_value = {23'd0, irq_status};
       REG_IRQ_ENABLE: read_value = {23'd0, irq_enable};
       REG_GEOMETRY: read_value = {29'd0, ppb_log2};

@@ -27,20 +27,23 @@ module striper
   localparam int DEPTH = 2;
   localparam int BEATS_PER_STRIPE = PAGE_DATA / 2;
 
-  // add in two halves, the upper one chosen by the carry, to keep the carry chain short
-  function automatic logic [31:0] split_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [16:0] low;
-    logic [15:0] high_next;
-    low = {1'b0, value[15:0]} + {1'b0, addend};
-    high_next = value[31:16] + 16'd1;
-    return {low[16] ? high_next : value[31:16], low[15:0]};
+  // count up in 8-bit digits, each upper one incremented when all below are full, and stop at the largest count
+  function automatic logic [31:0] saturating_increment(input logic [31:0] value);
+    logic [31:0] sum;
+    logic        carry;
+    carry = 1'b1;
+    for (int k = 0; k < 4; k++) begin
+      sum[8*k +: 8] = carry ? value[8*k +: 8] + 8'd1 : value[8*k +: 8];
+      carry = carry && value[8*k +: 8] == '1;
+    end
+    return carry ? '1 : sum;
   endfunction
 
-  // add and stop at the largest count
-  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [31:0] sum;
-    sum = split_add(value, addend);
-    return (value[31:16] == '1 && sum[31:16] == '0) ? '1 : sum;
+  // step the stripe index in 11-bit halves, the upper one incremented when the lower is full
+  function automatic logic [21:0] next_index(input logic [21:0] value);
+    logic [10:0] high;
+    high = (value[10:0] == '1) ? value[21:11] + 11'd1 : value[21:11];
+    return {high, value[10:0] + 11'd1};
   endfunction
 
   typedef enum logic [2:0] {
@@ -86,6 +89,7 @@ module striper
   logic [7:0]  record_byte;
   logic        lanes_ready;
   logic        send;
+  logic        stripe_started;
 
   // register the stream inputs
   always_ff @(posedge clk or negedge rst_n) begin
@@ -264,7 +268,7 @@ module striper
                   vault_full <= 1'b1;
                 end else begin
                   state <= STRIPE_REQUEST;
-                  stripe_index <= stripe_index + 22'd1;
+                  stripe_index <= next_index(stripe_index);
                 end
               end
             end else begin
@@ -287,20 +291,23 @@ module striper
     end
   end
 
-  // count beats taken and stripes written
+  // count beats taken and stripes written, each stripe a clock after its grant
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dump_beats <= '0;
       stripes <= '0;
+      stripe_started <= 1'b0;
     end else if (dump_start) begin
       dump_beats <= '0;
       stripes <= '0;
+      stripe_started <= 1'b0;
     end else begin
+      stripe_started <= stripe_grant && state == STRIPE_REQUEST;
       if (push) begin
-        dump_beats <= saturating_add(dump_beats, 16'd1);
+        dump_beats <= saturating_increment(dump_beats);
       end
-      if (stripe_grant && state == STRIPE_REQUEST) begin
-        stripes <= saturating_add(stripes, 16'd1);
+      if (stripe_started) begin
+        stripes <= saturating_increment(stripes);
       end
     end
   end

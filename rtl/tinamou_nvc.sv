@@ -230,6 +230,7 @@ module tinamou_nvc
   logic         result_valid;
   logic [25:0]  result_data;
   logic [1:0]   result_channel;
+  logic [3:0]   solver_overrun;
 
   // register file
   logic         host_request;
@@ -621,7 +622,7 @@ module tinamou_nvc
     .loc_valid(loc_valid),
     .loc_data(loc_data),
     .solve_busy(),
-    .overrun(),
+    .overrun(solver_overrun),
     .solve_valid(solve_valid),
     .solve_data(solve_data),
     .solve_channel(solve_channel),
@@ -1049,6 +1050,7 @@ module tinamou_nvc
     .state_code(state_code),
     .armed(armed),
     .busy(busy),
+    .solver_overrun(solver_overrun),
     .dump_beats(dump_beats),
     .restore_beats(restore_beats),
     .corrected_bits(corrected_bits),

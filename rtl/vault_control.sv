@@ -94,20 +94,41 @@ module vault_control
   localparam logic [1:0] HOST_CONTROL = 2'd0;
   localparam logic [1:0] HOST_MAP_READ = 2'd1;
 
-  // add in two halves, the upper one chosen by the carry, to keep the carry chain short
-  function automatic logic [31:0] split_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [16:0] low;
-    logic [15:0] high_next;
-    low = {1'b0, value[15:0]} + {1'b0, addend};
-    high_next = value[31:16] + 16'd1;
-    return {low[16] ? high_next : value[31:16], low[15:0]};
+  // add in digits, 6 bits that take the addend and then 8 bits each, an upper digit incremented when
+  // the carry reaches it, to keep the carry chain short
+  function automatic logic [32:0] digit_add(input logic [31:0] value, input logic [5:0] addend);
+    logic [6:0]  low;
+    logic [31:0] sum;
+    logic        carry;
+    low = {1'b0, value[5:0]} + {1'b0, addend};
+    sum[5:0] = low[5:0];
+    carry = low[6];
+    for (int k = 0; k < 3; k++) begin
+      sum[6 + 8*k +: 8] = carry ? value[6 + 8*k +: 8] + 8'd1 : value[6 + 8*k +: 8];
+      carry = carry && value[6 + 8*k +: 8] == '1;
+    end
+    sum[31:30] = carry ? value[31:30] + 2'd1 : value[31:30];
+    carry = carry && value[31:30] == '1;
+    return {carry, sum};
   endfunction
 
   // add and stop at the largest count
-  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [15:0] addend);
-    logic [31:0] sum;
-    sum = split_add(value, addend);
-    return (value[31:16] == '1 && sum[31:16] == '0) ? '1 : sum;
+  function automatic logic [31:0] saturating_add(input logic [31:0] value, input logic [5:0] addend);
+    logic [32:0] total;
+    total = digit_add(value, addend);
+    return total[32] ? '1 : total[31:0];
+  endfunction
+
+  // take one away in 7-bit digits, each upper one decremented when all below are 0
+  function automatic logic [20:0] count_down(input logic [20:0] value);
+    logic [20:0] result;
+    logic        borrow;
+    borrow = 1'b1;
+    for (int k = 0; k < 3; k++) begin
+      result[7*k +: 7] = borrow ? value[7*k +: 7] - 7'd1 : value[7*k +: 7];
+      borrow = borrow && value[7*k +: 7] == '0;
+    end
+    return result;
   endfunction
 
   typedef enum logic [4:0] {
@@ -168,6 +189,8 @@ module vault_control
   logic        last_seen;
   logic        length_set;
   logic [20:0] length_stripes_left;
+  logic        length_reached;
+  logic        issue_seen;
   logic        stop;
   logic        dump_after;
   logic        striper_finished;
@@ -227,7 +250,9 @@ module vault_control
 
   // per-die arm and map state
   die_state_t  die_state [DIES_TOTAL];
-  logic [12:0] erased [DIES_TOTAL];
+  logic [12:0] erase_left [DIES_TOTAL];
+  logic [12:0] erase_less [DIES_TOTAL];
+  logic [7:0]  erase_last;
   logic [7:0]  die_rsp;
   logic [7:0]  erase_rsp;
   logic [7:0]  erase_ok;
@@ -263,6 +288,7 @@ module vault_control
   logic [7:0]  engine_reads;
   logic [7:0]  engine_writes;
   logic [31:0] length_copy;
+  logic [31:0] age_next;
   logic [16:0] last_beat_low;
   logic [19:0] length_high;
   logic        length_low_set;
@@ -338,9 +364,15 @@ module vault_control
   assign prepare_step = next_needs_block && !advanced;
   assign dump_decide = state == MAIN_DUMP_PREPARE && !striper_finished && !prepare_step && allocators_ready
                     && stripe_request;
-  assign restore_end = stop || last_seen || (length_set && length_stripes_left == '0);
+  // Keep two stripes in flight, one on each die, so that the page read of the next stripe overlaps
+  // the transfer of the one before. The gatherer holds one record result per stripe parity, so a third
+  // stripe waits until the oldest has been summarized.
+  assign restore_end = stop || last_seen || (length_set && length_reached);
   assign restore_decide = state == MAIN_RESTORE_PREPARE && !restore_end && !prepare_step && allocators_ready
-                       && unsummarized == '0;
+                       && unsummarized != 2'd2 && !issue_seen;
+
+  // count the dumps on
+  assign age_next = 32'(digit_add(age, 6'd1));
 
   // wait for the maps and the erase limits to settle
   assign maps_settled = engine_idle && limit_pending == '0 && mark_pending == '0;
@@ -385,6 +417,8 @@ module vault_control
       last_seen <= 1'b0;
       length_set <= 1'b0;
       length_stripes_left <= '0;
+      length_reached <= 1'b0;
+      issue_seen <= 1'b0;
       stop <= 1'b0;
       dump_after <= 1'b0;
       striper_finished <= 1'b0;
@@ -406,8 +440,11 @@ module vault_control
         last_seen <= 1'b1;
       end
       unsummarized <= unsummarized + 2'(stripe_issued) - 2'(summary_valid && unsummarized != '0);
-      if (stripe_issued && length_stripes_left != '0) begin
-        length_stripes_left <= length_stripes_left - 21'd1;
+      // Count the stripe a clock after its issue, and decide the next one only once the count is in.
+      issue_seen <= stripe_issued;
+      if (issue_seen && length_set) begin
+        length_stripes_left <= count_down(length_stripes_left);
+        length_reached <= length_stripes_left == 21'd1;
       end
       if (prepare_step && (state == MAIN_DUMP_PREPARE || state == MAIN_RESTORE_PREPARE) && allocators_ready) begin
         advanced <= 1'b1;
@@ -461,6 +498,7 @@ module vault_control
             restore_last_beat <= last_beat;
             length_set <= length_copy != '0;
             length_stripes_left <= length_stripes;
+            length_reached <= 1'b0;
             last_seen <= 1'b0;
             unsummarized <= '0;
           end
@@ -529,7 +567,7 @@ module vault_control
         MAIN_DUMP_FINISH: begin
           if (striper_finished && channels_quiet && maps_settled) begin
             state <= MAIN_IDLE;
-            age <= split_add(age, 16'd1);
+            age <= age_next;
           end
         end
 
@@ -549,7 +587,7 @@ module vault_control
         end
 
         MAIN_RESTORE_ISSUE: begin
-          if (stop) begin
+          if (stop || last_seen) begin
             state <= MAIN_RESTORE_FINISH;
           end else if (lock_issue) begin
             state <= MAIN_RESTORE_PREPARE;
@@ -593,10 +631,21 @@ module vault_control
   assign stripe_grant = state == MAIN_DUMP_ISSUE && lock_issue;
   assign stripe_grant_final = final_stripe;
   assign stripe_drain = dump_decide && !stripe_available;
-  assign restore_start = state == MAIN_RESTORE_START;
-  assign restore_abort = stop_now && in_restore;
   assign stripe_issued = state == MAIN_RESTORE_ISSUE && lock_issue;
   assign issue_done = state == MAIN_RESTORE_FINISH;
+
+  // Start and abort are registered, because they are decoded from the host's CONTROL write, which comes
+  // from the AXI4-Lite clock domain, and fan out over the gatherer. The start is high in the state
+  // MAIN_RESTORE_START, and the abort a clock after the request.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restore_start <= 1'b0;
+      restore_abort <= 1'b0;
+    end else begin
+      restore_start <= host_start_restore && !start_dump;
+      restore_abort <= stop_now && in_restore;
+    end
+  end
 
   // walk the allocators
   always_comb begin
@@ -611,7 +660,7 @@ module vault_control
       end
     end
     for (int d = 0; d < DIES_TOTAL; d++) begin
-      if (die_state[d] == DIE_WAIT && erase_rsp[d] && !stop && erased[d] + 13'(erase_ok[d]) != arm_blocks) begin
+      if (die_state[d] == DIE_WAIT && erase_rsp[d] && !stop && !(erase_ok[d] && erase_last[d])) begin
         alloc_advance[d] = 1'b1;
       end
     end
@@ -667,7 +716,7 @@ module vault_control
         lock_final = final_stripe;
       end
       MAIN_RESTORE_ISSUE: begin
-        lock_want = !stop;
+        lock_want = !stop && !last_seen;
         lock_op = OP_READ;
         lock_die = stripe_die;
         lock_page = page;
@@ -739,18 +788,32 @@ module vault_control
       end
     end else begin
       for (int c = 0; c < CHANNELS; c++) begin
+        logic command_closed;
         logic program_sent;
+        logic program_closed;
+        command_closed = closing[c] && outstanding[c] != '0;
         program_sent = cmd_valid[c] && cmd_op[3*c +: 3] == OP_PROGRAM;
-        outstanding[c] <= outstanding[c] + 8'(cmd_valid[c]) - 8'(closing[c] && outstanding[c] != '0);
-        programs_open[c] <= programs_open[c] + 4'(program_sent) - 4'(program_closing[c] && programs_open[c] != '0);
+        program_closed = program_closing[c] && programs_open[c] != '0;
+        if (cmd_valid[c] && !command_closed) begin
+          outstanding[c] <= outstanding[c] + 8'd1;
+        end else if (command_closed && !cmd_valid[c]) begin
+          outstanding[c] <= outstanding[c] - 8'd1;
+        end
+        if (program_sent && !program_closed) begin
+          programs_open[c] <= programs_open[c] + 4'd1;
+        end else if (program_closed && !program_sent) begin
+          programs_open[c] <= programs_open[c] - 4'd1;
+        end
       end
     end
   end
 
+  // A state that waits for quiet channels issues no command of its own, and a mark-bad that goes out
+  // meanwhile keeps the maps unsettled, so the open counts alone tell.
   always_comb begin
     channels_quiet = 1'b1;
     for (int c = 0; c < CHANNELS; c++) begin
-      channels_quiet = channels_quiet && outstanding[c] == '0 && !cmd_valid[c];
+      channels_quiet = channels_quiet && outstanding[c] == '0;
     end
   end
 
@@ -774,14 +837,18 @@ module vault_control
   end
 
   // erase good blocks die by die while arming
+  // Count the erases still wanted down from ARM_BLOCKS, so that a response needs only a compare with 1.
   for (genvar d = 0; d < DIES_TOTAL; d++) begin : g_die
+    assign erase_less[d] = erase_left[d] - 13'd1;
+    assign erase_last[d] = erase_left[d] == 13'd1;
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         die_state[d] <= DIE_IDLE;
-        erased[d] <= '0;
+        erase_left[d] <= '0;
       end else if (state == MAIN_ARM_START) begin
         die_state[d] <= (arm_blocks == '0) ? DIE_DONE : DIE_SEARCH;
-        erased[d] <= '0;
+        erase_left[d] <= arm_blocks;
       end else if (!in_arm) begin
         die_state[d] <= DIE_IDLE;
       end else begin
@@ -804,7 +871,7 @@ module vault_control
 
           DIE_WAIT: begin
             if (erase_rsp[d]) begin
-              erased[d] <= erased[d] + 13'(erase_ok[d]);
+              erase_left[d] <= erase_ok[d] ? erase_less[d] : erase_left[d];
               die_state[d] <= alloc_advance[d] ? DIE_SEARCH : DIE_DONE;
             end
           end
@@ -936,7 +1003,6 @@ module vault_control
       host_map_busy <= 1'b0;
       host_done <= 1'b0;
       host_error <= 1'b0;
-      host_rdata <= '0;
     end else begin
       host_done <= 1'b0;
       if (host_control) begin
@@ -951,13 +1017,22 @@ module vault_control
         host_map_busy <= 1'b0;
         host_done <= 1'b1;
         host_error <= 1'b0;
-        host_rdata <= engine_old;
       end
+    end
+  end
+
+  // The register file sends no request while it waits for a map access, so the word is taken alone.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rdata <= '0;
+    end else if (host_map_busy && engine_state == MAP_WRITE) begin
+      host_rdata <= engine_old;
     end
   end
 
   // count program failures and keep the last one
   logic [2:0]  failures;
+  logic [2:0]  failures_seen;
   logic [31:0] failure_record;
 
   always_comb begin
@@ -971,19 +1046,25 @@ module vault_control
     end
   end
 
+  // The count is added a clock after the responses, to keep the adder off the response path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       program_fails <= '0;
+      failures_seen <= '0;
       last_fail <= '0;
       program_fail_event <= 1'b0;
     end else if (state == MAIN_DUMP_START) begin
       program_fails <= '0;
+      failures_seen <= '0;
       last_fail <= '0;
       program_fail_event <= 1'b0;
     end else begin
       last_fail <= failure_record;
       program_fail_event <= failures != '0;
-      program_fails <= saturating_add(program_fails, {13'd0, failures});
+      failures_seen <= failures;
+      if (failures_seen != '0) begin
+        program_fails <= saturating_add(program_fails, {3'd0, failures_seen});
+      end
     end
   end
 
