@@ -2,7 +2,7 @@
 package nvc_pkg;
 
   // Chien search positions per clock (4 to 8)
-  localparam int CHIEN_ROOTS = 8;
+  localparam int CHIEN_ROOTS = 6;
 
   // BCH code over GF(2^13)
   localparam int GF_M = 13;

@@ -46,7 +46,7 @@ module onfi_datapath
 
   // columns of the page pass
   localparam int PAGE_READ_COLUMNS = RECORD_COLUMN;
-  localparam int CHIEN_CLOCKS = (CODEWORD_BITS + CHIEN_ROOTS - 1) / CHIEN_ROOTS;
+  localparam int CHIEN_CLOCKS = (SEARCH_BITS + CHIEN_ROOTS - 1) / CHIEN_ROOTS;
   localparam int MARKER_OFFSET = MARKER_COLUMN % CODEWORD_BYTES;
 
   localparam logic [9:0]  LAST_DATA_BYTE = 10'(SECTOR_BYTES - 1);
