@@ -1,0 +1,704 @@
+// NAND die model
+module nand_die_model #(
+  parameter int CHANNEL = 0,
+  parameter int DIE = 0
+) (
+  input  logic       clk,
+  input  logic       ce_n,
+  input  logic       cle,
+  input  logic       ale,
+  input  logic       we_n,
+  input  logic       re_n,
+  input  logic       wp_n,
+  input  logic [7:0] dq_out,
+  input  logic       dqs_oe,
+  output logic [7:0] dq_in,
+  output logic       dq_in_valid,
+  output logic       rb_n
+);
+
+  localparam int PAGE_COLUMNS = 8640;
+  localparam int MARKER_COLUMN = 8192;
+  localparam int RECORD_COLUMN = 8513;
+  localparam int FIELD_BYTES = 21;
+  localparam int CODEWORD_BYTES = 532;
+  localparam int CODE_BITS = 4252;
+  localparam int SECTORS = 16;
+
+  // interface timing in clocks
+  localparam longint T_ADL = 10;
+  localparam longint T_WHR = 11;
+  localparam longint T_CCS = 40;
+  // tRR counts from the synchronizer output, two clocks after the pin rises
+  localparam longint T_RR = 3 + 2;
+
+  typedef logic [7:0] page_t [PAGE_COLUMNS];
+
+  typedef enum int {
+    ARRAY_IDLE,
+    ARRAY_READ,
+    ARRAY_ERASE,
+    ARRAY_PROGRAM,
+    ARRAY_RESET
+  } array_op_t;
+
+  typedef enum int {
+    OUTPUT_NONE,
+    OUTPUT_DATA,
+    OUTPUT_STATUS
+  } output_mode_t;
+
+  typedef enum int {
+    SETUP_NONE,
+    SETUP_READ,
+    SETUP_ERASE,
+    SETUP_PROGRAM,
+    SETUP_COLUMN,
+    SETUP_RETURN
+  } setup_t;
+
+  // array times in clocks, set by the testbench
+  longint t_prog = 13334;
+  longint t_cbsy = 267;
+  longint t_r = 3334;
+  longint t_bers = 20000;
+  longint t_rst = 134;
+
+  // read completion aligned to a multiple of this many clocks (0 = off)
+  longint ready_grid = 0;
+
+  int pages_per_block = 4;
+
+  // error injection on read
+  int codeword_flips = 0;
+  bit codeword_flips_random = 0;
+  int sector_flips [int];
+  logic [FIELD_BYTES*8-1:0] record_flips [int];
+  bit keep_delivered [int];
+  page_t delivered [int];
+
+  // failure injection
+  bit program_fail_rows [int];
+  bit erase_fail_blocks [int];
+  bit factory_bad [int];
+
+  // array contents and history
+  page_t store [int];
+  bit programmed [int];
+  longint erased_at [int];
+  int erase_log [$];
+  longint erase_log_at [$];
+  int program_log [$];
+  longint program_log_at [$];
+  bit program_log_fail [$];
+  int reads_done = 0;
+  int resets_seen = 0;
+  int flips_data = 0;
+  int flips_parity = 0;
+  int flips_heavy = 0;
+  int sector_data_flips [int];
+  int protocol_errors = 0;
+
+  // throughput probes
+  longint cw_in_worst = 0;
+  longint cw_out_worst = 0;
+  longint cw_out_starts [$];
+  bit record_out_starts = 0;
+  longint data_in_first = -1;
+  longint data_in_last = -1;
+  longint data_in_bytes = 0;
+  longint data_out_first = -1;
+  longint data_out_last = -1;
+  longint data_out_bytes = 0;
+
+  longint now = 0;
+  int unsigned random_state = 1;
+  bit trace = 1'b0;
+
+  // array and cache state
+  array_op_t array_op = ARRAY_IDLE;
+  longint array_done_at = 0;
+  int array_row = 0;
+  bit array_final = 0;
+  page_t array_page;
+  bit cache_waiting = 0;
+  bit cache_final = 0;
+  longint cache_free_at = 0;
+  int cache_row = 0;
+  page_t cache_page;
+  bit status_fail = 0;
+  bit status_failc = 0;
+  bit last_program_fail = 0;
+  bit rdy = 1;
+  bit ardy = 1;
+
+  // bus state
+  setup_t setup = SETUP_NONE;
+  int address_count = 0;
+  logic [7:0] address [5];
+  longint last_address_at = 0;
+  page_t program_page;
+  int program_column = 0;
+  int program_bytes = 0;
+  bit program_marker_only = 0;
+  bit data_in_seen = 0;
+  longint cw_in_last_at = 0;
+  int cw_in_last_index = -1;
+  page_t page_register;
+  int read_row = 0;
+  int column = 0;
+  output_mode_t output_mode = OUTPUT_NONE;
+  longint status_command_at = 0;
+  longint column_change_at = -1000;
+  longint ready_rise_at = -1000;
+  bit first_read_after_ready = 0;
+  bit first_read_after_change = 0;
+  int cw_out_last_index = -1;
+  longint cw_out_last_at = 0;
+
+  initial begin
+    dq_in = 8'h00;
+    dq_in_valid = 1'b0;
+    rb_n = 1'b1;
+  end
+
+  function automatic string name();
+    return $sformatf("ch%0d die%0d", CHANNEL, DIE);
+  endfunction
+
+  function automatic void complain(string text);
+    protocol_errors++;
+    $error("nand %s: %s at clock %0d", name(), text, now);
+  endfunction
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(next_random() % limit);
+  endfunction
+
+  function automatic void seed(int unsigned value);
+    random_state = value * 32'h9E37_79B9 + CHANNEL * 32'h85EB_CA6B + DIE * 32'hC2B2_AE35 + 1;
+    if (random_state == 0) begin
+      random_state = 1;
+    end
+  endfunction
+
+  // column of stream byte b of codeword j
+  function automatic int codeword_column(int codeword, int offset);
+    int position;
+    position = codeword * CODEWORD_BYTES + offset;
+    if (position >= MARKER_COLUMN) begin
+      position++;
+    end
+    return position;
+  endfunction
+
+  function automatic bit is_codeword_start(int column_value, output int index);
+    index = column_value / CODEWORD_BYTES;
+    return column_value % CODEWORD_BYTES == 0 && index < SECTORS;
+  endfunction
+
+  function automatic int block_of(int row);
+    return row >> 8;
+  endfunction
+
+  // page access for the testbench
+  function automatic void read_page(int row, output page_t page);
+    if (store.exists(row)) begin
+      page = store[row];
+    end else begin
+      foreach (page[i]) begin
+        page[i] = 8'hFF;
+      end
+    end
+  endfunction
+
+  function automatic void write_page(int row, page_t page);
+    store[row] = page;
+    programmed[row] = 1'b1;
+  endfunction
+
+  function automatic void set_factory_bad(int block);
+    page_t page;
+    foreach (page[i]) begin
+      page[i] = 8'hFF;
+    end
+    page[MARKER_COLUMN] = 8'h00;
+    factory_bad[block] = 1'b1;
+    store[block << 8] = page;
+    store[(block << 8) | (pages_per_block - 1)] = page;
+    programmed[block << 8] = 1'b1;
+    programmed[(block << 8) | (pages_per_block - 1)] = 1'b1;
+  endfunction
+
+  // describe a program still in flight, or return an empty string
+  function automatic string program_in_flight();
+    if (cache_waiting) begin
+      return $sformatf("page %06h waits in the cache register, record flag %02h, closed with %s", cache_row,
+                       cache_page[RECORD_COLUMN + 6], cache_final ? "10h" : "15h");
+    end
+    if (array_op == ARRAY_PROGRAM) begin
+      return $sformatf("page %06h is programming, record flag %02h, closed with %s", array_row,
+                       array_page[RECORD_COLUMN + 6], array_final ? "10h" : "15h");
+    end
+    return "";
+  endfunction
+
+  function automatic bit block_written(int block);
+    for (int page = 0; page < 256; page++) begin
+      if (programmed.exists((block << 8) | page)) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic void clear_probes();
+    cw_in_worst = 0;
+    cw_out_worst = 0;
+    data_in_first = -1;
+    data_in_last = -1;
+    data_in_bytes = 0;
+    data_out_first = -1;
+    data_out_last = -1;
+    data_out_bytes = 0;
+    cw_out_starts.delete();
+    flips_data = 0;
+    flips_parity = 0;
+    flips_heavy = 0;
+    sector_data_flips.delete();
+  endfunction
+
+  // inject read errors into the page register
+  function automatic void inject_errors(int row);
+    for (int sector = 0; sector < SECTORS; sector++) begin
+      int count;
+      int chosen [$];
+      count = codeword_flips_random ? random_below(codeword_flips + 1) : codeword_flips;
+      if (sector_flips.exists(row * SECTORS + sector)) begin
+        count = sector_flips[row * SECTORS + sector];
+      end
+      while (chosen.size() < count) begin
+        int bit_index;
+        bit_index = random_below(CODE_BITS);
+        if (!(bit_index inside {chosen})) begin
+          chosen.push_back(bit_index);
+        end
+      end
+      foreach (chosen[i]) begin
+        int target;
+        target = codeword_column(sector, chosen[i] / 8);
+        page_register[target] ^= 8'h80 >> (chosen[i] % 8);
+        if (count > 12) begin
+          flips_heavy++;
+        end else if (chosen[i] < 4096) begin
+          flips_data++;
+          if (!sector_data_flips.exists(row * SECTORS + sector)) begin
+            sector_data_flips[row * SECTORS + sector] = 0;
+          end
+          sector_data_flips[row * SECTORS + sector]++;
+        end else begin
+          flips_parity++;
+        end
+      end
+    end
+    if (record_flips.exists(row)) begin
+      for (int i = 0; i < FIELD_BYTES; i++) begin
+        page_register[RECORD_COLUMN + i] ^= record_flips[row][8*i +: 8];
+      end
+    end
+    if (keep_delivered.exists(row)) begin
+      delivered[row] = page_register;
+    end
+  endfunction
+
+  // finish the array operation in progress
+  function automatic void finish_array();
+    if (trace) begin
+      $display("nand %s clock %0d: array operation %s on row %06h ends", name(), now, array_op.name(), array_row);
+    end
+    case (array_op)
+      ARRAY_READ: begin
+        read_page(array_row, page_register);
+        inject_errors(array_row);
+        reads_done++;
+      end
+      ARRAY_ERASE: begin
+        int block;
+        block = block_of(array_row);
+        status_fail = erase_fail_blocks.exists(block);
+        if (!status_fail) begin
+          for (int page = 0; page < 256; page++) begin
+            store.delete((block << 8) | page);
+            programmed.delete((block << 8) | page);
+          end
+          erased_at[block] = now;
+        end
+      end
+      ARRAY_PROGRAM: begin
+        bit failed;
+        failed = program_fail_rows.exists(array_row);
+        if (!failed) begin
+          page_t page;
+          read_page(array_row, page);
+          foreach (page[i]) begin
+            page[i] &= array_page[i];
+          end
+          store[array_row] = page;
+        end
+        programmed[array_row] = 1'b1;
+        program_log.push_back(array_row);
+        program_log_at.push_back(now);
+        program_log_fail.push_back(failed);
+        status_fail = failed;
+        last_program_fail = failed;
+      end
+      default: begin
+      end
+    endcase
+    array_op = ARRAY_IDLE;
+  endfunction
+
+  function automatic void start_program(int row, page_t page, bit final_page);
+    array_op = ARRAY_PROGRAM;
+    array_row = row;
+    array_page = page;
+    array_final = final_page;
+    array_done_at = now + t_prog;
+    status_failc = last_program_fail;
+  endfunction
+
+  function automatic void update_ready();
+    bit was_ready;
+    was_ready = rdy;
+    rdy = !cache_waiting && !(array_op != ARRAY_IDLE && !(array_op == ARRAY_PROGRAM && !array_final));
+    ardy = !cache_waiting && array_op == ARRAY_IDLE;
+    if (rdy && !was_ready) begin
+      ready_rise_at = now;
+      first_read_after_ready = 1'b1;
+    end
+  endfunction
+
+  // advance array and cache timers
+  function automatic void step_array();
+    if (array_op != ARRAY_IDLE && now >= array_done_at) begin
+      finish_array();
+    end
+    if (cache_waiting && array_op == ARRAY_IDLE && now >= cache_free_at) begin
+      cache_waiting = 1'b0;
+      start_program(cache_row, cache_page, cache_final);
+    end
+    update_ready();
+  endfunction
+
+  function automatic int address_row();
+    return 32'({address[4][4:0], address[3], address[2]});
+  endfunction
+
+  function automatic int address_column(int first);
+    return 32'({address[first+1], address[first]});
+  endfunction
+
+  function automatic logic [7:0] status_byte();
+    return {wp_n, rdy, ardy, 3'b000, status_failc, status_fail};
+  endfunction
+
+  // handle one command cycle
+  function automatic void take_command(logic [7:0] command);
+    if (trace && command != 8'h70) begin
+      $display("nand %s clock %0d: command %02h, rdy %0d ardy %0d, address %02h %02h %02h %02h %02h (%0d bytes)",
+               name(), now, command, rdy, ardy, address[0], address[1], address[2], address[3], address[4],
+               address_count);
+    end
+    if (!rdy && !(command inside {8'h70, 8'hFF})) begin
+      complain($sformatf("command %02h while busy", command));
+    end
+    if (!ardy && command inside {8'h00, 8'h05, 8'h30, 8'h60, 8'hD0, 8'hE0}) begin
+      complain($sformatf("command %02h while the array programs", command));
+    end
+    case (command)
+      8'hFF: begin
+        resets_seen++;
+        array_op = ARRAY_RESET;
+        array_done_at = now + t_rst;
+        cache_waiting = 1'b0;
+        status_fail = 1'b0;
+        status_failc = 1'b0;
+        last_program_fail = 1'b0;
+        setup = SETUP_NONE;
+        output_mode = OUTPUT_NONE;
+      end
+      8'h70: begin
+        output_mode = OUTPUT_STATUS;
+        status_command_at = now;
+      end
+      8'h00: begin
+        setup = SETUP_RETURN;
+        address_count = 0;
+      end
+      8'h30: begin
+        if (setup != SETUP_READ || address_count != 5) begin
+          complain("30h without a read address");
+        end else begin
+          read_row = address_row();
+          column = address_column(0);
+          array_op = ARRAY_READ;
+          array_row = read_row;
+          array_done_at = now + t_r;
+          if (ready_grid > 0) begin
+            array_done_at = (array_done_at + ready_grid - 1) / ready_grid * ready_grid;
+          end
+          output_mode = OUTPUT_DATA;
+          cw_out_last_index = -1;
+        end
+        setup = SETUP_NONE;
+      end
+      8'h60: begin
+        setup = SETUP_ERASE;
+        address_count = 0;
+      end
+      8'hD0: begin
+        if (setup != SETUP_ERASE || address_count != 3) begin
+          complain("D0h without an erase address");
+        end else begin
+          int row;
+          row = 32'({address[2][4:0], address[1], address[0]});
+          if (!wp_n) begin
+            complain("erase while write protected");
+          end
+          if (factory_bad.exists(block_of(row))) begin
+            complain($sformatf("erase of factory-bad block %0d", block_of(row)));
+          end
+          erase_log.push_back(block_of(row));
+          erase_log_at.push_back(now);
+          array_op = ARRAY_ERASE;
+          array_row = row;
+          array_done_at = now + t_bers;
+        end
+        setup = SETUP_NONE;
+      end
+      8'h80: begin
+        setup = SETUP_PROGRAM;
+        address_count = 0;
+        program_column = 0;
+        program_bytes = 0;
+        program_marker_only = 1'b1;
+        data_in_seen = 1'b0;
+        cw_in_last_index = -1;
+        foreach (program_page[i]) begin
+          program_page[i] = 8'hFF;
+        end
+      end
+      8'h10, 8'h15: begin
+        if (setup != SETUP_PROGRAM || address_count != 5) begin
+          complain($sformatf("%02h without a program address", command));
+        end else begin
+          int row;
+          row = address_row();
+          if (!wp_n) begin
+            complain("program while write protected");
+          end
+          if (factory_bad.exists(block_of(row))) begin
+            complain($sformatf("program into factory-bad block %0d", block_of(row)));
+          end
+          if (program_bytes == 0) begin
+            complain("program with no data");
+          end
+          if (!program_marker_only && program_page[MARKER_COLUMN] != 8'hFF) begin
+            complain($sformatf("page %06h programs the marker column with %02h", row, program_page[MARKER_COLUMN]));
+          end
+          if (!program_marker_only && programmed.exists(row)) begin
+            complain($sformatf("page %06h programmed again without an erase", row));
+          end
+          if (array_op == ARRAY_PROGRAM || cache_waiting) begin
+            cache_waiting = 1'b1;
+            cache_free_at = now;
+          end else begin
+            cache_waiting = 1'b1;
+            cache_free_at = command == 8'h15 ? now + t_cbsy : now;
+          end
+          cache_row = row;
+          cache_page = program_page;
+          cache_final = command == 8'h10;
+        end
+        setup = SETUP_NONE;
+      end
+      8'h05: begin
+        setup = SETUP_COLUMN;
+        address_count = 0;
+      end
+      8'hE0: begin
+        if (setup != SETUP_COLUMN || address_count != 2) begin
+          complain("E0h without a column");
+        end else begin
+          column = address_column(0);
+          output_mode = OUTPUT_DATA;
+          column_change_at = now;
+          first_read_after_change = 1'b1;
+          cw_out_last_index = -1;
+        end
+        setup = SETUP_NONE;
+      end
+      default: begin
+        complain($sformatf("command %02h is not in the subset", command));
+        setup = SETUP_NONE;
+      end
+    endcase
+  endfunction
+
+  // handle one address cycle
+  function automatic void take_address(logic [7:0] value);
+    int limit;
+    case (setup)
+      SETUP_RETURN: begin
+        setup = SETUP_READ;
+        limit = 5;
+      end
+      SETUP_READ, SETUP_PROGRAM: limit = 5;
+      SETUP_ERASE: limit = 3;
+      SETUP_COLUMN: limit = 2;
+      default: limit = 0;
+    endcase
+    if (address_count >= limit) begin
+      complain("unexpected address cycle");
+    end else begin
+      address[address_count] = value;
+      address_count++;
+    end
+    last_address_at = now;
+  endfunction
+
+  // handle one data-in byte
+  function automatic void take_data(logic [7:0] value);
+    int index;
+    if (!rdy) begin
+      complain("data in while busy");
+    end
+    if (setup != SETUP_PROGRAM || address_count != 5) begin
+      complain("data in without a program address");
+      return;
+    end
+    if (!data_in_seen) begin
+      if (now - last_address_at < T_ADL) begin
+        complain($sformatf("tADL %0d clocks", now - last_address_at));
+      end
+      program_column = address_column(0);
+      data_in_seen = 1'b1;
+    end
+    if (program_column >= PAGE_COLUMNS) begin
+      complain("data in beyond the page");
+      return;
+    end
+    if (program_column != MARKER_COLUMN) begin
+      program_marker_only = 1'b0;
+    end
+    if (is_codeword_start(program_column, index)) begin
+      if (index == cw_in_last_index + 1 && index > 0) begin
+        if (now - cw_in_last_at > cw_in_worst) begin
+          cw_in_worst = now - cw_in_last_at;
+        end
+      end
+      cw_in_last_index = index;
+      cw_in_last_at = now;
+    end
+    if (data_in_first < 0) begin
+      data_in_first = now;
+    end
+    data_in_last = now;
+    data_in_bytes++;
+    program_page[program_column] = value;
+    program_column++;
+    program_bytes++;
+  endfunction
+
+  // answer one RE request
+  function automatic logic [7:0] take_read_request();
+    logic [7:0] value;
+    int index;
+    if (setup == SETUP_RETURN && address_count == 0 && output_mode == OUTPUT_STATUS) begin
+      output_mode = OUTPUT_DATA;
+    end
+    case (output_mode)
+      OUTPUT_STATUS: begin
+        if (now - status_command_at < T_WHR) begin
+          complain($sformatf("tWHR %0d clocks", now - status_command_at));
+        end
+        value = status_byte();
+      end
+      OUTPUT_DATA: begin
+        if (!rdy || !ardy) begin
+          complain("data out while busy");
+        end
+        if (first_read_after_ready && now - ready_rise_at < T_RR) begin
+          complain($sformatf("tRR %0d clocks", now - ready_rise_at));
+        end
+        if (first_read_after_change && now - column_change_at < T_CCS) begin
+          complain($sformatf("tCCS %0d clocks", now - column_change_at));
+        end
+        if (column >= PAGE_COLUMNS) begin
+          complain("data out beyond the page");
+          value = 8'hFF;
+        end else begin
+          value = page_register[column];
+        end
+        if (is_codeword_start(column, index)) begin
+          if (index == cw_out_last_index + 1 && index > 0) begin
+            if (now - cw_out_last_at > cw_out_worst) begin
+              cw_out_worst = now - cw_out_last_at;
+            end
+          end
+          if (record_out_starts) begin
+            cw_out_starts.push_back(now);
+          end
+          cw_out_last_index = index;
+          cw_out_last_at = now;
+        end
+        if (data_out_first < 0) begin
+          data_out_first = now;
+        end
+        data_out_last = now;
+        data_out_bytes++;
+        column++;
+      end
+      default: begin
+        complain("RE with no data to send");
+        value = 8'hFF;
+      end
+    endcase
+    first_read_after_ready = 1'b0;
+    first_read_after_change = 1'b0;
+    return value;
+  endfunction
+
+  // run one clock
+  always @(posedge clk) begin
+    now++;
+    step_array();
+
+    dq_in_valid <= 1'b0;
+
+    // decode the bus cycle
+    if (!ce_n) begin
+      if (!we_n && cle) begin
+        take_command(dq_out);
+      end else if (!we_n && ale) begin
+        take_address(dq_out);
+      end else if (dqs_oe) begin
+        take_data(dq_out);
+      end else if (!re_n) begin
+        dq_in <= take_read_request();
+        dq_in_valid <= 1'b1;
+      end
+    end
+
+    update_ready();
+    rb_n <= rdy;
+  end
+
+endmodule

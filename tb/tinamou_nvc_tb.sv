@@ -1,0 +1,2151 @@
+// Tinamou-NVC top-level testbench
+module tinamou_nvc_tb;
+
+  import bch_model_pkg::*;
+  import format_model_pkg::*;
+
+  // register offsets
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CAPABILITY = 8'h04;
+  localparam logic [7:0] REG_CONTROL = 8'h08;
+  localparam logic [7:0] REG_STATUS = 8'h0C;
+  localparam logic [7:0] REG_IRQ_STATUS = 8'h10;
+  localparam logic [7:0] REG_IRQ_ENABLE = 8'h14;
+  localparam logic [7:0] REG_GEOMETRY = 8'h18;
+  localparam logic [7:0] REG_ARM_BLOCKS = 8'h1C;
+  localparam logic [7:0] REG_SCAN_BLOCKS = 8'h20;
+  localparam logic [7:0] REG_AGE = 8'h24;
+  localparam logic [7:0] REG_RESTORE_LEN = 8'h28;
+  localparam logic [7:0] REG_DUMP_BEATS = 8'h2C;
+  localparam logic [7:0] REG_RESTORE_BEATS = 8'h30;
+  localparam logic [7:0] REG_CORRECTED_BITS = 8'h34;
+  localparam logic [7:0] REG_UNCORRECTABLE = 8'h38;
+  localparam logic [7:0] REG_PROGRAM_FAILS = 8'h3C;
+  localparam logic [7:0] REG_LAST_FAIL = 8'h40;
+  localparam logic [7:0] REG_UNCONFIRMED = 8'h44;
+  localparam logic [7:0] REG_FILL_PEAK = 8'h48;
+  localparam logic [7:0] REG_MAP_ADDR = 8'h4C;
+  localparam logic [7:0] REG_MAP_DATA = 8'h50;
+  localparam logic [7:0] REG_ERASE_LIMIT_SEL = 8'h54;
+  localparam logic [7:0] REG_ERASE_LIMIT = 8'h58;
+  localparam logic [7:0] REG_STRIPES = 8'h5C;
+
+  // CONTROL and IRQ bits
+  localparam logic [31:0] CONTROL_SCAN = 32'h1;
+  localparam logic [31:0] CONTROL_ARM = 32'h2;
+  localparam logic [31:0] CONTROL_RESTORE = 32'h4;
+  localparam logic [31:0] CONTROL_ABORT = 32'h8;
+  localparam logic [31:0] IRQ_SCAN_DONE = 32'h001;
+  localparam logic [31:0] IRQ_ARM_DONE = 32'h002;
+  localparam logic [31:0] IRQ_DUMP_DONE = 32'h004;
+  localparam logic [31:0] IRQ_RESTORE_DONE = 32'h008;
+  localparam logic [31:0] IRQ_UNCORRECTABLE = 32'h010;
+  localparam logic [31:0] IRQ_PROGRAM_FAIL = 32'h020;
+  localparam logic [31:0] IRQ_UNCONFIRMED = 32'h040;
+  localparam logic [31:0] IRQ_VAULT_FULL = 32'h080;
+  localparam logic [31:0] IRQ_IGNORED = 32'h100;
+  localparam logic [31:0] IRQ_ALL = 32'h1FF;
+  localparam int IRQ_IGNORED_BIT = 8;
+
+  // STATUS states
+  localparam int STATE_IDLE = 0;
+  localparam int STATE_SCAN = 1;
+  localparam int STATE_ARM = 2;
+  localparam int STATE_DUMP = 3;
+  localparam int STATE_RESTORE = 4;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam int DIES = 8;
+  localparam int MAP_BLOCKS = 64;
+
+  typedef logic [7:0] page_t [PAGE_COLUMNS];
+
+  // clocks and resets
+  real period_ns = 7.5;
+  logic clk = 1'b0;
+  logic axil_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic axil_rst_n = 1'b1;
+  logic power_fail = 1'b0;
+  longint cycle = 0;
+
+  // streams
+  logic [63:0] s_axis_tdata;
+  logic        s_axis_tvalid;
+  logic        s_axis_tlast;
+  logic        s_axis_tready;
+  logic [63:0] m_axis_tdata;
+  logic        m_axis_tvalid;
+  logic        m_axis_tlast;
+  logic        m_axis_tready;
+
+  // AXI4-Lite
+  logic [7:0]  s_axil_awaddr;
+  logic        s_axil_awvalid;
+  logic        s_axil_awready;
+  logic [31:0] s_axil_wdata;
+  logic [3:0]  s_axil_wstrb;
+  logic        s_axil_wvalid;
+  logic        s_axil_wready;
+  logic [1:0]  s_axil_bresp;
+  logic        s_axil_bvalid;
+  logic        s_axil_bready;
+  logic [7:0]  s_axil_araddr;
+  logic        s_axil_arvalid;
+  logic        s_axil_arready;
+  logic [31:0] s_axil_rdata;
+  logic [1:0]  s_axil_rresp;
+  logic        s_axil_rvalid;
+  logic        s_axil_rready;
+  logic        irq;
+
+  // NAND channels
+  logic [1:0] ch_ce_n [4];
+  logic       ch_cle [4];
+  logic       ch_ale [4];
+  logic       ch_we_n [4];
+  logic       ch_re_n [4];
+  logic       ch_wp_n [4];
+  logic [7:0] ch_dq_out [4];
+  logic       ch_dq_oe [4];
+  logic       ch_dqs_oe [4];
+  logic [7:0] ch_dq_in [4];
+  logic       ch_dq_in_valid [4];
+  logic [1:0] ch_rb_n [4];
+  logic       bus_check = 1'b0;
+
+  tinamou_nvc dut (
+    .clk(clk),
+    .axil_clk(axil_clk),
+    .rst_n(rst_n),
+    .axil_rst_n(axil_rst_n),
+    .power_fail(power_fail),
+    .test_mode(1'b0),
+    .scan_en(1'b0),
+    .scan_in(24'h0),
+    .scan_out(),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tlast(s_axis_tlast),
+    .s_axis_tready(s_axis_tready),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tlast(m_axis_tlast),
+    .m_axis_tready(m_axis_tready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .irq(irq),
+    .ch0_ce_n(ch_ce_n[0]),
+    .ch0_cle(ch_cle[0]),
+    .ch0_ale(ch_ale[0]),
+    .ch0_we_n(ch_we_n[0]),
+    .ch0_re_n(ch_re_n[0]),
+    .ch0_wp_n(ch_wp_n[0]),
+    .ch0_dq_out(ch_dq_out[0]),
+    .ch0_dq_oe(ch_dq_oe[0]),
+    .ch0_dqs_oe(ch_dqs_oe[0]),
+    .ch0_dq_in(ch_dq_in[0]),
+    .ch0_dq_in_valid(ch_dq_in_valid[0]),
+    .ch0_rb_n(ch_rb_n[0]),
+    .ch1_ce_n(ch_ce_n[1]),
+    .ch1_cle(ch_cle[1]),
+    .ch1_ale(ch_ale[1]),
+    .ch1_we_n(ch_we_n[1]),
+    .ch1_re_n(ch_re_n[1]),
+    .ch1_wp_n(ch_wp_n[1]),
+    .ch1_dq_out(ch_dq_out[1]),
+    .ch1_dq_oe(ch_dq_oe[1]),
+    .ch1_dqs_oe(ch_dqs_oe[1]),
+    .ch1_dq_in(ch_dq_in[1]),
+    .ch1_dq_in_valid(ch_dq_in_valid[1]),
+    .ch1_rb_n(ch_rb_n[1]),
+    .ch2_ce_n(ch_ce_n[2]),
+    .ch2_cle(ch_cle[2]),
+    .ch2_ale(ch_ale[2]),
+    .ch2_we_n(ch_we_n[2]),
+    .ch2_re_n(ch_re_n[2]),
+    .ch2_wp_n(ch_wp_n[2]),
+    .ch2_dq_out(ch_dq_out[2]),
+    .ch2_dq_oe(ch_dq_oe[2]),
+    .ch2_dqs_oe(ch_dqs_oe[2]),
+    .ch2_dq_in(ch_dq_in[2]),
+    .ch2_dq_in_valid(ch_dq_in_valid[2]),
+    .ch2_rb_n(ch_rb_n[2]),
+    .ch3_ce_n(ch_ce_n[3]),
+    .ch3_cle(ch_cle[3]),
+    .ch3_ale(ch_ale[3]),
+    .ch3_we_n(ch_we_n[3]),
+    .ch3_re_n(ch_re_n[3]),
+    .ch3_wp_n(ch_wp_n[3]),
+    .ch3_dq_out(ch_dq_out[3]),
+    .ch3_dq_oe(ch_dq_oe[3]),
+    .ch3_dqs_oe(ch_dqs_oe[3]),
+    .ch3_dq_in(ch_dq_in[3]),
+    .ch3_dq_in_valid(ch_dq_in_valid[3]),
+    .ch3_rb_n(ch_rb_n[3])
+  );
+
+  for (genvar c = 0; c < 4; c++) begin : g_channel
+    nand_channel_model #(.CHANNEL(c)) u_nand (
+      .clk(clk),
+      .bus_check(bus_check),
+      .ce_n(ch_ce_n[c]),
+      .cle(ch_cle[c]),
+      .ale(ch_ale[c]),
+      .we_n(ch_we_n[c]),
+      .re_n(ch_re_n[c]),
+      .wp_n(ch_wp_n[c]),
+      .dq_out(ch_dq_out[c]),
+      .dq_oe(ch_dq_oe[c]),
+      .dqs_oe(ch_dqs_oe[c]),
+      .dq_in(ch_dq_in[c]),
+      .dq_in_valid(ch_dq_in_valid[c]),
+      .rb_n(ch_rb_n[c])
+    );
+  end
+
+  axil_master u_axil (
+    .clk(axil_clk),
+    .rst_n(axil_rst_n),
+    .awaddr(s_axil_awaddr),
+    .awvalid(s_axil_awvalid),
+    .awready(s_axil_awready),
+    .wdata(s_axil_wdata),
+    .wstrb(s_axil_wstrb),
+    .wvalid(s_axil_wvalid),
+    .wready(s_axil_wready),
+    .bresp(s_axil_bresp),
+    .bvalid(s_axil_bvalid),
+    .bready(s_axil_bready),
+    .araddr(s_axil_araddr),
+    .arvalid(s_axil_arvalid),
+    .arready(s_axil_arready),
+    .rdata(s_axil_rdata),
+    .rresp(s_axil_rresp),
+    .rvalid(s_axil_rvalid),
+    .rready(s_axil_rready)
+  );
+
+  axis_source u_source (
+    .clk(clk),
+    .tdata(s_axis_tdata),
+    .tvalid(s_axis_tvalid),
+    .tlast(s_axis_tlast),
+    .tready(s_axis_tready)
+  );
+
+  axis_sink u_sink (
+    .clk(clk),
+    .tdata(m_axis_tdata),
+    .tvalid(m_axis_tvalid),
+    .tlast(m_axis_tlast),
+    .tready(m_axis_tready)
+  );
+
+  // die access by number (channel * 2 + die)
+  `define DIE_DO(index, action) \
+    case (index) \
+      0: g_channel[0].u_nand.u_die0.action; \
+      1: g_channel[0].u_nand.u_die1.action; \
+      2: g_channel[1].u_nand.u_die0.action; \
+      3: g_channel[1].u_nand.u_die1.action; \
+      4: g_channel[2].u_nand.u_die0.action; \
+      5: g_channel[2].u_nand.u_die1.action; \
+      6: g_channel[3].u_nand.u_die0.action; \
+      default: g_channel[3].u_nand.u_die1.action; \
+    endcase
+
+  `define DIE_GET(index, target, expression) \
+    case (index) \
+      0: target = g_channel[0].u_nand.u_die0.expression; \
+      1: target = g_channel[0].u_nand.u_die1.expression; \
+      2: target = g_channel[1].u_nand.u_die0.expression; \
+      3: target = g_channel[1].u_nand.u_die1.expression; \
+      4: target = g_channel[2].u_nand.u_die0.expression; \
+      5: target = g_channel[2].u_nand.u_die1.expression; \
+      6: target = g_channel[3].u_nand.u_die0.expression; \
+      default: target = g_channel[3].u_nand.u_die1.expression; \
+    endcase
+
+  `define CHANNEL_DO(index, action) \
+    case (index) \
+      0: g_channel[0].u_nand.action; \
+      1: g_channel[1].u_nand.action; \
+      2: g_channel[2].u_nand.action; \
+      default: g_channel[3].u_nand.action; \
+    endcase
+
+  // run settings
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int ppb_log2 = 2;
+
+  // NAND times in microseconds
+  real t_prog_us = 100.0;
+  real t_cbsy_us = 2.0;
+  real t_r_us = 25.0;
+  real t_bers_us = 150.0;
+  real t_rst_us = 1.0;
+  int latency_min = 4;
+  int latency_max = 4;
+
+  // expected bad-block map, die by block
+  bit bad_block [DIES][MAP_BLOCKS];
+
+  // stream of the last dump
+  logic [63:0] stream [$];
+  int dump_beats = 0;
+  int dump_stripes = 0;
+  logic [31:0] dump_age = 32'h0;
+
+  // pages of the last dump that are not expected intact, by stripe * 4 + channel
+  bit lost_page [int];
+
+  // sectors that the reference model decodes differently from the dump, by (stripe * 4 + channel) * 16 + sector:
+  // lost when flagged, else expected as decoded
+  bit lost_sector [int];
+  bit raw_sector [int];
+  page_t raw_page [int];
+
+  logic [31:0] irq_seen = 32'h0;
+  int failures = 0;
+  stripe_beats_t stripe_work;
+  stripe_lanes_t lanes_work;
+  page_image_t image_work;
+  page_t page_work;
+
+  // Delays below follow +period_ns, so Verilator cannot see that they are never zero.
+  /* verilator lint_off ZERODLY */
+
+  // clocks: axil_clk rises with every second rising edge of clk
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 7.5;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axil_clk = ~axil_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // wait part of a clock period
+  task automatic wait_fraction(input real fraction);
+    #(period_ns * fraction);
+  endtask
+
+  /* verilator lint_on ZERODLY */
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // report a failure and stop
+  // record a failure and go on, so that one run reports every fault it can reach
+  string first_failure = "";
+  int deferred_failures = 0;
+  string phase = "start";
+
+  function automatic void flag(input string reason);
+    $display("ERROR: %s (clock %0d)", reason, cycle);
+    if (deferred_failures == 0) begin
+      first_failure = reason;
+    end
+    deferred_failures++;
+  endfunction
+
+  // The calling process must not run on after $finish, so it waits here for the end.
+  task automatic fail(input string reason);
+    $display("ERROR: %s (clock %0d)", reason, cycle);
+    $display("BENCH FAIL: %s", reason);
+    $finish;
+    forever @(posedge clk);
+  endtask
+
+  function automatic void note_mismatch(input string what);
+    failures++;
+    if (failures <= 10) begin
+      $display("ERROR: %s", what);
+    end
+  endfunction
+
+  task automatic check_equal(input string what, input int seen, input int expected);
+    if (seen != expected) begin
+      fail($sformatf("%s is %0d, expected %0d", what, seen, expected));
+    end
+  endtask
+
+  task automatic wait_clocks(input int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic longint clocks_of(input real microseconds);
+    return longint'($ceil(microseconds * 1000.0 / period_ns));
+  endfunction
+
+  // register access through a write server and a read server, so that each call stays small
+  typedef struct {
+    logic [7:0]  address;
+    logic [31:0] value;
+    logic [3:0]  strobe;
+    bit          pending;
+    logic [31:0] reply;
+    logic [1:0]  response;
+    bit          aborted;
+  } access_t;
+
+  access_t write_slot = '{8'h00, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00, 1'b0};
+  access_t read_slot = '{8'h00, 32'h0, 4'h0, 1'b0, 32'h0, 2'b00, 1'b0};
+
+  always begin
+    wait (write_slot.pending);
+    u_axil.write(write_slot.address, write_slot.value, write_slot.strobe, write_slot.response, write_slot.aborted);
+    write_slot.pending = 1'b0;
+  end
+
+  always begin
+    wait (read_slot.pending);
+    u_axil.read(read_slot.address, read_slot.reply, read_slot.response, read_slot.aborted);
+    read_slot.pending = 1'b0;
+  end
+
+  task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] value,
+                            input logic [3:0] strobe, output logic [31:0] data, output logic [1:0] response,
+                            output bit aborted);
+    if (write) begin
+      wait (!write_slot.pending);
+      write_slot.address = address;
+      write_slot.value = value;
+      write_slot.strobe = strobe;
+      write_slot.pending = 1'b1;
+      wait (!write_slot.pending);
+      data = 32'h0;
+      response = write_slot.response;
+      aborted = write_slot.aborted;
+    end else begin
+      wait (!read_slot.pending);
+      read_slot.address = address;
+      read_slot.pending = 1'b1;
+      wait (!read_slot.pending);
+      data = read_slot.reply;
+      response = read_slot.response;
+      aborted = read_slot.aborted;
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] value);
+    logic [31:0] data;
+    logic [1:0] response;
+    bit aborted;
+    reg_access(1'b1, address, value, 4'hF, data, response, aborted);
+    if (aborted || response != RESP_OKAY) begin
+      fail($sformatf("write of %08h to register %02h: response %b%s", value, address, response,
+                     aborted ? ", aborted" : ""));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] value);
+    logic [1:0] response;
+    bit aborted;
+    reg_access(1'b0, address, 32'h0, 4'h0, value, response, aborted);
+    if (aborted || response != RESP_OKAY) begin
+      fail($sformatf("read of register %02h: response %b%s", address, response, aborted ? ", aborted" : ""));
+    end
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if (value !== expected) begin
+      fail($sformatf("%s (register %02h) reads %08h, expected %08h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic read_state(output int state, output logic [31:0] status);
+    reg_read(REG_STATUS, status);
+    state = int'(status[2:0]);
+  endtask
+
+  // wait for interrupt bits; every bit read is cleared and kept in irq_seen
+  task automatic wait_irq(input logic [31:0] mask, input longint limit, input string what);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      if (irq) begin
+        reg_read(REG_IRQ_STATUS, status);
+        irq_seen |= status;
+        if (status != 0) begin
+          reg_write(REG_IRQ_STATUS, status);
+        end
+        if ((status & mask) != 0) begin
+          return;
+        end
+      end
+      @(posedge clk);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: no interrupt %03h within %0d clocks", what, mask, limit));
+      end
+    end
+  endtask
+
+  task automatic wait_state(input int state, input longint limit, input string what);
+    int seen;
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      read_state(seen, status);
+      if (seen == state) begin
+        return;
+      end
+      wait_clocks(50);
+      if (cycle - start > limit) begin
+        fail($sformatf("%s: state %0d not reached, still %0d", what, state, seen));
+      end
+    end
+  endtask
+
+  // NAND model settings
+  task automatic set_nand_times();
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, t_prog = clocks_of(t_prog_us))
+      `DIE_DO(d, t_cbsy = clocks_of(t_cbsy_us))
+      `DIE_DO(d, t_r = clocks_of(t_r_us))
+      `DIE_DO(d, t_bers = clocks_of(t_bers_us))
+      `DIE_DO(d, t_rst = clocks_of(t_rst_us))
+      `DIE_DO(d, pages_per_block = 1 << ppb_log2)
+    end
+    for (int c = 0; c < 4; c++) begin
+      `CHANNEL_DO(c, latency_min = latency_min)
+      `CHANNEL_DO(c, latency_max = latency_max)
+    end
+    $display("NAND model: tPROG %.1f us, tCBSY %.1f us, tR %.1f us, tBERS %.1f us, tRST %.1f us, data-out latency %0d to %0d clocks, %0d pages a block",
+             t_prog_us, t_cbsy_us, t_r_us, t_bers_us, t_rst_us, latency_min, latency_max, 1 << ppb_log2);
+  endtask
+
+  task automatic set_codeword_flips(input int count, input bit random_count);
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, codeword_flips = count)
+      `DIE_DO(d, codeword_flips_random = random_count)
+    end
+  endtask
+
+  task automatic clear_probes();
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, clear_probes())
+    end
+  endtask
+
+  // reset both domains and bring the core up
+  task automatic power_on();
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    power_fail = 1'b0;
+    wait_clocks(2);
+    bus_check = 1'b1;
+    wait_clocks(20);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_core_ready(20_000);
+  endtask
+
+  task automatic wait_core_ready(input longint limit);
+    logic [31:0] status;
+    longint start;
+    start = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (!status[5] && !status[4]) begin
+        return;
+      end
+      if (cycle - start > limit) begin
+        fail($sformatf("the core stays in reset or busy, STATUS %08h", status));
+      end
+    end
+  endtask
+
+  // write map words 0 and 1 of every die from bad_block
+  task automatic load_map();
+    for (int d = 0; d < DIES; d++) begin
+      for (int word = 0; word < MAP_BLOCKS / 32; word++) begin
+        logic [31:0] value;
+        for (int b = 0; b < 32; b++) begin
+          value[b] = bad_block[d][32*word+b];
+        end
+        reg_write(REG_MAP_ADDR, (d << 8) | word);
+        reg_write(REG_MAP_DATA, value);
+      end
+    end
+  endtask
+
+  task automatic read_map_word(input int die_index, input int word, output logic [31:0] value);
+    reg_write(REG_MAP_ADDR, (die_index << 8) | word);
+    reg_read(REG_MAP_DATA, value);
+  endtask
+
+  task automatic configure();
+    reg_write(REG_GEOMETRY, ppb_log2);
+    reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    irq_seen = 0;
+  endtask
+
+  // physical block of logical block lbn on a die
+  function automatic int good_block(input int die_index, input int lbn);
+    int found;
+    found = 0;
+    for (int block = 0; block < MAP_BLOCKS; block++) begin
+      if (!bad_block[die_index][block]) begin
+        if (found == lbn) begin
+          return block;
+        end
+        found++;
+      end
+    end
+    return -1;
+  endfunction
+
+  function automatic int stripe_row(input int stripe, input int channel, output int die_index);
+    int die;
+    int lbn;
+    int page;
+    stripe_location(stripe, ppb_log2, die, lbn, page);
+    die_index = channel * 2 + die;
+    return (good_block(die_index, lbn) << 8) | page;
+  endfunction
+
+  // stream contents
+  function automatic logic [63:0] mix64(input logic [63:0] value);
+    logic [63:0] z;
+    z = value + 64'h9E37_79B9_7F4A_7C15;
+    z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+    z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+    return z ^ (z >> 31);
+  endfunction
+
+  function automatic void make_stream(input int beats, input bit zeros);
+    stream.delete();
+    for (int i = 0; i < beats; i++) begin
+      stream.push_back(zeros ? 64'h0 : mix64({seed, 32'(i)}));
+    end
+  endfunction
+
+  function automatic logic [63:0] restored_beat(input int index);
+    return index < dump_beats ? stream[index] : 64'hFFFF_FFFF_FFFF_FFFF;
+  endfunction
+
+  // arm the vault
+  task automatic arm(input int blocks);
+    phase = "arm";
+    reg_write(REG_ARM_BLOCKS, blocks);
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    wait_irq(IRQ_ARM_DONE, 64'd4_000_000, "arm");
+  endtask
+
+  // offer the stream and raise power_fail
+  task automatic start_dump(input int beats, input bit zeros, input int gap_percent);
+    logic [31:0] age;
+    make_stream(beats, zeros);
+    dump_beats = beats;
+    dump_stripes = (beats + STRIPE_BEATS - 1) / STRIPE_BEATS;
+    reg_read(REG_AGE, age);
+    dump_age = age;
+    lost_page.delete();
+    lost_sector.delete();
+    raw_sector.delete();
+    raw_page.delete();
+    u_source.gap_percent = gap_percent;
+    for (int i = 0; i < beats; i++) begin
+      u_source.push(stream[i], i == beats - 1);
+    end
+    phase = "dump";
+    power_fail = 1'b1;
+  endtask
+
+  task automatic finish_dump();
+    wait_irq(IRQ_DUMP_DONE, 64'd4_000_000, "dump");
+    power_fail = 1'b0;
+    check_arrays_idle("dump done");
+    if (u_source.beats.size() != 0) begin
+      fail($sformatf("dump done with %0d beats not taken", u_source.beats.size()));
+    end
+  endtask
+
+  // every program of a dump has ended when the dump reports done
+  task automatic check_arrays_idle(input string what);
+    int busy_dies;
+    busy_dies = 0;
+    for (int d = 0; d < DIES; d++) begin
+      string busy;
+      `DIE_GET(d, busy, program_in_flight())
+      if (busy != "") begin
+        $display("ERROR: %s while channel %0d die %0d still programs: %s", what, d / 2, d % 2, busy);
+        busy_dies++;
+      end
+    end
+    if (busy_dies > 0) begin
+      flag($sformatf("%s while %0d dies still program", what, busy_dies));
+      for (int d = 0; d < DIES; d++) begin
+        string busy;
+        do begin
+          wait_clocks(100);
+          `DIE_GET(d, busy, program_in_flight())
+        end while (busy != "");
+      end
+    end
+  endtask
+
+  task automatic dump(input int beats, input bit zeros, input int gap_percent);
+    start_dump(beats, zeros, gap_percent);
+    finish_dump();
+  endtask
+
+  task automatic check_dump_registers();
+    reg_expect(REG_DUMP_BEATS, dump_beats, "DUMP_BEATS");
+    reg_expect(REG_STRIPES, dump_stripes, "STRIPES");
+    reg_expect(REG_AGE, dump_age + 1, "AGE after a dump");
+  endtask
+
+  // compare every page of the last dump with the model's page image
+  task automatic check_nand_images();
+    int checked;
+    checked = 0;
+    failures = 0;
+    for (int stripe = 0; stripe < dump_stripes; stripe++) begin
+      int used;
+      used = dump_beats - stripe * STRIPE_BEATS;
+      for (int b = 0; b < STRIPE_BEATS; b++) begin
+        stripe_work[b] = (b < used) ? stream[stripe * STRIPE_BEATS + b] : 64'hFFFF_FFFF_FFFF_FFFF;
+      end
+      stripe_split(stripe_work, used, lanes_work);
+      for (int c = 0; c < 4; c++) begin
+        int die_index;
+        int row;
+        int die;
+        int lbn;
+        int page;
+        page_data_t data;
+        record_t record;
+        if (lost_page.exists(stripe * 4 + c)) begin
+          continue;
+        end
+        row = stripe_row(stripe, c, die_index);
+        stripe_location(stripe, ppb_log2, die, lbn, page);
+        data = lanes_work[c];
+        record = record_make(16'(lbn), dump_age, stripe_flags(stripe == dump_stripes - 1));
+        page_build(data, record, image_work);
+        `DIE_DO(die_index, read_page(row, page_work))
+        for (int column = 0; column < PAGE_COLUMNS; column++) begin
+          if (page_work[column] !== image_work[column]) begin
+            note_mismatch($sformatf("NAND ch%0d die%0d row %06h column %0d holds %02h, expected %02h",
+                                    c, die, row, column, page_work[column], image_work[column]));
+            break;
+          end
+        end
+        checked++;
+      end
+    end
+    if (failures > 0) begin
+      flag($sformatf("%0d NAND pages differ from the page format", failures));
+    end
+    $display("checked %0d NAND pages against the page format", checked);
+  endtask
+
+  // count the pages programmed on each die since the log was cleared
+  task automatic check_program_count(input int extra_die, input int extra);
+    for (int d = 0; d < DIES; d++) begin
+      int programs;
+      int expected;
+      expected = 0;
+      for (int stripe = 0; stripe < dump_stripes; stripe++) begin
+        if (stripe % 2 == d % 2) begin
+          expected++;
+        end
+      end
+      if (d == extra_die) begin
+        expected += extra;
+      end
+      `DIE_GET(d, programs, program_log.size())
+      if (programs != expected) begin
+        flag($sformatf("%0d pages programmed on die %0d, expected %0d", programs, d, expected));
+      end
+    end
+  endtask
+
+  task automatic clear_logs();
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, program_log.delete())
+      `DIE_DO(d, program_log_at.delete())
+      `DIE_DO(d, program_log_fail.delete())
+      `DIE_DO(d, erase_log.delete())
+      `DIE_DO(d, erase_log_at.delete())
+    end
+  endtask
+
+  // run a restore and wait for it to end
+  task automatic restore(input int length);
+    phase = "restore";
+    u_sink.clear();
+    reg_write(REG_AGE, dump_age);
+    reg_write(REG_RESTORE_LEN, length);
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait_irq(IRQ_RESTORE_DONE, 64'd4_000_000, "restore");
+  endtask
+
+  function automatic int expected_restore_beats(input int length);
+    int whole;
+    whole = dump_stripes * STRIPE_BEATS;
+    return (length != 0 && length < whole) ? length : whole;
+  endfunction
+
+  // compare the restored stream, lane by lane
+  task automatic check_restore(input int length);
+    int expected_beats;
+    expected_beats = expected_restore_beats(length);
+    wait_clocks(300);
+    failures = 0;
+    if (u_sink.beats.size() != expected_beats) begin
+      fail($sformatf("restore sent %0d beats, expected %0d", u_sink.beats.size(), expected_beats));
+    end
+    for (int i = 0; i < expected_beats; i++) begin
+      logic [63:0] expected;
+      logic [63:0] mask;
+      int stripe;
+      stripe = i / STRIPE_BEATS;
+      expected = restored_beat(i);
+      mask = '1;
+      for (int c = 0; c < 4; c++) begin
+        int key;
+        key = stripe * 4 + c;
+        if (lost_page.exists(key) || lost_sector.exists(key * 16 + (i % STRIPE_BEATS) / 256)) begin
+          mask[16*c +: 16] = 16'h0;
+        end else if (raw_page.exists(key)) begin
+          int offset;
+          int sector;
+          offset = 2 * (i % STRIPE_BEATS);
+          sector = offset / SECTOR_BYTES;
+          if (raw_sector.exists(key * 16 + sector)) begin
+            expected[16*c +: 8] = raw_page[key][codeword_column(sector, offset % SECTOR_BYTES)];
+            expected[16*c+8 +: 8] = raw_page[key][codeword_column(sector, offset % SECTOR_BYTES + 1)];
+          end
+        end
+      end
+      if (((u_sink.beats[i] ^ expected) & mask) != 0) begin
+        note_mismatch($sformatf("restored beat %0d is %016h, expected %016h (mask %016h)",
+                                i, u_sink.beats[i], expected, mask));
+      end
+      if (u_sink.lasts[i] != (i == expected_beats - 1)) begin
+        note_mismatch($sformatf("restored beat %0d has tlast %0d", i, u_sink.lasts[i]));
+      end
+    end
+    if (failures > 0) begin
+      flag($sformatf("%0d restored beats differ", failures));
+    end else begin
+      $display("restore of %0d beats matches the dump", expected_beats);
+    end
+    reg_expect(REG_RESTORE_BEATS, expected_beats, "RESTORE_BEATS");
+  endtask
+
+  // data-bit errors of the sectors whose last data byte falls within the first beats sent
+  function automatic int sent_data_flips(input int beats);
+    int total;
+    total = 0;
+    for (int stripe = 0; stripe < dump_stripes; stripe++) begin
+      for (int c = 0; c < 4; c++) begin
+        int die_index;
+        int row;
+        row = stripe_row(stripe, c, die_index);
+        for (int s = 0; s < SECTORS; s++) begin
+          int flips;
+          bit logged;
+          if (stripe * STRIPE_BEATS + 256 * s + 255 >= beats) begin
+            continue;
+          end
+          `DIE_GET(die_index, logged, sector_data_flips.exists(row * SECTORS + s))
+          if (logged) begin
+            `DIE_GET(die_index, flips, sector_data_flips[row * SECTORS + s])
+            total += flips;
+          end
+        end
+      end
+    end
+    return total;
+  endfunction
+
+  task automatic expect_irq(input logic [31:0] bits, input bit present, input string what);
+    if (((irq_seen & bits) != 0) != present) begin
+      flag($sformatf("%s: interrupt %03h %s", what, bits, present ? "not raised" : "raised"));
+    end
+  endtask
+
+  // per-channel rates over every bus byte, in bytes a clock
+  task automatic report_rates(input bit dump_side, output real slowest);
+    slowest = 1.0e9;
+    for (int c = 0; c < 4; c++) begin
+      longint first;
+      longint last;
+      longint bytes;
+      real rate;
+      first = -1;
+      last = -1;
+      bytes = 0;
+      for (int d = 2 * c; d < 2 * c + 2; d++) begin
+        longint die_first;
+        longint die_last;
+        longint die_bytes;
+        if (dump_side) begin
+          `DIE_GET(d, die_first, data_in_first)
+          `DIE_GET(d, die_last, data_in_last)
+          `DIE_GET(d, die_bytes, data_in_bytes)
+        end else begin
+          `DIE_GET(d, die_first, data_out_first)
+          `DIE_GET(d, die_last, data_out_last)
+          `DIE_GET(d, die_bytes, data_out_bytes)
+        end
+        if (die_first >= 0 && (first < 0 || die_first < first)) begin
+          first = die_first;
+        end
+        if (die_last > last) begin
+          last = die_last;
+        end
+        bytes += die_bytes;
+      end
+      rate = real'(bytes) / real'(last - first + 1);
+      $display("%s rate, channel %0d: %0d bus bytes in %0d clocks, %.4f bytes a clock, %.1f MB/s",
+               dump_side ? "dump" : "restore", c, bytes, last - first + 1, rate, rate * 1000.0 / period_ns);
+      if (rate < slowest) begin
+        slowest = rate;
+      end
+    end
+  endtask
+
+  function automatic longint worst_interval(input bit dump_side);
+    longint worst;
+    longint value;
+    worst = 0;
+    for (int d = 0; d < DIES; d++) begin
+      if (dump_side) begin
+        `DIE_GET(d, value, cw_in_worst)
+      end else begin
+        `DIE_GET(d, value, cw_out_worst)
+      end
+      if (value > worst) begin
+        worst = value;
+      end
+    end
+    return worst;
+  endfunction
+
+  task automatic check_erase_limits(input int expected [DIES]);
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_ERASE_LIMIT_SEL, d);
+      reg_expect(REG_ERASE_LIMIT, expected[d], $sformatf("ERASE_LIMIT of die %0d", d));
+    end
+  endtask
+
+  task automatic check_counters(input int corrected, input int uncorrectable, input int unconfirmed);
+    check_counter_range(corrected, 0, uncorrectable, unconfirmed);
+  endtask
+
+  // A flagged sector may add up to 12 corrected bits, which the specification leaves open.
+  task automatic check_counter_range(input int corrected, input int corrected_slack, input int uncorrectable,
+                                     input int unconfirmed);
+    logic [31:0] value;
+    reg_read(REG_CORRECTED_BITS, value);
+    if (int'(value) < corrected || int'(value) > corrected + corrected_slack) begin
+      if (corrected_slack == 0) begin
+        flag($sformatf("CORRECTED_BITS reads %0d, expected %0d", value, corrected));
+      end else begin
+        flag($sformatf("CORRECTED_BITS reads %0d, expected %0d to %0d", value, corrected,
+                       corrected + corrected_slack));
+      end
+    end
+    reg_read(REG_UNCORRECTABLE, value);
+    if (value != uncorrectable) begin
+      flag($sformatf("UNCORRECTABLE reads %0d, expected %0d", value, uncorrectable));
+    end
+    reg_read(REG_UNCONFIRMED, value);
+    if (value != unconfirmed) begin
+      flag($sformatf("UNCONFIRMED reads %0d, expected %0d", value, unconfirmed));
+    end
+  endtask
+
+  // sustained dump and restore at full rate
+  task automatic test_workload();
+    int stripes;
+    int limits [DIES];
+    logic [31:0] capability;
+    real dump_rate;
+    real restore_rate;
+    real restore_needed;
+    int roots;
+    longint dump_worst;
+    longint restore_worst;
+    stripes = 10;
+    ppb_log2 = 2;
+    set_nand_times();
+    set_codeword_flips(12, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    reg_read(REG_CAPABILITY, capability);
+
+    $display("arming 2 blocks a die");
+    arm(2);
+    foreach (limits[d]) begin
+      limits[d] = 2;
+    end
+    check_erase_limits(limits);
+
+    $display("dumping %0d stripes at full rate", stripes);
+    clear_logs();
+    clear_probes();
+    dump(stripes * STRIPE_BEATS, 1'b0, 0);
+    dump_worst = worst_interval(1'b1);
+    report_rates(1'b1, dump_rate);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+
+    $display("restoring");
+    clear_probes();
+    restore(0);
+    restore_worst = worst_interval(1'b0);
+    report_rates(1'b0, restore_rate);
+    check_restore(0);
+    check_counters(sent_data_flips(expected_restore_beats(0)), 0, 0);
+    expect_irq(IRQ_UNCORRECTABLE | IRQ_UNCONFIRMED | IRQ_PROGRAM_FAIL | IRQ_VAULT_FULL, 1'b0, "clean workload");
+
+    $display("NAND model times: tPROG %.1f us, tR %.1f us, tBERS %.1f us, tCBSY %.1f us", t_prog_us, t_r_us,
+             t_bers_us, t_cbsy_us);
+    $display("FIGURE dump_cycles_per_codeword %0d", dump_worst);
+    $display("FIGURE restore_cycles_per_codeword %0d", restore_worst);
+    $display("FIGURE chien_roots %0d", capability[3:0]);
+    $display("FIGURE dump_rate_mbps %.1f", dump_rate * 1000.0 / period_ns);
+    $display("FIGURE restore_rate_mbps %.1f", restore_rate * 1000.0 / period_ns);
+    $display("FIGURE nand_t_prog_us %.1f", t_prog_us);
+    $display("FIGURE nand_t_r_us %.1f", t_r_us);
+    if (dump_worst > longint'(FRAME_BYTES)) begin
+      fail($sformatf("dump takes %0d clocks a codeword, over %0d", dump_worst, FRAME_BYTES));
+    end
+    if (restore_worst * longint'(capability[3:0]) > longint'(8 * FRAME_BYTES)) begin
+      fail($sformatf("restore takes %0d clocks a codeword at %0d roots", restore_worst, capability[3:0]));
+    end
+
+    // A page costs 8,534 bus bytes of its 8,640-clock slot, and 0.975 a clock leaves room for commands.
+    roots = int'(capability[3:0]);
+    restore_needed = 0.975 * real'(FRAME_BYTES) / real'((CODE_BITS + roots - 1) / roots);
+    if (dump_rate < 0.975) begin
+      flag($sformatf("dump moves %.4f bytes a clock on its slowest channel, under 0.975", dump_rate));
+    end
+    if (restore_rate < restore_needed) begin
+      flag($sformatf("restore moves %.4f bytes a clock on its slowest channel, under %.4f", restore_rate,
+                     restore_needed));
+    end
+  endtask
+
+  // decode the delivered pages of chosen sectors with the reference model
+  task automatic model_decode_sectors(input int key, input int die_index, input int row, input bit all_sectors,
+                                      output int uncorrectable, output int corrected);
+    page_frames_t frames;
+    record_copies_t copies;
+    uncorrectable = 0;
+    corrected = 0;
+    `DIE_GET(die_index, page_work, delivered[row])
+    image_work = page_work;
+    page_split(image_work, frames, copies);
+    for (int s = 0; s < SECTORS; s++) begin
+      int heavy;
+      sector_t data;
+      int count;
+      logic flagged;
+      heavy = 0;
+      `DIE_GET(die_index, heavy, sector_flips.exists(row * SECTORS + s))
+      if (!all_sectors && heavy == 0) begin
+        continue;
+      end
+      bch_decode(frames[s], data, count, flagged);
+      if (flagged) begin
+        lost_sector[key * 16 + s] = 1'b1;
+      end else begin
+        raw_sector[key * 16 + s] = 1'b1;
+      end
+      for (int n = 0; n < SECTOR_BYTES; n++) begin
+        int column;
+        column = codeword_column(s, n);
+        page_work[column] = data[n];
+      end
+      if (flagged) begin
+        uncorrectable++;
+      end else begin
+        corrected += count;
+      end
+    end
+    raw_page[key] = page_work;
+  endtask
+
+  // 13 errors in chosen sectors
+  task automatic test_uncorrectable();
+    int chosen_stripe [3];
+    int chosen_channel [3];
+    int chosen_sector [3];
+    int expected_uncorrectable;
+    int expected_corrected;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(12, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_nand_images();
+
+    // mark the heavy sectors, codeword 15 among them
+    chosen_stripe = '{0, 1, 1};
+    chosen_channel = '{1, 3, 0};
+    chosen_sector = '{3, 15, 0};
+    for (int i = 0; i < 3; i++) begin
+      int die_index;
+      int row;
+      row = stripe_row(chosen_stripe[i], chosen_channel[i], die_index);
+      `DIE_DO(die_index, sector_flips[row * SECTORS + chosen_sector[i]] = 13)
+      `DIE_DO(die_index, keep_delivered[row] = 1'b1)
+    end
+
+    $display("restoring with 13 errors in 3 sectors");
+    clear_probes();
+    restore(0);
+    expected_uncorrectable = 0;
+    expected_corrected = sent_data_flips(expected_restore_beats(0));
+    for (int i = 0; i < 3; i++) begin
+      int die_index;
+      int row;
+      int key;
+      int unc;
+      int fixed;
+      row = stripe_row(chosen_stripe[i], chosen_channel[i], die_index);
+      key = chosen_stripe[i] * 4 + chosen_channel[i];
+      model_decode_sectors(key, die_index, row, 1'b0, unc, fixed);
+      expected_uncorrectable += unc;
+      expected_corrected += fixed;
+    end
+    $display("reference model: %0d of 3 heavy sectors uncorrectable", expected_uncorrectable);
+    if (expected_uncorrectable == 0) begin
+      fail("the reference model corrected every heavy sector, so the run checks nothing");
+    end
+    check_restore(0);
+    check_counter_range(expected_corrected, 12 * expected_uncorrectable, expected_uncorrectable, 0);
+    expect_irq(IRQ_UNCORRECTABLE, 1'b1, "uncorrectable sectors");
+  endtask
+
+  // factory-bad blocks survive an all-zero image
+  task automatic test_factory_bad();
+    int scan_blocks;
+    int limits [DIES];
+    int bad_list [5][2];
+    scan_blocks = 8;
+    ppb_log2 = 2;
+    t_r_us = 4.0;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(4, 1'b0);
+
+    // place the factory-bad blocks
+    bad_list = '{'{0, 0}, '{3, 1}, '{6, 0}, '{6, 2}, '{5, 3}};
+    foreach (bad_list[i]) begin
+      `DIE_DO(bad_list[i][0], set_factory_bad(bad_list[i][1]))
+      bad_block[bad_list[i][0]][bad_list[i][1]] = 1'b1;
+    end
+    power_on();
+    configure();
+
+    // fill the map with stale bad marks, then scan
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_MAP_ADDR, d << 8);
+      reg_write(REG_MAP_DATA, 32'hFFFF_FFFF);
+    end
+    reg_write(REG_SCAN_BLOCKS, scan_blocks);
+    $display("scanning %0d blocks a die", scan_blocks);
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
+    check_map(scan_blocks, "first scan");
+
+    $display("arming and dumping an all-zero image");
+    arm(2);
+    foreach (limits[d]) begin
+      limits[d] = good_block(d, 1) + 1;
+    end
+    check_erase_limits(limits);
+    clear_logs();
+    dump(8 * STRIPE_BEATS, 1'b1, 0);
+    check_nand_images();
+    check_program_count(-1, 0);
+
+    $display("restoring");
+    restore(0);
+    check_restore(0);
+
+    $display("scanning again");
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
+    check_map(scan_blocks, "scan after the dump");
+  endtask
+
+  task automatic check_map(input int blocks, input string what);
+    for (int d = 0; d < DIES; d++) begin
+      logic [31:0] value;
+      read_map_word(d, 0, value);
+      for (int b = 0; b < blocks; b++) begin
+        if (value[b] != bad_block[d][b]) begin
+          fail($sformatf("%s: map of die %0d marks block %0d %s", what, d, b, value[b] ? "bad" : "good"));
+        end
+      end
+    end
+    $display("%s: map matches the factory map", what);
+  endtask
+
+  // a program failure in mid-dump loses one page only
+  task automatic test_program_fail();
+    int die_index;
+    int row;
+    int unc;
+    int fixed;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(2, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+
+    // fail stripe 3 on channel 2, the second page of its block on die 1
+    row = stripe_row(3, 2, die_index);
+    `DIE_DO(die_index, program_fail_rows[row] = 1'b1)
+    start_dump(6 * STRIPE_BEATS, 1'b0, 0);
+    lost_page[3 * 4 + 2] = 1'b1;
+    finish_dump();
+    check_nand_images();
+    check_program_count(-1, 0);
+    reg_expect(REG_PROGRAM_FAILS, 1, "PROGRAM_FAILS");
+    reg_expect(REG_LAST_FAIL, {2'd2, 1'b1, 21'(row), 8'h00}, "LAST_FAIL");
+    expect_irq(IRQ_PROGRAM_FAIL, 1'b1, "program failure");
+
+    // the lost page reads back erased
+    for (int s = 0; s < SECTORS; s++) begin
+      `DIE_DO(die_index, sector_flips[row * SECTORS + s] = 0)
+    end
+    `DIE_DO(die_index, keep_delivered[row] = 1'b1)
+    $display("restoring around the lost page");
+    clear_probes();
+    restore(0);
+    model_decode_sectors(3 * 4 + 2, die_index, row, 1'b1, unc, fixed);
+    check_restore(0);
+    check_counter_range(sent_data_flips(expected_restore_beats(0)) + fixed, 12 * unc, unc, 1);
+  endtask
+
+  // fill blocks with an older image
+  function automatic void preload_blocks(input int blocks);
+    for (int d = 0; d < DIES; d++) begin
+      for (int block = 0; block < blocks; block++) begin
+        for (int page = 0; page < (1 << ppb_log2); page++) begin
+          int row;
+          row = (block << 8) | page;
+          foreach (page_work[i]) begin
+            page_work[i] = 8'(row + d + 3 * i);
+          end
+          page_work[MARKER_COLUMN] = 8'hFF;
+          `DIE_DO(d, write_page(row, page_work))
+        end
+      end
+    end
+  endfunction
+
+  function automatic bit preload_intact(input int die_index, input int block);
+    for (int page = 0; page < (1 << ppb_log2); page++) begin
+      int row;
+      row = (block << 8) | page;
+      `DIE_DO(die_index, read_page(row, page_work))
+      for (int i = 0; i < PAGE_COLUMNS; i++) begin
+        if (i != MARKER_COLUMN && page_work[i] != 8'(row + die_index + 3 * i)) begin
+          return 1'b0;
+        end
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // count logged operations at or after a clock
+  function automatic int operations_since(input longint since, input bit erases);
+    int count;
+    count = 0;
+    for (int d = 0; d < DIES; d++) begin
+      int size;
+      longint at;
+      if (erases) begin
+        `DIE_GET(d, size, erase_log_at.size())
+      end else begin
+        `DIE_GET(d, size, program_log_at.size())
+      end
+      for (int i = 0; i < size; i++) begin
+        if (erases) begin
+          `DIE_GET(d, at, erase_log_at[i])
+        end else begin
+          `DIE_GET(d, at, program_log_at[i])
+        end
+        if (at >= since) begin
+          count++;
+        end
+      end
+    end
+    return count;
+  endfunction
+
+  // power_fail during arming, during a restore, and as a glitch
+  task automatic test_power_fail();
+    int limits [DIES];
+    int erases;
+    int state;
+    logic [31:0] status;
+    longint taken_at;
+    longint nand_since;
+    int beats_before;
+    ppb_log2 = 2;
+    t_bers_us = 10.0;
+    set_nand_times();
+    set_codeword_flips(3, 1'b0);
+    preload_blocks(8);
+    power_on();
+    configure();
+    load_map();
+    clear_logs();
+
+    // stop arming after two erases
+    $display("power_fail during arming");
+    reg_write(REG_ARM_BLOCKS, 6);
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    do begin
+      @(posedge clk);
+      `DIE_GET(0, erases, erase_log.size())
+    end while (erases < 3);
+    start_dump(3 * STRIPE_BEATS, 1'b0, 0);
+    taken_at = cycle;
+    wait_state(STATE_DUMP, 200_000, "dump after arming");
+    for (int d = 0; d < DIES; d++) begin
+      logic [31:0] limit;
+      int issued;
+      reg_write(REG_ERASE_LIMIT_SEL, d);
+      reg_read(REG_ERASE_LIMIT, limit);
+      `DIE_GET(d, issued, erase_log.size())
+      limits[d] = int'(limit);
+      if (limits[d] != issued || issued < 2 || issued >= 6) begin
+        fail($sformatf("die %0d: erase limit %0d after %0d erases", d, limits[d], issued));
+      end
+    end
+    finish_dump();
+    check_nand_images();
+    check_program_count(-1, 0);
+    for (int d = 0; d < DIES; d++) begin
+      for (int block = limits[d]; block < 8; block++) begin
+        if (!preload_intact(d, block)) begin
+          fail($sformatf("die %0d block %0d beyond the erase limit was changed", d, block));
+        end
+      end
+    end
+    if (operations_since(taken_at + 64, 1'b1) != 0) begin
+      fail("an erase started after power_fail");
+    end
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_ERASE_LIMIT_SEL, d);
+      reg_expect(REG_ERASE_LIMIT, 0, "ERASE_LIMIT after a dump");
+    end
+    $display("dump used only erased blocks, limits %p", limits);
+
+    // stop a restore
+    $display("power_fail during a restore");
+    u_sink.clear();
+    reg_write(REG_AGE, dump_age);
+    reg_write(REG_RESTORE_LEN, 0);
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait (u_sink.beats.size() >= 3000);
+    read_state(state, status);
+    check_equal("state during a restore", state, STATE_RESTORE);
+    nand_since = cycle;
+    power_fail = 1'b1;
+    wait_irq(IRQ_RESTORE_DONE, 200_000, "stopped restore");
+    wait_clocks(500);
+    beats_before = u_sink.beats.size();
+    if (beats_before >= 3 * STRIPE_BEATS) begin
+      fail("the restore ran to its end");
+    end
+    foreach (u_sink.beats[i]) begin
+      if (u_sink.beats[i] != restored_beat(i)) begin
+        fail($sformatf("beat %0d of the stopped restore differs", i));
+      end
+      if (u_sink.lasts[i]) begin
+        fail($sformatf("the stopped restore set tlast on beat %0d", i));
+      end
+    end
+    read_state(state, status);
+    check_equal("state after the stopped restore", state, STATE_IDLE);
+
+    // CONTROL is ignored while power_fail counts as high
+    irq_seen = 0;
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_irq(IRQ_IGNORED, 1000, "CONTROL during power_fail");
+    read_state(state, status);
+    check_equal("state after an ignored CONTROL", state, STATE_IDLE);
+    wait_clocks(500);
+    if (operations_since(nand_since, 1'b0) + operations_since(nand_since, 1'b1) != 0 || s_axis_tready) begin
+      fail("power_fail with nothing armed touched the NAND");
+    end
+    power_fail = 1'b0;
+    $display("restore stopped after %0d beats without tlast", beats_before);
+
+    // glitches on an armed vault
+    $display("glitches on power_fail");
+    wait_clocks(20);
+    arm(1);
+    nand_since = cycle;
+    @(posedge clk);
+    wait_fraction(0.2);
+    power_fail = 1'b1;
+    wait_fraction(0.5);
+    power_fail = 1'b0;
+    wait_clocks(10);
+    @(posedge clk);
+    wait_fraction(0.6);
+    power_fail = 1'b1;
+    wait_fraction(0.8);
+    power_fail = 1'b0;
+    wait_clocks(200);
+    read_state(state, status);
+    if (state != STATE_IDLE || !status[3]) begin
+      fail($sformatf("a glitch on power_fail changed STATUS to %08h", status));
+    end
+    if (operations_since(nand_since, 1'b0) != 0 || s_axis_tready) begin
+      fail("a glitch on power_fail started a dump");
+    end
+
+    // a pulse of three clocks is always taken
+    $display("a 4-clock pulse on power_fail");
+    clear_logs();
+    start_dump(100, 1'b0, 0);
+    wait_clocks(4);
+    power_fail = 1'b0;
+    wait_irq(IRQ_DUMP_DONE, 400_000, "dump after a short pulse");
+    check_nand_images();
+    check_program_count(-1, 0);
+  endtask
+
+  // flips in one, two and three record copies
+  function automatic logic [167:0] record_mask(input int copy, input int positions [$]);
+    logic [167:0] mask;
+    mask = '0;
+    foreach (positions[i]) begin
+      mask[56 * copy + 8 * (positions[i] / 8) + (positions[i] % 8)] = 1'b1;
+    end
+    return mask;
+  endfunction
+
+  task automatic test_record_errors();
+    logic [167:0] masks [8];
+    int expected_unconfirmed;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(3, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_nand_images();
+
+    // choose flips in LBN and AGE bits only, so the flags keep their meaning
+    masks[0] = record_mask(0, '{5});
+    masks[1] = record_mask(0, '{3, 17, 30, 41}) | record_mask(1, '{3, 17, 30, 41});
+    masks[2] = record_mask(0, '{1, 9}) | record_mask(1, '{20, 33}) | record_mask(2, '{40, 47});
+    masks[3] = record_mask(0, '{2, 12, 22, 32}) | record_mask(1, '{2, 12, 22, 32}) | record_mask(2, '{2, 12, 22, 32});
+    masks[4] = record_mask(0, '{4, 14, 24}) | record_mask(1, '{4, 14, 24}) | record_mask(2, '{6, 16, 26, 36, 46});
+    masks[5] = record_mask(0, '{0, 8, 16, 24}) | record_mask(1, '{1, 9, 17, 25}) | record_mask(2, '{2, 10, 18, 26});
+    masks[6] = record_mask(0, '{7, 15, 23, 31, 39}) | record_mask(1, '{7, 15, 23, 31, 39}) | record_mask(2, '{0, 1, 2, 3});
+    masks[7] = '0;
+    expected_unconfirmed = 0;
+    for (int stripe = 0; stripe < 2; stripe++) begin
+      for (int c = 0; c < 4; c++) begin
+        int die_index;
+        int row;
+        int die;
+        int lbn;
+        int page;
+        field_t field;
+        record_copies_t copies;
+        logic confirmed;
+        logic last;
+        string verdict;
+        row = stripe_row(stripe, c, die_index);
+        stripe_location(stripe, ppb_log2, die, lbn, page);
+        `DIE_DO(die_index, record_flips[row] = masks[stripe * 4 + c])
+        field_pack(record_make(16'(lbn), dump_age, stripe_flags(stripe == 1)), field);
+        for (int n = 0; n < FIELD_BYTES; n++) begin
+          field[n] ^= masks[stripe * 4 + c][8 * n +: 8];
+        end
+        field_unpack(field, copies);
+        record_confirm(copies, 16'(lbn), dump_age, confirmed, last);
+        verdict = confirmed ? "confirmed" : "unconfirmed";
+        $display("stripe %0d channel %0d: %0d, %0d and %0d bits flipped in the copies, %s", stripe, c,
+                 $countones(masks[stripe * 4 + c][55:0]), $countones(masks[stripe * 4 + c][111:56]),
+                 $countones(masks[stripe * 4 + c][167:112]), verdict);
+        if (!confirmed) begin
+          expected_unconfirmed++;
+        end
+      end
+    end
+    if (expected_unconfirmed != 2) begin
+      fail($sformatf("the record cases give %0d unconfirmed pages, not 2", expected_unconfirmed));
+    end
+
+    $display("restoring");
+    clear_probes();
+    restore(0);
+    check_restore(0);
+    check_counters(sent_data_flips(expected_restore_beats(0)), 0, expected_unconfirmed);
+    expect_irq(IRQ_UNCONFIRMED, 1'b1, "unconfirmed pages");
+  endtask
+
+  // restore to the last-flagged page and to a length mid-page
+  task automatic test_restore_length();
+    int lengths [3];
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(2, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+    dump(STRIPE_BEATS + STRIPE_BEATS / 2, 1'b0, 0);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+
+    lengths = '{0, STRIPE_BEATS + STRIPE_BEATS / 2, 3001};
+    foreach (lengths[i]) begin
+      $display("restoring with RESTORE_LEN %0d", lengths[i]);
+      clear_probes();
+      restore(lengths[i]);
+      wait_clocks(3000);
+      check_restore(lengths[i]);
+      check_counters(sent_data_flips(expected_restore_beats(lengths[i])), 0, 0);
+    end
+  endtask
+
+  // four channels asking the solver in the same clock
+  task automatic test_contention();
+    logic [31:0] peak;
+    longint starts [4][$];
+    int spread;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(12, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+    dump(4 * STRIPE_BEATS, 1'b0, 0);
+    check_nand_images();
+
+    // line up the end of every read on a common grid
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, ready_grid = 1024)
+      `DIE_DO(d, record_out_starts = 1'b1)
+    end
+    $display("restoring with the four channels in lockstep");
+    reg_write(REG_FILL_PEAK, 0);
+    clear_probes();
+    restore(0);
+    check_restore(0);
+    check_counters(sent_data_flips(expected_restore_beats(0)), 0, 0);
+
+    // check that the codewords started in the same clocks
+    spread = 0;
+    for (int c = 0; c < 4; c++) begin
+      for (int die = 0; die < 2; die++) begin
+        longint die_starts [$];
+        `DIE_GET(2 * c + die, die_starts, cw_out_starts)
+        starts[c] = {starts[c], die_starts};
+      end
+      starts[c].sort();
+    end
+    for (int c = 1; c < 4; c++) begin
+      if (starts[c].size() != starts[0].size()) begin
+        fail("channels read different numbers of codewords");
+      end
+      foreach (starts[c][i]) begin
+        int gap;
+        gap = int'(starts[c][i] > starts[0][i] ? starts[c][i] - starts[0][i] : starts[0][i] - starts[c][i]);
+        if (gap > spread) begin
+          spread = gap;
+        end
+      end
+    end
+    $display("%0d codewords a channel, largest start offset between channels %0d clocks", starts[0].size(), spread);
+    if (spread != 0) begin
+      fail("the channels did not read in lockstep");
+    end
+    reg_read(REG_FILL_PEAK, peak);
+    $display("FIGURE fill_peak %0d", peak);
+    if (peak > 1024 || peak < SECTOR_BYTES) begin
+      fail($sformatf("restore buffer peak %0d bytes", peak));
+    end
+  endtask
+
+  // random gaps and stalls on both streams
+  task automatic test_backpressure();
+    int beats;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    latency_min = 2;
+    latency_max = 8;
+    set_nand_times();
+    set_codeword_flips(12, 1'b1);
+    u_axil.set_ready_policy(1'b0, 3);
+    power_on();
+    configure();
+    load_map();
+    arm(1);
+    clear_logs();
+    beats = 2 * STRIPE_BEATS + 1 + int'(mix64(64'(seed)) % 2000);
+    $display("dumping %0d beats with gaps", beats);
+    dump(beats, 1'b0, 30);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+    $display("restoring with a stalling sink");
+    u_sink.stall_percent = 40;
+    clear_probes();
+    restore(0);
+    check_restore(0);
+    check_counters(sent_data_flips(expected_restore_beats(0)), 0, 0);
+  endtask
+
+  // NAND outputs while rst_n holds the core
+  always @(posedge clk) begin
+    if (!rst_n && bus_check) begin
+      for (int c = 0; c < 4; c++) begin
+        if (ch_ce_n[c] != 2'b11 || !ch_we_n[c] || !ch_re_n[c] || ch_cle[c] || ch_ale[c] || ch_dq_oe[c]
+            || ch_dqs_oe[c] || ch_wp_n[c]) begin
+          fail($sformatf("channel %0d outputs not idle while rst_n is low", c));
+        end
+      end
+      if (s_axis_tready || m_axis_tvalid) begin
+        fail("a stream handshake signal is high while rst_n is low");
+      end
+    end
+  end
+
+  function automatic int die_resets();
+    int total;
+    int value;
+    total = 0;
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_GET(d, value, resets_seen)
+      total += value;
+    end
+    return total;
+  endfunction
+
+  task automatic access_expect(input bit write, input logic [7:0] address, input logic [31:0] value,
+                               input logic [1:0] expected, input string what);
+    logic [1:0] response;
+    logic [31:0] data;
+    bit aborted;
+    reg_access(write, address, value, 4'hF, data, response, aborted);
+    if (aborted || response != expected) begin
+      fail($sformatf("%s: response %b, expected %b", what, response, expected));
+    end
+  endtask
+
+  // rst_n alone in a dump, axil_rst_n alone in a restore
+  task automatic test_resets();
+    logic [31:0] map_word;
+    logic [31:0] value;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic [31:0] read_value;
+    logic [31:0] unused_value;
+    bit write_aborted;
+    bit read_aborted;
+    int resets_before;
+    int beats_before;
+    int state;
+    longint taken_before;
+    ppb_log2 = 2;
+    t_bers_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(2, 1'b0);
+    power_on();
+    configure();
+    load_map();
+    reg_write(REG_AGE, 5);
+    arm(1);
+    clear_logs();
+
+    // reset the core in the middle of a dump
+    $display("rst_n alone during a dump");
+    start_dump(2 * STRIPE_BEATS, 1'b0, 0);
+    wait (u_source.taken >= 3000);
+    @(posedge clk);
+    wait_fraction(0.3);
+    rst_n = 1'b0;
+    power_fail = 1'b0;
+    u_source.flush();
+    wait_clocks(4);
+    reg_expect(REG_STATUS, 32'h20, "STATUS in core reset");
+    reg_expect(REG_GEOMETRY, ppb_log2, "GEOMETRY in core reset");
+    reg_expect(REG_AGE, 5, "AGE in core reset");
+    reg_expect(REG_DUMP_BEATS, 0, "DUMP_BEATS in core reset");
+    access_expect(1'b1, REG_CONTROL, CONTROL_SCAN, RESP_SLVERR, "CONTROL write in core reset");
+    access_expect(1'b0, REG_MAP_DATA, 0, RESP_SLVERR, "MAP_DATA read in core reset");
+    access_expect(1'b1, REG_MAP_DATA, 32'hFFFF_FFFF, RESP_SLVERR, "MAP_DATA write in core reset");
+    wait_clocks(20);
+
+    // release between axil_clk edges and access in the first cycle
+    resets_before = die_resets();
+    reg_write(REG_MAP_ADDR, 0);
+    @(posedge axil_clk);
+    wait_fraction(0.5);
+    rst_n = 1'b1;
+    taken_before = u_source.taken;
+    u_source.push(64'h0123_4567_89AB_CDEF, 1'b1);
+    fork
+      reg_access(1'b1, REG_CONTROL, CONTROL_SCAN, 4'hF, unused_value, write_response, write_aborted);
+      reg_access(1'b0, REG_MAP_DATA, 32'h0, 4'h0, read_value, read_response, read_aborted);
+    join
+    if (write_aborted || read_aborted) begin
+      fail("an access in the first cycle after rst_n was not answered");
+    end
+    if (write_response != RESP_SLVERR) begin
+      fail($sformatf("CONTROL write in the first cycle after rst_n responds %b, not SLVERR", write_response));
+    end
+    if (read_response == RESP_OKAY) begin
+      if (read_value != 32'h0) begin
+        fail($sformatf("MAP_DATA read after rst_n returns %08h", read_value));
+      end
+    end else if (read_response != RESP_SLVERR) begin
+      fail($sformatf("MAP_DATA read after rst_n responds %b", read_response));
+    end
+    $display("first cycle after rst_n: CONTROL write %b, MAP_DATA read %b", write_response, read_response);
+    wait_core_ready(20_000);
+    wait_clocks(200);
+    if (u_source.taken != taken_before || u_source.beats.size() != 1) begin
+      fail("s_axis took the beat offered in the first cycle after rst_n");
+    end
+    u_source.flush();
+    if (die_resets() < resets_before + DIES) begin
+      fail("the dies did not get the boot reset after rst_n");
+    end
+    reg_read(REG_IRQ_STATUS, value);
+    if (value[IRQ_IGNORED_BIT]) begin
+      fail("the CONTROL write that got SLVERR set IRQ bit 8");
+    end
+    reg_expect(REG_AGE, 5, "AGE after core reset");
+    reg_expect(REG_GEOMETRY, ppb_log2, "GEOMETRY after core reset");
+    reg_expect(REG_STATUS, 0, "STATUS after core reset");
+    reg_expect(REG_PROGRAM_FAILS, 0, "PROGRAM_FAILS after core reset");
+    reg_expect(REG_STRIPES, 0, "STRIPES after core reset");
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_ERASE_LIMIT_SEL, d);
+      reg_expect(REG_ERASE_LIMIT, 0, "ERASE_LIMIT after core reset");
+      read_map_word(d, 0, map_word);
+      if (map_word != 0) begin
+        fail($sformatf("map of die %0d lost its contents in a core reset", d));
+      end
+    end
+
+    // the vault works again
+    $display("arming and dumping after the core reset");
+    arm(1);
+    clear_logs();
+    dump(STRIPE_BEATS + 700, 1'b0, 0);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+
+    // reset the AXI4-Lite domain in the middle of a restore
+    $display("axil_rst_n alone during a restore");
+    u_sink.clear();
+    reg_write(REG_AGE, dump_age);
+    reg_write(REG_RESTORE_LEN, 0);
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait (u_sink.beats.size() >= 1000);
+    @(posedge clk);
+    wait_fraction(0.7);
+    axil_rst_n = 1'b0;
+    beats_before = u_sink.beats.size();
+    repeat (10) @(posedge axil_clk);
+    if (irq) begin
+      fail("irq is high during axil_rst_n");
+    end
+    if (u_sink.beats.size() <= beats_before) begin
+      fail("the restore stopped during axil_rst_n");
+    end
+    @(posedge axil_clk);
+    wait_fraction(0.5);
+    axil_rst_n = 1'b1;
+    fork
+      reg_access(1'b1, REG_IRQ_ENABLE, IRQ_ALL, 4'hF, unused_value, write_response, write_aborted);
+      reg_access(1'b0, REG_ID, 32'h0, 4'h0, read_value, read_response, read_aborted);
+    join
+    if (write_aborted || read_aborted || write_response != RESP_OKAY || read_response != RESP_OKAY
+        || read_value != 32'h4E56_0100) begin
+      fail($sformatf("first accesses after axil_rst_n: write %b, read %b of %08h", write_response, read_response,
+                     read_value));
+    end
+    reg_expect(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE written in the first cycle after axil_rst_n");
+    reg_expect(REG_GEOMETRY, 7, "GEOMETRY after axil reset");
+    reg_expect(REG_AGE, 0, "AGE after axil reset");
+    reg_expect(REG_ARM_BLOCKS, 32'h1FFF, "ARM_BLOCKS after axil reset");
+    reg_expect(REG_MAP_ADDR, 0, "MAP_ADDR after axil reset");
+    do begin
+      wait_clocks(200);
+      read_state(state, value);
+    end while (state != STATE_IDLE);
+    check_restore(0);
+    $display("restore ran through the axil reset");
+  endtask
+
+  // registers, CONTROL rules, erase failures and ABORT
+  task automatic test_control();
+    logic [31:0] value;
+    logic [31:0] capability;
+    int limits [DIES];
+    int erases;
+    longint abort_at;
+    int beats_before;
+    int state;
+    ppb_log2 = 2;
+    t_r_us = 4.0;
+    t_bers_us = 10.0;
+    set_nand_times();
+    set_codeword_flips(1, 1'b0);
+    u_axil.set_ready_policy(1'b0, 0);
+
+    // reset values
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    wait_clocks(2);
+    bus_check = 1'b1;
+    wait_clocks(20);
+    @(negedge clk);
+    axil_rst_n = 1'b1;
+    reg_expect(REG_STATUS, 32'h20, "STATUS with the core in reset");
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_clocks(4);
+    reg_expect(REG_STATUS, 32'h10, "STATUS during the boot reset");
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_core_ready(20_000);
+    reg_expect(REG_IRQ_STATUS, IRQ_IGNORED, "IRQ_STATUS after a start during the boot reset");
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_expect(REG_ID, 32'h4E56_0100, "ID");
+    reg_read(REG_CAPABILITY, capability);
+    if (capability[31:4] != 28'h0000_C24 || capability[3:0] < 4 || capability[3:0] > 8) begin
+      fail($sformatf("CAPABILITY reads %08h", capability));
+    end
+    reg_expect(REG_CONTROL, 0, "CONTROL");
+    reg_expect(REG_IRQ_ENABLE, 0, "IRQ_ENABLE reset value");
+    reg_expect(REG_GEOMETRY, 7, "GEOMETRY reset value");
+    reg_expect(REG_ARM_BLOCKS, 32'h1FFF, "ARM_BLOCKS reset value");
+    reg_expect(REG_SCAN_BLOCKS, 32'h2000, "SCAN_BLOCKS reset value");
+    reg_expect(REG_AGE, 0, "AGE reset value");
+    reg_expect(REG_RESTORE_LEN, 0, "RESTORE_LEN reset value");
+    reg_expect(REG_DUMP_BEATS, 0, "DUMP_BEATS reset value");
+    reg_expect(REG_RESTORE_BEATS, 0, "RESTORE_BEATS reset value");
+    reg_expect(REG_CORRECTED_BITS, 0, "CORRECTED_BITS reset value");
+    reg_expect(REG_UNCORRECTABLE, 0, "UNCORRECTABLE reset value");
+    reg_expect(REG_PROGRAM_FAILS, 0, "PROGRAM_FAILS reset value");
+    reg_expect(REG_LAST_FAIL, 0, "LAST_FAIL reset value");
+    reg_expect(REG_UNCONFIRMED, 0, "UNCONFIRMED reset value");
+    reg_expect(REG_FILL_PEAK, 0, "FILL_PEAK reset value");
+    reg_expect(REG_MAP_ADDR, 0, "MAP_ADDR reset value");
+    reg_expect(REG_ERASE_LIMIT_SEL, 0, "ERASE_LIMIT_SEL reset value");
+    reg_expect(REG_ERASE_LIMIT, 0, "ERASE_LIMIT reset value");
+    reg_expect(REG_STRIPES, 0, "STRIPES reset value");
+
+    // field widths, strobes and unmapped addresses
+    $display("register fields");
+    reg_write(REG_GEOMETRY, 32'hFFFF_FFFF);
+    reg_expect(REG_GEOMETRY, 7, "GEOMETRY width");
+    reg_write(REG_GEOMETRY, 1);
+    reg_expect(REG_GEOMETRY, 2, "GEOMETRY written with 1");
+    reg_write(REG_ARM_BLOCKS, 32'hFFFF_FFFF);
+    reg_expect(REG_ARM_BLOCKS, 32'h1FFF, "ARM_BLOCKS width");
+    reg_write(REG_SCAN_BLOCKS, 32'hFFFF_FFFF);
+    reg_expect(REG_SCAN_BLOCKS, 32'h3FFF, "SCAN_BLOCKS width");
+    reg_write(REG_MAP_ADDR, 32'hFFFF_FFFF);
+    reg_expect(REG_MAP_ADDR, 32'h7FF, "MAP_ADDR width");
+    reg_write(REG_ERASE_LIMIT_SEL, 32'hFFFF_FFFF);
+    reg_expect(REG_ERASE_LIMIT_SEL, 7, "ERASE_LIMIT_SEL width");
+    reg_write(REG_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(REG_IRQ_ENABLE, IRQ_ALL, "IRQ_ENABLE width");
+    reg_write(REG_IRQ_ENABLE, 0);
+    reg_write(REG_RESTORE_LEN, 32'hA5C3_0F96);
+    reg_expect(REG_RESTORE_LEN, 32'hA5C3_0F96, "RESTORE_LEN");
+    reg_write(REG_AGE, 32'h1122_3344);
+    begin
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+      reg_access(1'b1, REG_AGE + 8'h2, 32'hFFEE_DDCC, 4'b0010, data, response, aborted);
+    end
+    reg_expect(REG_AGE, 32'h1122_DD44, "AGE after a one-byte write");
+    reg_expect(REG_ID + 8'h3, 32'h4E56_0100, "ID at an unaligned address");
+    reg_write(REG_ID, 32'h0);
+    reg_expect(REG_ID, 32'h4E56_0100, "ID after a write");
+    reg_write(8'h60, 32'hFFFF_FFFF);
+    reg_expect(8'h60, 0, "unmapped 0x60");
+    reg_expect(8'hFC, 0, "unmapped 0xFC");
+    reg_write(REG_DUMP_BEATS, 32'h1234);
+    reg_expect(REG_DUMP_BEATS, 0, "DUMP_BEATS after a write");
+
+    // CONTROL rules and the interrupt line
+    $display("CONTROL and irq");
+    reg_write(REG_CONTROL, 0);
+    reg_expect(REG_IRQ_STATUS, 0, "IRQ_STATUS after a CONTROL write of 0");
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    reg_expect(REG_IRQ_STATUS, IRQ_IGNORED, "IRQ_STATUS after ABORT while idle");
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_CONTROL, CONTROL_SCAN | CONTROL_ARM);
+    reg_expect(REG_IRQ_STATUS, IRQ_IGNORED, "IRQ_STATUS after a write of two bits");
+    reg_expect(REG_STATUS, 0, "STATUS after ignored writes");
+    wait_clocks(8);
+    if (irq) begin
+      fail("irq high with IRQ_ENABLE at 0");
+    end
+    reg_write(REG_IRQ_ENABLE, IRQ_IGNORED);
+    wait_clocks(8);
+    if (!irq) begin
+      fail("irq low with bit 8 set and enabled");
+    end
+    reg_write(REG_IRQ_STATUS, IRQ_IGNORED);
+    wait_clocks(8);
+    if (irq) begin
+      fail("irq high after bit 8 was cleared");
+    end
+
+    // an arming with two failing erases
+    $display("arming with erase failures on dies 2 and 3");
+    configure();
+    load_map();
+    `DIE_DO(2, erase_fail_blocks[0] = 1'b1)
+    `DIE_DO(3, erase_fail_blocks[0] = 1'b1)
+    reg_write(REG_ARM_BLOCKS, 2);
+    clear_logs();
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    wait_clocks(100);
+    access_expect(1'b0, REG_MAP_DATA, 0, RESP_SLVERR, "MAP_DATA read during arming");
+    access_expect(1'b1, REG_MAP_DATA, 0, RESP_SLVERR, "MAP_DATA write during arming");
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    reg_write(REG_GEOMETRY, 5);
+    reg_expect(REG_GEOMETRY, 5, "GEOMETRY written during arming");
+    reg_write(REG_GEOMETRY, ppb_log2);
+    read_state(state, value);
+    check_equal("state during arming", state, STATE_ARM);
+    wait_irq(IRQ_ARM_DONE, 1_000_000, "arming with erase failures");
+    expect_irq(IRQ_IGNORED, 1'b1, "CONTROL during arming");
+    bad_block[2][0] = 1'b1;
+    bad_block[3][0] = 1'b1;
+    foreach (limits[d]) begin
+      limits[d] = good_block(d, 1) + 1;
+    end
+    check_erase_limits(limits);
+    reg_expect(REG_STATUS, 32'h8, "STATUS when armed");
+    for (int d = 0; d < DIES; d++) begin
+      read_map_word(d, 0, value);
+      check_equal($sformatf("map word 0 of die %0d", d), value, (d == 2 || d == 3) ? 1 : 0);
+    end
+    for (int d = 2; d < 4; d++) begin
+      `DIE_DO(d, read_page(0, page_work))
+      check_equal($sformatf("marker of die %0d block 0", d), int'(page_work[MARKER_COLUMN]), 0);
+    end
+
+    // stop a second arming after two erases on die 0
+    $display("ABORT during arming");
+    reg_write(REG_ARM_BLOCKS, 6);
+    clear_logs();
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    do begin
+      @(posedge clk);
+      `DIE_GET(0, erases, erase_log.size())
+    end while (erases < 2);
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    abort_at = cycle;
+    wait_irq(IRQ_ARM_DONE, 1_000_000, "stopped arming");
+    reg_expect(REG_STATUS, 32'h8, "STATUS after a stopped arming");
+    for (int d = 0; d < DIES; d++) begin
+      int size;
+      int last_block;
+      `DIE_GET(d, size, erase_log.size())
+      `DIE_GET(d, last_block, erase_log[size - 1])
+      limits[d] = last_block + 1;
+      if (size >= 5) begin
+        fail($sformatf("die %0d erased %0d blocks after ABORT", d, size));
+      end
+    end
+    check_erase_limits(limits);
+    if (operations_since(abort_at + 64, 1'b1) != 0) begin
+      fail("an erase started after ABORT");
+    end
+
+    // dump and restore around the retired blocks
+    $display("dump and restore around retired blocks");
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+    reg_expect(REG_STATUS, 0, "STATUS after a dump");
+    restore(0);
+    check_restore(0);
+
+    // stop a restore
+    $display("ABORT during a restore");
+    u_sink.clear();
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait (u_sink.beats.size() >= 2000);
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    wait_irq(IRQ_RESTORE_DONE, 200_000, "stopped restore");
+    wait_clocks(300);
+    beats_before = u_sink.beats.size();
+    if (beats_before >= 2 * STRIPE_BEATS) begin
+      fail("the restore ran to its end after ABORT");
+    end
+    foreach (u_sink.beats[i]) begin
+      if (u_sink.beats[i] != restored_beat(i) || u_sink.lasts[i]) begin
+        fail($sformatf("beat %0d of the stopped restore is wrong", i));
+      end
+    end
+
+    // the scan rebuilds the map with the retired blocks
+    $display("scan after the dump");
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_MAP_ADDR, d << 8);
+      reg_write(REG_MAP_DATA, 32'hFFFF_FFFF);
+    end
+    reg_write(REG_SCAN_BLOCKS, 4);
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_irq(IRQ_SCAN_DONE, 1_000_000, "scan");
+    check_map(4, "scan after erase failures");
+
+    // stop a scan
+    $display("ABORT during a scan");
+    reg_write(REG_SCAN_BLOCKS, 64);
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_clocks(2000);
+    read_state(state, value);
+    check_equal("state during a scan", state, STATE_SCAN);
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    wait_irq(IRQ_SCAN_DONE, 200_000, "stopped scan");
+    reg_expect(REG_STATUS, 0, "STATUS after a stopped scan");
+    check_map(4, "stopped scan");
+
+    // FILL_PEAK clears on a write
+    reg_write(REG_FILL_PEAK, 0);
+    reg_expect(REG_FILL_PEAK, 0, "FILL_PEAK after a clear while idle");
+  endtask
+
+  // watchdog
+  initial begin
+    int limit_us;
+    limit_us = 4000;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    repeat (limit_us) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: %0d us passed in phase %s", limit_us, phase));
+  end
+
+  // run the selected test
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    for (int d = 0; d < DIES; d++) begin
+      for (int b = 0; b < MAP_BLOCKS; b++) begin
+        bad_block[d][b] = 1'b0;
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      `CHANNEL_DO(c, seed(seed))
+    end
+    if ($test$plusargs("nand_trace")) begin
+      for (int d = 0; d < DIES; d++) begin
+        `DIE_DO(d, trace = 1'b1)
+      end
+    end
+    u_source.seed(seed);
+    u_sink.seed(seed);
+    u_axil.seed(seed);
+    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+    case (test_name)
+      "workload": test_workload();
+      "uncorrectable": test_uncorrectable();
+      "factory_bad": test_factory_bad();
+      "program_fail": test_program_fail();
+      "power_fail": test_power_fail();
+      "record_errors": test_record_errors();
+      "restore_length": test_restore_length();
+      "contention": test_contention();
+      "resets": test_resets();
+      "backpressure": test_backpressure();
+      "control": test_control();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    for (int c = 0; c < 4; c++) begin
+      int errors;
+      `CHANNEL_DO(c, check_quiet(errors))
+      if (errors != 0) begin
+        fail($sformatf("channel %0d model saw %0d protocol errors", c, errors));
+      end
+    end
+    if (u_axil.errors != 0 || u_sink.errors != 0) begin
+      fail("interface checks failed");
+    end
+    if (deferred_failures > 0) begin
+      fail($sformatf("%0d checks failed, the first: %s", deferred_failures, first_failure));
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
