@@ -64,8 +64,10 @@ module bch_correct #(
 
   // gather four data bytes into a word, first byte lowest
   always_ff @(posedge clk) begin
-    if (accept_byte) begin
-      wr_data[8*write_byte[1:0] +: 8] <= cw_data;
+    for (int b = 0; b < 4; b++) begin
+      if (accept_byte && write_byte[1:0] == 2'(b)) begin
+        wr_data[8*b +: 8] <= cw_data;
+      end
     end
   end
 
@@ -271,7 +273,14 @@ module bch_correct #(
   assign last_byte = (read_byte[8:0] == 9'(SECTOR_BYTES - 1));
   assign release_byte = out_ready && words != '0 && mask_count != '0 && (!last_byte || done_held);
   assign pop_mask = release_byte;
-  assign head_byte = head_word[8*read_byte[1:0] +: 8];
+  always_comb begin
+    head_byte = head_word[7:0];
+    for (int b = 1; b < 4; b++) begin
+      if (read_byte[1:0] == 2'(b)) begin
+        head_byte = head_word[8*b +: 8];
+      end
+    end
+  end
 
   // count the bits corrected in the sector
   always_comb begin

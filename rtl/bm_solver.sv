@@ -254,7 +254,7 @@ module bm_solver
   assign out_channel = channel;
 
   // check the beat protocol
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       beats_in_a_row: assert (syndrome_beat == '0 || in_valid);
       start_when_ready: assert (!in_valid || syndrome_beat != '0 || in_ready);

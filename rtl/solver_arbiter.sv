@@ -146,7 +146,7 @@ module solver_arbiter
   assign loc_data = result_data;
 
   // check that no sector is lost
-  always_ff @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (rst_n) begin
       no_overrun: assert (lost == '0);
     end

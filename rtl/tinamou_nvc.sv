@@ -102,28 +102,28 @@ module tinamou_nvc
   // partition side of the boundary registers
   logic [3:0]   channel_cmd_ready;
   logic [3:0]   channel_rsp_valid;
-  logic [2:0]   channel_rsp_op [CHANNELS];
+  logic [CHANNELS-1:0][2:0] channel_rsp_op;
   logic [3:0]   channel_rsp_fail;
   logic [3:0]   channel_rsp_die;
-  logic [20:0]  channel_rsp_row [CHANNELS];
-  logic [7:0]   channel_rsp_data [CHANNELS];
+  logic [CHANNELS-1:0][20:0] channel_rsp_row;
+  logic [CHANNELS-1:0][7:0] channel_rsp_data;
   logic [3:0]   channel_dump_ready;
   logic [3:0]   channel_rd_valid;
-  logic [7:0]   channel_rd_data [CHANNELS];
+  logic [CHANNELS-1:0][7:0] channel_rd_data;
   logic [3:0]   channel_rd_record;
   logic [3:0]   channel_rd_sector_end;
   logic [3:0]   channel_rd_uncorrectable;
-  logic [3:0]   channel_rd_corrected [CHANNELS];
+  logic [CHANNELS-1:0][3:0] channel_rd_corrected;
   logic [3:0]   channel_syn_valid;
-  logic [25:0]  channel_syn_data [CHANNELS];
-  logic [9:0]   channel_fill_peak [CHANNELS];
-  logic [3:0]   channel_scan_out [CHANNELS];
+  logic [CHANNELS-1:0][25:0] channel_syn_data;
+  logic [CHANNELS-1:0][9:0] channel_fill_peak;
+  logic [CHANNELS-1:0][3:0] channel_scan_out;
 
   // boundary registers
   logic [3:0]   cmd_valid_q;
-  logic [2:0]   cmd_op_q [CHANNELS];
+  logic [CHANNELS-1:0][2:0] cmd_op_q;
   logic [3:0]   cmd_die_q;
-  logic [20:0]  cmd_row_q [CHANNELS];
+  logic [CHANNELS-1:0][20:0] cmd_row_q;
   logic [3:0]   cmd_final_q;
   logic [3:0]   cmd_ready_q;
   logic [3:0]   rsp_valid_q;
