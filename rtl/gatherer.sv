@@ -158,6 +158,7 @@ module gatherer
     logic                 low_present;
     logic                 push;
     logic [PAIR_BITS-1:0] storage [DEPTH];
+    logic                 queue_clk;
     logic [3:0]           count;
     logic                 record_clk;
     logic [3:0]           sector_corrected;
@@ -356,16 +357,18 @@ module gatherer
       end
     end
 
-    // Queue pairs for the lane assembly in a shift register, the oldest at the
-    // count. The register takes an enable rather than a gated clock, because its
-    // data comes straight from the boundary register on clk, and a zero-delay
-    // simulation of the gate's netlist then samples the next byte.
-    always_ff @(posedge clk) begin
-      if (push) begin
-        storage[0] <= {rd_sector_end[c], byte_in, low_byte};
-        for (int i = 1; i < DEPTH; i++) begin
-          storage[i] <= storage[i-1];
-        end
+    // queue pairs for the lane assembly in a shift register, the oldest at the count
+    clock_gate u_queue_gate (
+      .clk_in(clk),
+      .enable(push),
+      .test_enable(test_mode),
+      .clk_out(queue_clk)
+    );
+
+    always_ff @(posedge queue_clk) begin
+      storage[0] <= {rd_sector_end[c], byte_in, low_byte};
+      for (int i = 1; i < DEPTH; i++) begin
+        storage[i] <= storage[i-1];
       end
     end
 
