@@ -215,9 +215,9 @@ model-test:
 unit-test:
 	tests/run_unit.sh
 
-# Testbench on the RTL, by the sign-off command
+# Testbench and its mutants on the RTL, by the sign-off command
 bench:
-	signoff run signoff/tinamou_nvc.toml --only lock,design,bench --out $(BUILD)/signoff/bench
+	signoff run signoff/tinamou_nvc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
 
 # Constraints of each level before routing: the partition as CI places it,
 # the top as synthesized with the partition left a black box

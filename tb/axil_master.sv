@@ -59,6 +59,7 @@ module axil_master (
     return int'(random_state % limit);
   endfunction
 
+  // +axil_ready_held keeps the ready signals high in every run, to tell slave faults from others
   function automatic void set_ready_policy(bit hold, int delay_max);
     if ($test$plusargs("axil_ready_held")) begin
       hold = 1'b1;

@@ -13,10 +13,7 @@ module axis_sink (
 
   logic [63:0] beats [$];
   bit          lasts [$];
-  longint      arrived_at [$];
-  longint      now = 0;
   int          errors = 0;
-  bit          check_hold = 1'b1;
 
   logic [63:0] held_data = 64'h0;
   logic        held_last = 1'b0;
@@ -44,14 +41,11 @@ module axis_sink (
   function automatic void clear();
     beats.delete();
     lasts.delete();
-    arrived_at.delete();
   endfunction
 
   always @(posedge clk) begin
-    now++;
-
     // check that a stalled beat holds
-    if (check_hold && held && (!tvalid || tdata != held_data || tlast != held_last)) begin
+    if (held && (!tvalid || tdata != held_data || tlast != held_last)) begin
       errors++;
       $error("axis sink: beat changed or dropped before tready");
     end
@@ -63,7 +57,6 @@ module axis_sink (
     if (tvalid && tready) begin
       beats.push_back(tdata);
       lasts.push_back(tlast);
-      arrived_at.push_back(now);
     end
 
     next_ready = stall_percent == 0 || random_below(100) >= stall_percent;

@@ -14,9 +14,6 @@ module axis_source (
   logic [63:0] beats [$];
   bit          lasts [$];
   longint      taken = 0;
-  longint      now = 0;
-  longint      first_at = -1;
-  bit          paused = 1'b0;
 
   initial begin
     tdata = 64'h0;
@@ -56,12 +53,8 @@ module axis_source (
   // Outputs change at the falling edge, away from the DUT's gated clocks.
   always @(posedge clk) begin
     bit offer;
-    now++;
     if (tvalid && tready) begin
       taken++;
-      if (first_at < 0) begin
-        first_at = now;
-      end
       void'(beats.pop_front());
       void'(lasts.pop_front());
     end
@@ -70,7 +63,7 @@ module axis_source (
     if (tvalid && !tready && beats.size() > 0) begin
       offer = 1'b1;
     end else begin
-      offer = !paused && (gap_percent == 0 || random_below(100) >= gap_percent);
+      offer = gap_percent == 0 || random_below(100) >= gap_percent;
     end
     next_valid = offer && beats.size() > 0;
     next_data = next_valid ? beats[0] : 64'h0;

@@ -85,19 +85,20 @@ module nand_die_model #(
   // array contents and history
   page_t store [int];
   bit programmed [int];
-  longint erased_at [int];
   int erase_log [$];
   longint erase_log_at [$];
   int program_log [$];
   longint program_log_at [$];
-  bit program_log_fail [$];
-  int reads_done = 0;
   int resets_seen = 0;
   int flips_data = 0;
-  int flips_parity = 0;
-  int flips_heavy = 0;
   int sector_data_flips [int];
   int protocol_errors = 0;
+
+  // smallest interface intervals seen, in clocks
+  longint seen_adl = 1000000;
+  longint seen_whr = 1000000;
+  longint seen_ccs = 1000000;
+  longint seen_rr = 1000000;
 
   // throughput probes
   longint cw_in_worst = 0;
@@ -145,7 +146,6 @@ module nand_die_model #(
   longint cw_in_last_at = 0;
   int cw_in_last_index = -1;
   page_t page_register;
-  int read_row = 0;
   int column = 0;
   output_mode_t output_mode = OUTPUT_NONE;
   longint status_command_at = 0;
@@ -189,7 +189,7 @@ module nand_die_model #(
     end
   endfunction
 
-  // column of stream byte b of codeword j
+  // column of a byte of a codeword, which skips the marker column
   function automatic int codeword_column(int codeword, int offset);
     int position;
     position = codeword * CODEWORD_BYTES + offset;
@@ -250,15 +250,6 @@ module nand_die_model #(
     return "";
   endfunction
 
-  function automatic bit block_written(int block);
-    for (int page = 0; page < 256; page++) begin
-      if (programmed.exists((block << 8) | page)) begin
-        return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
   function automatic void clear_probes();
     cw_in_worst = 0;
     cw_out_worst = 0;
@@ -270,8 +261,6 @@ module nand_die_model #(
     data_out_bytes = 0;
     cw_out_starts.delete();
     flips_data = 0;
-    flips_parity = 0;
-    flips_heavy = 0;
     sector_data_flips.delete();
   endfunction
 
@@ -295,16 +284,14 @@ module nand_die_model #(
         int target;
         target = codeword_column(sector, chosen[i] / 8);
         page_register[target] ^= 8'h80 >> (chosen[i] % 8);
-        if (count > 12) begin
-          flips_heavy++;
-        end else if (chosen[i] < 4096) begin
+
+        // count data-bit errors of sectors the code can correct
+        if (count <= 12 && chosen[i] < 4096) begin
           flips_data++;
           if (!sector_data_flips.exists(row * SECTORS + sector)) begin
             sector_data_flips[row * SECTORS + sector] = 0;
           end
           sector_data_flips[row * SECTORS + sector]++;
-        end else begin
-          flips_parity++;
         end
       end
     end
@@ -327,7 +314,6 @@ module nand_die_model #(
       ARRAY_READ: begin
         read_page(array_row, page_register);
         inject_errors(array_row);
-        reads_done++;
       end
       ARRAY_ERASE: begin
         int block;
@@ -338,7 +324,6 @@ module nand_die_model #(
             store.delete((block << 8) | page);
             programmed.delete((block << 8) | page);
           end
-          erased_at[block] = now;
         end
       end
       ARRAY_PROGRAM: begin
@@ -355,7 +340,6 @@ module nand_die_model #(
         programmed[array_row] = 1'b1;
         program_log.push_back(array_row);
         program_log_at.push_back(now);
-        program_log_fail.push_back(failed);
         status_fail = failed;
         last_program_fail = failed;
       end
@@ -446,10 +430,9 @@ module nand_die_model #(
         if (setup != SETUP_READ || address_count != 5) begin
           complain("30h without a read address");
         end else begin
-          read_row = address_row();
           column = address_column(0);
           array_op = ARRAY_READ;
-          array_row = read_row;
+          array_row = address_row();
           array_done_at = now + t_r;
           if (ready_grid > 0) begin
             array_done_at = (array_done_at + ready_grid - 1) / ready_grid * ready_grid;
@@ -516,13 +499,10 @@ module nand_die_model #(
           if (!program_marker_only && programmed.exists(row)) begin
             complain($sformatf("page %06h programmed again without an erase", row));
           end
-          if (array_op == ARRAY_PROGRAM || cache_waiting) begin
-            cache_waiting = 1'b1;
-            cache_free_at = now;
-          end else begin
-            cache_waiting = 1'b1;
-            cache_free_at = command == 8'h15 ? now + t_cbsy : now;
-          end
+
+          // a cache program waits tCBSY only when the array is already idle
+          cache_waiting = 1'b1;
+          cache_free_at = (command == 8'h15 && array_op != ARRAY_PROGRAM) ? now + t_cbsy : now;
           cache_row = row;
           cache_page = program_page;
           cache_final = command == 8'h10;
@@ -588,6 +568,9 @@ module nand_die_model #(
       if (now - last_address_at < T_ADL) begin
         complain($sformatf("tADL %0d clocks", now - last_address_at));
       end
+      if (now - last_address_at < seen_adl) begin
+        seen_adl = now - last_address_at;
+      end
       program_column = address_column(0);
       data_in_seen = 1'b1;
     end
@@ -629,6 +612,9 @@ module nand_die_model #(
         if (now - status_command_at < T_WHR) begin
           complain($sformatf("tWHR %0d clocks", now - status_command_at));
         end
+        if (now - status_command_at < seen_whr) begin
+          seen_whr = now - status_command_at;
+        end
         value = status_byte();
       end
       OUTPUT_DATA: begin
@@ -638,8 +624,14 @@ module nand_die_model #(
         if (first_read_after_ready && now - ready_rise_at < T_RR) begin
           complain($sformatf("tRR %0d clocks", now - ready_rise_at));
         end
+        if (first_read_after_ready && now - ready_rise_at < seen_rr) begin
+          seen_rr = now - ready_rise_at;
+        end
         if (first_read_after_change && now - column_change_at < T_CCS) begin
           complain($sformatf("tCCS %0d clocks", now - column_change_at));
+        end
+        if (first_read_after_change && now - column_change_at < seen_ccs) begin
+          seen_ccs = now - column_change_at;
         end
         if (column >= PAGE_COLUMNS) begin
           complain("data out beyond the page");

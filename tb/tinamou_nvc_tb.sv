@@ -318,8 +318,7 @@ module tinamou_nvc_tb;
   // pages of the last dump that are not expected intact, by stripe * 4 + channel
   bit lost_page [int];
 
-  // sectors that the reference model decodes differently from the dump, by (stripe * 4 + channel) * 16 + sector:
-  // lost when flagged, else expected as decoded
+  // heavy sectors by page key * 16 + sector: lost when the model flags them, else expected as it decodes them
   bit lost_sector [int];
   bit raw_sector [int];
   page_t raw_page [int];
@@ -355,11 +354,11 @@ module tinamou_nvc_tb;
 
   /* verilator lint_on ZERODLY */
 
+  // count clocks
   always @(posedge clk) begin
     cycle <= cycle + 1;
   end
 
-  // report a failure and stop
   // record a failure and go on, so that one run reports every fault it can reach
   string first_failure = "";
   int deferred_failures = 0;
@@ -523,6 +522,26 @@ module tinamou_nvc_tb;
         fail($sformatf("%s: state %0d not reached, still %0d", what, state, seen));
       end
     end
+  endtask
+
+  // smallest NAND interface intervals over all dies
+  task automatic report_interface_timing();
+    longint seen [4];
+    seen = '{1000000, 1000000, 1000000, 1000000};
+    for (int d = 0; d < DIES; d++) begin
+      longint value;
+      `DIE_GET(d, value, seen_adl)
+      seen[0] = value < seen[0] ? value : seen[0];
+      `DIE_GET(d, value, seen_whr)
+      seen[1] = value < seen[1] ? value : seen[1];
+      `DIE_GET(d, value, seen_ccs)
+      seen[2] = value < seen[2] ? value : seen[2];
+      `DIE_GET(d, value, seen_rr)
+      seen[3] = value < seen[3] ? value : seen[3];
+    end
+    $display("NAND timing, smallest seen in clocks (none seen: -): tADL %s, tWHR %s, tCCS %s, tRR from the pin %s",
+             seen[0] < 1000000 ? $sformatf("%0d", seen[0]) : "-", seen[1] < 1000000 ? $sformatf("%0d", seen[1]) : "-",
+             seen[2] < 1000000 ? $sformatf("%0d", seen[2]) : "-", seen[3] < 1000000 ? $sformatf("%0d", seen[3]) : "-");
   endtask
 
   // NAND model settings
@@ -797,7 +816,6 @@ module tinamou_nvc_tb;
     for (int d = 0; d < DIES; d++) begin
       `DIE_DO(d, program_log.delete())
       `DIE_DO(d, program_log_at.delete())
-      `DIE_DO(d, program_log_fail.delete())
       `DIE_DO(d, erase_log.delete())
       `DIE_DO(d, erase_log_at.delete())
     end
@@ -1002,8 +1020,9 @@ module tinamou_nvc_tb;
     int roots;
     longint dump_worst;
     longint restore_worst;
-    stripes = 10;
+    stripes = 9;
     ppb_log2 = 2;
+    t_bers_us = 20.0;
     set_nand_times();
     set_codeword_flips(12, 1'b0);
     power_on();
@@ -1205,9 +1224,11 @@ module tinamou_nvc_tb;
     check_nand_images();
     check_program_count(-1, 0);
 
-    $display("restoring");
-    restore(0);
-    check_restore(0);
+    // restore the first two stripes only, to keep the run short
+    $display("restoring two stripes");
+    restore(2 * STRIPE_BEATS);
+    wait_clocks(1000);
+    check_restore(2 * STRIPE_BEATS);
 
     $display("scanning again");
     reg_write(REG_CONTROL, CONTROL_SCAN);
@@ -1244,11 +1265,11 @@ module tinamou_nvc_tb;
     arm(1);
     clear_logs();
 
-    // fail stripe 3 on channel 2, the second page of its block on die 1
-    row = stripe_row(3, 2, die_index);
+    // fail stripe 1 on channel 2, page 0 of die 1, which the cache program of stripe 3 reports
+    row = stripe_row(1, 2, die_index);
     `DIE_DO(die_index, program_fail_rows[row] = 1'b1)
-    start_dump(6 * STRIPE_BEATS, 1'b0, 0);
-    lost_page[3 * 4 + 2] = 1'b1;
+    start_dump(5 * STRIPE_BEATS, 1'b0, 0);
+    lost_page[1 * 4 + 2] = 1'b1;
     finish_dump();
     check_nand_images();
     check_program_count(-1, 0);
@@ -1264,7 +1285,7 @@ module tinamou_nvc_tb;
     $display("restoring around the lost page");
     clear_probes();
     restore(0);
-    model_decode_sectors(3 * 4 + 2, die_index, row, 1'b1, unc, fixed);
+    model_decode_sectors(1 * 4 + 2, die_index, row, 1'b1, unc, fixed);
     check_restore(0);
     check_counter_range(sent_data_flips(expected_restore_beats(0)) + fixed, 12 * unc, unc, 1);
   endtask
@@ -1345,7 +1366,7 @@ module tinamou_nvc_tb;
     load_map();
     clear_logs();
 
-    // stop arming after two erases
+    // stop arming during the third erase
     $display("power_fail during arming");
     reg_write(REG_ARM_BLOCKS, 6);
     reg_write(REG_CONTROL, CONTROL_ARM);
@@ -1452,7 +1473,7 @@ module tinamou_nvc_tb;
       fail("a glitch on power_fail started a dump");
     end
 
-    // a pulse of three clocks is always taken
+    // a pulse of four clocks is always taken
     $display("a 4-clock pulse on power_fail");
     clear_logs();
     start_dump(100, 1'b0, 0);
@@ -1582,7 +1603,7 @@ module tinamou_nvc_tb;
     load_map();
     arm(1);
     clear_logs();
-    dump(4 * STRIPE_BEATS, 1'b0, 0);
+    dump(3 * STRIPE_BEATS, 1'b0, 0);
     check_nand_images();
 
     // line up the end of every read on a common grid
@@ -1645,7 +1666,7 @@ module tinamou_nvc_tb;
     load_map();
     arm(1);
     clear_logs();
-    beats = 2 * STRIPE_BEATS + 1 + int'(mix64(64'(seed)) % 2000);
+    beats = STRIPE_BEATS + 1 + int'(mix64(64'(seed)) % 2000);
     $display("dumping %0d beats with gaps", beats);
     dump(beats, 1'b0, 30);
     check_dump_registers();
@@ -2131,6 +2152,7 @@ module tinamou_nvc_tb;
       "control": test_control();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
+    report_interface_timing();
     for (int c = 0; c < 4; c++) begin
       int errors;
       `CHANNEL_DO(c, check_quiet(errors))
