@@ -7,7 +7,8 @@ and mode changes, and through the budgets, and it reported only faults that it
 could show. No requirement was eased. Each finding below gives the failing case,
 its severity, the fix now in the specification and the test or run that covers
 it. The covering tests are named as the testbench and the flow will run them,
-and each stays marked as planned until its result is recorded.
+and each is marked as planned until its result is recorded, with the
+commit that it ran on.
 
 .. list-table::
    :header-rows: 1
@@ -28,7 +29,7 @@ and each stays marked as planned until its result is recorded.
        field area moves to column 8,513. The scan reads the marker of the first
        and the last page.
      - bench run ``test=factory_bad``, with factory-bad blocks, an all-zero image
-       and a scan after it, the map equal to the factory map (planned)
+       and a scan after it, the map equal to the factory map (passes at ``e64e2a7``)
    * - R2
      - serious
      - A program failure on page 10 marked the block bad. The next scan skipped
@@ -38,7 +39,8 @@ and each stays marked as planned until its result is recorded.
        reported, and the block is erased again, or retired, only at the next
        arming.
      - bench run ``test=program_fail``, with a failure in mid-dump and a restore
-       after it, every other page intact and the lost page reported (planned)
+       after it, every other page intact and the lost page reported (passes at
+       ``e64e2a7``)
    * - R3
      - serious
      - ``power_fail`` during arming sent the dump into blocks not yet erased.
@@ -47,7 +49,7 @@ and each stays marked as planned until its result is recorded.
      - Arming keeps an erase limit for each die, and a dump uses only blocks
        below it. With nothing armed, a dump leaves the NAND untouched.
      - bench run ``test=power_fail``, with ``power_fail`` during arming, during
-       a restore and as a glitch (planned)
+       a restore and as a glitch (passes at ``e64e2a7``)
    * - R4
      - serious
      - Two dies that alternate a page each cannot keep one byte a clock once the
@@ -58,7 +60,9 @@ and each stays marked as planned until its result is recorded.
        specification tabulates the rate for slower parts, and the NAND model
        states the times that it uses.
      - bench run ``test=workload``, with the model's times printed beside the
-       throughput figures (planned)
+       throughput figures (passes at ``e64e2a7``: 532 clocks a codeword on the
+       dump, 709 at 6 roots on the restore, model times tPROG 100 us and tR
+       25 us)
    * - R5
      - serious
      - The record has no code of its own. The majority of its three copies is
@@ -68,7 +72,7 @@ and each stays marked as planned until its result is recorded.
        any single copy within three bits of it confirms the page. A mismatch is
        reported and does not stop the restore.
      - bench run ``test=record_errors``, with errors in one, two and three
-       copies of the record (planned)
+       copies of the record (passes at ``e64e2a7``)
    * - R6
      - serious
      - The record came after the codewords, so 15 sectors had left before their
@@ -77,7 +81,7 @@ and each stays marked as planned until its result is recorded.
      - The field area is read first. The restore stops at the page flagged last
        or at the host's length.
      - bench run ``test=restore_length``, ending on the last page and on a
-       length set in mid-page (planned)
+       length set in mid-page (passes at ``e64e2a7``)
    * - R7
      - serious
      - At 8 roots the Chien search is busy in every clock of a sector. A locator
@@ -87,7 +91,7 @@ and each stays marked as planned until its result is recorded.
      - A locator holding register in each partition. A search starts at the
        later of its locator's arrival and the end of the search before it.
      - bench run ``test=contention``, with all four channels asking the solver
-       in the same clock, sector after sector (planned)
+       in the same clock, sector after sector (passes at ``e64e2a7``)
    * - R8
      - serious
      - The solver (26 multipliers and about 700 flip-flops, about 175,000 um2 of
@@ -96,7 +100,9 @@ and each stays marked as planned until its result is recorded.
        edge for the centre, and the solver may spill into the bands under the
        nearest maps.
      - the first top placement, with the utilization and congestion of the
-       centre (planned)
+       centre (run 02 at ``e599475``: the solver fence holds 176,449 um2 of cells
+       in 1,071.8 x 253.3 um, 65% dense, and the top's placed setup is
+       +0.511 ns; congestion at global route not yet judged)
    * - R9
      - serious
      - Balancing the clock tree at the partitions' clock pins left each
@@ -106,14 +112,14 @@ and each stays marked as planned until its result is recorded.
        delay from its timing view. The partition's clock pin is in the east
        column, away from the SRAM strip, and skew is measured flat.
      - flat timing and skew across both levels after the first full pass
-       (planned)
+       (planned, with the first full pass)
    * - R10
      - minor
      - The contention wait of 81 clocks assumed 27 clocks a solve, but a solve
        holds the solver for 32 clocks.
      - The wait is 96 clocks and the buffer peak 667 bytes.
      - bench run ``test=contention``, which records the largest buffer fill
-       (planned)
+       (passes at ``e64e2a7``: 655 of 1,024 bytes)
    * - R11
      - minor
      - At 5, 6 or 7 roots the Chien search resolves a fraction of a byte a
@@ -122,17 +128,19 @@ and each stays marked as planned until its result is recorded.
        hold no error and are not searched) and a bit-to-byte realignment
        stage.
      - unit test of the Chien search and correction at each value from 4 to 8
-       roots (planned)
+       roots (``make unit-test``, passes at 4, 5, 6, 7 and 8)
    * - R12
      - minor
      - One top grid continues into all four partitions only if the partition
        pitch (1,170 um) is a whole number of TopMetal1 strap pitches, and 75.6 um
        is not.
-     - The strap pitch is 78 um, and 15 of them make the partition pitch.
-     - the floorplan check, and the top's grid check (planned)
+     - The strap pitch is 78.08 um, and 15 of them make the partition pitch
+       of 1,171.2 um, a whole number of 0.48 um tracks.
+     - the floorplan check, and the top's grid check (the straps are placed
+       on this pitch in run 02; the grid check comes with routing)
    * - R13
      - minor
      - A dump that ended in mid-page was restored with the padding of its last
        page.
      - The restore stops at the host's length.
-     - bench run ``test=restore_length`` (planned)
+     - bench run ``test=restore_length`` (passes at ``e64e2a7``)
