@@ -63,7 +63,9 @@
       "+test=restore_length",
       "+test=contention",
       "+test=resets",
-      "+test=backpressure +seed=1"
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=control"
     ]
   },
   "spec": "doc/specification.rst",

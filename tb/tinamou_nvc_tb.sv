@@ -919,6 +919,11 @@ module tinamou_nvc_tb;
 
   // per-channel rates over every bus byte, in bytes a clock
   task automatic report_rates(input bit dump_side, output real slowest);
+    string side;
+    side = "restore";
+    if (dump_side) begin
+      side = "dump";
+    end
     slowest = 1.0e9;
     for (int c = 0; c < 4; c++) begin
       longint first;
@@ -951,7 +956,7 @@ module tinamou_nvc_tb;
       end
       rate = real'(bytes) / real'(last - first + 1);
       $display("%s rate, channel %0d: %0d bus bytes in %0d clocks, %.4f bytes a clock, %.1f MB/s",
-               dump_side ? "dump" : "restore", c, bytes, last - first + 1, rate, rate * 1000.0 / period_ns);
+               side, c, bytes, last - first + 1, rate, rate * 1000.0 / period_ns);
       if (rate < slowest) begin
         slowest = rate;
       end
@@ -1949,6 +1954,9 @@ module tinamou_nvc_tb;
       logic [1:0] response;
       bit aborted;
       reg_access(1'b1, REG_AGE + 8'h2, 32'hFFEE_DDCC, 4'b0010, data, response, aborted);
+      if (aborted || response != RESP_OKAY) begin
+        fail($sformatf("one-byte write to AGE: response %b", response));
+      end
     end
     reg_expect(REG_AGE, 32'h1122_DD44, "AGE after a one-byte write");
     reg_expect(REG_ID + 8'h3, 32'h4E56_0100, "ID at an unaligned address");
