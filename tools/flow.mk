@@ -8,6 +8,20 @@ EQUIV_EXE := eqcheck
 # Layout sessions outside the flow's own steps
 LAYOUT_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
+# Flow hooks that use the placer's own commands
+FLOW_TOOL_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/pre_global_route.tcl
+
+# Add the router's own figures to a stage summary: the congestion that global
+# routing left (GRT-9010, GRT-9011) and the violations of the last detailed
+# route, the closing ECO's where it routed
+define route_figures
+	@logs=$(call FLOW_WORK,$(1))/logs/$(PLATFORM)/$(1)/base; \
+	  { grep -h "GRT-9011" $$logs/5_1_grt.log | tail -1 | sed 's/^.*GRT-9011\] /global route: /'; \
+	    grep -h "GRT-9010" $$logs/5_1_grt.log | tail -1 | sed 's/^.*GRT-9010\] /global route: /'; \
+	    grep -h "Number of violations" $$logs/5_2_route.log $(if $(filter final,$(2)),$$logs/6_1_fill.log) \
+	      | tail -1 | sed 's/^.*= */detailed route violations: /'; } >> $(BUILD)/$(1)/$(2)_summary.txt
+endef
+
 # Synthesis settings
 SYNTH_THREADS := 6
 SYNTH_EFFORT := medium
@@ -30,11 +44,12 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 
-# Reference of the RTL for the equivalence check, scan ports as in the RTL
+# Reference of the RTL for the equivalence check, without the scan outputs,
+# which the RTL ties low and the stitched chains drive
 $(BUILD)/equiv/%/ref/ref.v: $(BUILD)/synth/%/inputs.sha
 	@mkdir -p $(@D)
 	$(SYNTH_EXE) ref --top $* $(foreach lib,$(SYNTH_LIBS_$*),--lib $(lib)) \
-	  $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) \
+	  $(foreach box,$(SYNTH_BLACKBOXES_$*),--blackbox $(box)) --remove-port scan_out \
 	  --findings $(@D)/findings.txt -o $@ $(SYNTH_RTL_$*) > $(@D)/ref.log 2>&1 \
 	  || { tail -20 $(@D)/ref.log; exit 1; }
 
@@ -46,7 +61,8 @@ $(BUILD)/equiv/%/ref/ref.v: $(BUILD)/synth/%/inputs.sha
 EQUIV_WALL_S := 1800
 define equivalence_check
 	@mkdir -p $(BUILD)/equiv/$(1)/in
-	cp $(2) $(BUILD)/equiv/$(1)/in/netlist.v
+	sed -E -e '/^module /,/\);/{/^ *scan_out,$$/d}' \
+	  -e 's/^( *)output (\[[0-9]+:0\] )?scan_out;/\1wire \2scan_out;/' $(2) > $(BUILD)/equiv/$(1)/in/netlist.v
 	cp $(BUILD)/equiv/$(1)/ref/ref.v $(BUILD)/equiv/$(1)/ref/ref.v.boxes $(BUILD)/equiv/$(1)/in/
 	rm -rf $(BUILD)/equiv/$(1)/in/stages
 	cp -r $(BUILD)/synth/$(1)/stages $(BUILD)/equiv/$(1)/in/stages
@@ -91,3 +107,6 @@ define synthesize_early_top
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log
 endef
+
+# Four-state simulation of the RTL after reset
+export SIM = poppy sim --top four_state_tb --seed $(or $(SEED),1) -f
