@@ -1,7 +1,7 @@
 # Tinamou-NVC build
 
 BUILD := $(CURDIR)/build
-NUM_CORES := 6
+NUM_CORES := 8
 export NUM_CORES
 
 include tools/flow.mk
@@ -21,9 +21,10 @@ SRAM_CORNER_typ := typ_1p20V_25C
 SRAM_CORNER_fast := fast_1p32V_m55C
 CORNERS := slow typ fast
 
-.PHONY: all synth-channel place-channel abstract-channel synth-top place-top ci-flow ci \
+.PHONY: all synth-channel place-channel cts-channel route-channel eco-channel views-channel \
+	synth-top place-top cts-top route-top eco-top signoff-build signoff ci-flow ci \
 	model-test unit-test bench early-channel early-top \
-	equiv-channel check-channel check-top lint-rtl clean FORCE
+	equiv-channel check-channel check-top check-clock-trunks four-state lint-rtl clean FORCE
 all: place-top
 
 # Sources
@@ -79,7 +80,7 @@ FLOW_RESULTS = $(BUILD)/flow/$(1)/results/$(PLATFORM)/$(1)/base
 FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk WORK_HOME=$(call FLOW_WORK,$(1)) \
 	BUILD=$(BUILD) SDC_FILE=$(abspath $(SDC_$(1))) NUM_CORES=$(NUM_CORES) \
-	OPENROAD_EXE=$(OPENROAD_EXE) \
+	OPENROAD_EXE=$(OPENROAD_EXE) $(FLOW_TOOL_HOOKS) \
 	-o $(call FLOW_RESULTS,$(1))/1_2_yosys.v -o $(call FLOW_RESULTS,$(1))/1_2_yosys.sdc
 
 # Hooks by level
@@ -94,9 +95,13 @@ STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.t
 STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
+STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl
 STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl
+STEP_INPUTS_4_1_cts = flow/post_cts.tcl
+STEP_INPUTS_5_1_grt = flow/fastroute.tcl tools/pre_global_route.tcl
+STEP_INPUTS_6_1_fill = flow/eco.tcl
 FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop \
-	3_5_place_dp
+	3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 6_1_fill
 
 # Copy the netlist in, and remove the result of each step whose inputs changed;
 # the flow then redoes that step and every later one. The flow's copy of the
@@ -122,48 +127,69 @@ endef
 LEVEL_VIEWS_tinamou_nvc = $(CHANNEL_LEF) $(foreach corner,$(CORNERS),$(call CHANNEL_LIB,$(corner)))
 LEFS_nvc_channel := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
 LEFS_tinamou_nvc := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(CHANNEL_LEF)
-LIBS_nvc_channel_slow := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_slow).lib
-LIBS_tinamou_nvc_slow := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_slow).lib \
-	$(call CHANNEL_LIB,slow)
+LIBS_nvc_channel = $(CELL_LIB_$(1)) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_$(1)).lib
+LIBS_tinamou_nvc = $(CELL_LIB_$(1)) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_$(1)).lib \
+	$(call CHANNEL_LIB,$(1))
 
-# Place a level; then time it at the slow corner, write its DEF and draw it
-define level_rules
-$(BUILD)/$(1)/placed.odb: $(BUILD)/synth/$(1)/netlist.v $$(LEVEL_VIEWS_$(1)) FORCE
+# Stages of a level and the result of the flow that ends each one
+STAGE_RESULT_placed := 3_place
+STAGE_RESULT_cts := 4_cts
+STAGE_RESULT_routed := 5_route
+STAGE_RESULT_final := 6_final
+STAGE_TARGETS = $(call FLOW_RESULTS,$(1))/$(if $(filter final,$(2)),6_final.gds,$(STAGE_RESULT_$(2)).odb) \
+	$(call FLOW_RESULTS,$(1))/$(STAGE_RESULT_$(2)).sdc
+STAGES := placed cts routed final
+
+# Run the flow to the end of a stage and copy its database out; then time it
+# at both corners, write its DEF and draw it
+define stage_rules
+$(BUILD)/$(1)/$(2).odb: $(BUILD)/synth/$(1)/netlist.v $$(LEVEL_VIEWS_$(1)) FORCE
 	$$(call flow_prepare,$(1))
-	$$(call FLOW_MAKE,$(1)) $$(call FLOW_RESULTS,$(1))/3_place.odb $$(call FLOW_RESULTS,$(1))/3_place.sdc
+	$$(call FLOW_MAKE,$(1)) $$(call STAGE_TARGETS,$(1),$(2))
 	@mkdir -p $(BUILD)/$(1)
-	@cmp -s $$(call FLOW_RESULTS,$(1))/3_place.odb $$@ || cp $$(call FLOW_RESULTS,$(1))/3_place.odb $$@
-	@cmp -s $$(call FLOW_RESULTS,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc \
-	  || cp $$(call FLOW_RESULTS,$(1))/3_place.sdc $(BUILD)/$(1)/placed.sdc
+	@cmp -s $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).odb $$@ \
+	  || cp $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).odb $$@
+	@cmp -s $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).sdc $(BUILD)/$(1)/$(2).sdc \
+	  || cp $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).sdc $(BUILD)/$(1)/$(2).sdc
 
-$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/placed.odb
-	LEVEL_LIBS="$$(LIBS_$(1)_slow)" DESIGN_DB=$$< DESIGN_SDC=$(BUILD)/$(1)/placed.sdc \
-	  REPORT_DIR=$(BUILD)/$(1) PLATFORM_DIR=$(PLATFORM_DIR) \
-	  $$(LAYOUT_CMD) flow/report_place.tcl > $(BUILD)/$(1)/report_place.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/report_place.log; exit 1; }
-	@cat $(BUILD)/$(1)/timing_summary.txt
+$(BUILD)/$(1)/$(2).def: $(BUILD)/$(1)/$(2).odb
+	STAGE=$(2) LEVEL_LIBS_SLOW="$$(call LIBS_$(1),slow)" LEVEL_LIBS_FAST="$$(call LIBS_$(1),fast)" \
+	  DESIGN_DB=$$< DESIGN_SDC=$(BUILD)/$(1)/$(2).sdc LEVEL_SDC=$(abspath $(SDC_$(1))) \
+	  REPORT_DIR=$(BUILD)/$(1) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $$(LAYOUT_CMD) flow/report_stage.tcl > $(BUILD)/$(1)/report_$(2).log 2>&1 \
+	  || { rm -f $$@; tail -20 $(BUILD)/$(1)/report_$(2).log; exit 1; }
+	$(if $(filter routed final,$(2)),$$(call route_figures,$(1),$(2)))
+	@cat $(BUILD)/$(1)/$(2)_summary.txt
 
-$(BUILD)/$(1)/$(1)_placed.png: $(BUILD)/$(1)/placed.def
+$(BUILD)/$(1)/$(1)_$(2).png: $(BUILD)/$(1)/$(2).def
 	LEVEL_LEFS="$(TECH_LEF) $$(LEFS_$(1))" DESIGN_DEF=$$< IMAGE=$$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/save_image.tcl > $(BUILD)/$(1)/save_image.log 2>&1 \
-	  || { tail -20 $(BUILD)/$(1)/save_image.log; exit 1; }
+	  openroad -no_init -exit flow/save_image.tcl > $(BUILD)/$(1)/save_image_$(2).log 2>&1 \
+	  || { tail -20 $(BUILD)/$(1)/save_image_$(2).log; exit 1; }
 	@echo "picture: $$@"
 endef
-$(eval $(call level_rules,nvc_channel))
-$(eval $(call level_rules,tinamou_nvc))
+$(foreach level,nvc_channel tinamou_nvc,$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(level),$(stage)))))
 
-place-channel: $(BUILD)/nvc_channel/placed.def $(BUILD)/nvc_channel/nvc_channel_placed.png
-place-top: $(BUILD)/tinamou_nvc/placed.def $(BUILD)/tinamou_nvc/tinamou_nvc_placed.png
+STAGE_FILES = $(BUILD)/$(1)/$(2).def $(BUILD)/$(1)/$(1)_$(2).png
+place-channel: $(call STAGE_FILES,nvc_channel,placed)
+cts-channel: $(call STAGE_FILES,nvc_channel,cts)
+route-channel: $(call STAGE_FILES,nvc_channel,routed)
+eco-channel: $(call STAGE_FILES,nvc_channel,final)
+place-top: $(call STAGE_FILES,tinamou_nvc,placed)
+cts-top: $(call STAGE_FILES,tinamou_nvc,cts)
+route-top: $(call STAGE_FILES,tinamou_nvc,routed)
+eco-top: $(call STAGE_FILES,tinamou_nvc,final)
 
-# Partition views, one session for each corner. The constraints lose their
-# driving cells, which would otherwise be counted into every arc of the view.
-$(CHANNEL_VIEWS)/views.sdc: $(BUILD)/nvc_channel/placed.odb
+# Partition views from the final database, one session for each corner. The
+# constraints lose their driving cells, which would otherwise be counted into
+# every arc of the view.
+$(CHANNEL_VIEWS)/views.sdc: $(BUILD)/nvc_channel/final.odb
 	@mkdir -p $(@D)
-	grep -v "^ *set_driving_cell" $(BUILD)/nvc_channel/placed.sdc > $@
+	grep -v "^ *set_driving_cell" $(BUILD)/nvc_channel/final.sdc > $@
 
 $(call CHANNEL_LIB,%) $(CHANNEL_VIEWS)/nvc_channel_%.lef: $(CHANNEL_VIEWS)/views.sdc flow/abstract.tcl
-	CORNER=$* CORNER_LIBS="$(CELL_LIB_$*) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_$*).lib" \
-	  DESIGN_DB=$(BUILD)/nvc_channel/placed.odb DESIGN_SDC=$< VIEW_DIR=$(CHANNEL_VIEWS) \
+	CORNER=$* CORNER_LIBS="$(call LIBS_nvc_channel,$*)" \
+	  DESIGN_DB=$(BUILD)/nvc_channel/final.odb DESIGN_SDC=$< VIEW_DIR=$(CHANNEL_VIEWS) \
 	  PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYOUT_CMD) flow/abstract.tcl > $(CHANNEL_VIEWS)/abstract_$*.log 2>&1 \
 	  || { tail -20 $(CHANNEL_VIEWS)/abstract_$*.log; exit 1; }
@@ -171,14 +197,18 @@ $(call CHANNEL_LIB,%) $(CHANNEL_VIEWS)/nvc_channel_%.lef: $(CHANNEL_VIEWS)/views
 $(CHANNEL_LEF): $(call CHANNEL_LIB,slow)
 	cp $(CHANNEL_VIEWS)/nvc_channel_slow.lef $@
 
-abstract-channel: $(CHANNEL_LEF) $(foreach corner,$(CORNERS),$(call CHANNEL_LIB,$(corner)))
+views-channel: $(CHANNEL_LEF) $(foreach corner,$(CORNERS),$(call CHANNEL_LIB,$(corner)))
 
-# Floorplan and placement checks on a placed level
-check-channel: $(BUILD)/nvc_channel/placed.odb
+# Floorplan and scan checks on the final database of a level
+check-channel: $(BUILD)/nvc_channel/final.odb
 	DESIGN_DB=$< LEVEL=nvc_channel $(LAYOUT_CMD) scripts/check_floorplan.tcl
 
-check-top: $(BUILD)/tinamou_nvc/placed.odb
+check-top: $(BUILD)/tinamou_nvc/final.odb
 	DESIGN_DB=$< LEVEL=tinamou_nvc $(LAYOUT_CMD) scripts/check_floorplan.tcl
+
+# Every level from the netlists to GDS, the partition's views between them
+signoff-build: eco-channel views-channel eco-top
+	$(MAKE) --no-print-directory check-channel check-top
 
 # Continuous integration: synthesis, the flow through global placement of the
 # partition, its checks, and the proof of its last netlist against the RTL
@@ -186,7 +216,7 @@ ci-flow: $(BUILD)/synth/nvc_channel/netlist.v
 	$(call flow_prepare,nvc_channel)
 	$(call FLOW_MAKE,nvc_channel) $(call FLOW_RESULTS,nvc_channel)/3_3_place_gp.odb
 	BUILD=$(BUILD) RESULTS=$(call FLOW_RESULTS,nvc_channel) LEVEL=nvc_channel \
-	  LAYOUT_CMD="$(LAYOUT_CMD)" LEVEL_LIBS="$(LIBS_nvc_channel_slow)" \
+	  LAYOUT_CMD="$(LAYOUT_CMD)" LEVEL_LIBS="$(call LIBS_nvc_channel,slow)" \
 	  PLATFORM_DIR=$(PLATFORM_DIR) scripts/ci_flow.sh; \
 	  status=$$?; $(MAKE) --no-print-directory equiv-channel || status=1; exit $$status
 
@@ -228,8 +258,27 @@ early-top: $(BUILD)/synth/early/tinamou_nvc/netlist.v
 	signoff run signoff/tinamou_nvc.toml --early $< --out $(BUILD)/signoff/early_tinamou_nvc
 
 # Everything that continuous integration runs
-ci: model-test unit-test bench ci-flow early-channel early-top
+ci: model-test unit-test four-state bench ci-flow early-channel early-top
 	@echo "ci: all checks passed"
+
+# Rebuild every level to GDS, then the whole sign-off and the project's own checks
+signoff: signoff-build
+	status=0; \
+	signoff run signoff/nvc_channel.toml --out $(BUILD)/signoff/nvc_channel || status=1; \
+	signoff run signoff/tinamou_nvc.toml --out $(BUILD)/signoff/tinamou_nvc || status=1; \
+	$(MAKE) --no-print-directory check-clock-trunks || status=1; \
+	$(MAKE) --no-print-directory four-state || status=1; \
+	exit $$status
+
+# Clock trunks of each routed level against Metal4/Metal5 and double width
+check-clock-trunks:
+	for level in nvc_channel tinamou_nvc; do \
+	  DESIGN_DB=$(BUILD)/$$level/final.odb $(LAYOUT_CMD) scripts/check_clock_trunks.tcl || exit 1; \
+	done
+
+# No control output unknown after reset, in a four-state simulation
+four-state:
+	scripts/four_state_reset.sh
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/ci \

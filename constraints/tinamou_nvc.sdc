@@ -99,19 +99,26 @@ set_output_delay {*}$clk_outside -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$clk_outside -min 0.0 [get_ports scan_out*]
 if {$nvc_mode eq "flow"} {
   # Scan enable changes only between shift and capture, which run at 50 ns, so the
-  # flow gives it six functional periods for setup and keeps the hold check.
-  set_multicycle_path 6 -setup -from [get_ports scan_en]
-  set_multicycle_path 5 -hold -from [get_ports scan_en]
+  # flow gives it 45 ns for setup in either domain and keeps the hold check at
+  # the launch edge. The hold shift is counted in the capture clock's periods.
+  set_multicycle_path 6 -setup -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 5 -hold -end -from [get_ports scan_en] -to [get_clocks clk]
+  set_multicycle_path 3 -setup -end -from [get_ports scan_en] -to [get_clocks axil_clk]
+  set_multicycle_path 2 -hold -end -from [get_ports scan_en] -to [get_clocks axil_clk]
 }
 
 # asynchronous inputs
 set async_inputs [get_ports {power_fail ch*_rb_n* rst_n axil_rst_n}]
 if {$functional} {
   # Power-fail, ready/busy and the resets are asynchronous and reach only
-  # synchronizers, so their paths are bounded by one period and carry no hold check.
+  # synchronizers, so their paths are bounded by one period. Sign-off drops their hold check; the
+  # flow keeps it, so that the test modes, which time them from the pins, get
+  # hold repair on them.
   set_input_delay {*}$clk_outside 0.0 $async_inputs
   set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
-  set_false_path -hold -from $async_inputs
+  if {$nvc_mode eq "func"} {
+    set_false_path -hold -from $async_inputs
+  }
 } else {
   # In test modes the reset pins drive every flip-flop's reset directly.
   set_input_delay {*}$clk_outside -max $scan_budget $async_inputs

@@ -5,8 +5,13 @@ foreach lib $::env(CORNER_LIBS) {
 }
 read_db $::env(DESIGN_DB)
 read_sdc $::env(DESIGN_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+# Time the partition on its extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $::env(VIEW_DIR)/nvc_channel_$::env(CORNER).spef
+read_spef $::env(VIEW_DIR)/nvc_channel_$::env(CORNER).spef
 
 # Take out the source latency, so that the model carries the partition's own
 set_clock_latency -source 0 [all_clocks]

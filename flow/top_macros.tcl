@@ -125,7 +125,10 @@ set fence_height [expr {$core_y2 - $partition_top}]
 set fence_width [expr {round($solver_area / $::env(SOLVER_DENSITY) / $fence_height / 0.48) * 0.48}]
 set fence_x1 [expr {round(($core_x1 + $core_x2 - $fence_width) / 2 / 0.48) * 0.48}]
 set fence [odb::dbRegion_create $block solver]
-$fence setRegionType EXCLUSIVE
+# Let other cells into the region. Repair buffers join no region, and an
+# exclusive fence pushed those of the solver's own nets to its edges, where
+# their wires crossed it and overflowed global routing.
+$fence setRegionType INCLUSIVE
 odb::dbBox_create $fence [expr {round($fence_x1 * $dbu)}] [expr {round($partition_top * $dbu)}] \
   [expr {round(($fence_x1 + $fence_width) * $dbu)}] [expr {round($core_y2 * $dbu)}]
 dict for {name inst} $members {

@@ -70,6 +70,7 @@ if { $level eq "nvc_channel" } {
   set utilization_below 3.0
   set utilization_above 8.0
   set top_layer Metal5
+  set chain_domains {0 clk 1 clk 2 clk 3 clk}
 } else {
   set macro_rules {
     u_channel* R0 {}
@@ -77,7 +78,9 @@ if { $level eq "nvc_channel" } {
   }
   set utilization_target {}
   set top_layer TopMetal1
+  set chain_domains {16 clk 17 clk 18 clk 19 clk 20 clk 21 clk 22 clk 23 {axil_clk clk}}
 }
+set max_chain 700
 
 set die [box_list [$block getDieArea]]
 set core [box_list [$block getCoreArea]]
@@ -312,7 +315,7 @@ proc reaches_scan_en { net } {
     set master [[$driver getMaster] getName]
     if { [string match *_inv_* $master] } {
       incr inversions
-    } elseif { ![string match *_buf_* $master] } {
+    } elseif { ![regexp {_(buf|dly)} $master] } {
       return 0
     }
     foreach iterm [$driver getITerms] {
@@ -333,7 +336,129 @@ foreach inst $cells {
   }
 }
 report [expr {$loose == 0}] "$loose scan enables off the scan_en tree"
-puts "  note  chains are not stitched yet"
+
+# Chains: trace each from its scan_in port to its scan_out port through
+# buffers, inverters, lockup latches and the flops' SCD to Q
+proc is_repeater { inst } {
+  return [regexp {_(buf|inv|dly)[a-z0-9]*_} [[$inst getMaster] getName]]
+}
+
+proc next_in_chain { net } {
+  foreach bterm [$net getBTerms] {
+    if { [string match scan_out* [$bterm getName]] && [$bterm getIoType] eq "OUTPUT" } {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    if { [[$iterm getMTerm] getName] eq "SCD" } {
+      return [list flop $inst]
+    }
+    if { [[$iterm getMTerm] getName] eq "D" && [$inst findITerm GATE_N] ne "NULL" } {
+      return [list latch $inst]
+    }
+    if { [is_repeater $inst] } {
+      foreach output [$inst getITerms] {
+        if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+          set found [next_in_chain [$output getNet]]
+          if { $found ne {} } {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return {}
+}
+
+proc clock_domains { net domain } {
+  if { [dict exists $::visited [$net getName]] } {
+    return
+  }
+  dict set ::visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if { [$iterm isOutputSignal] || [[$inst getMaster] isBlock] } {
+      continue
+    }
+    if { [$inst findITerm D] ne "NULL" } {
+      if { [$inst findITerm SCD] ne "NULL" } {
+        dict set ::domain_of [$inst getName] $domain
+      }
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+        clock_domains [$output getNet] $domain
+      }
+    }
+  }
+}
+
+set ::visited [dict create]
+set ::domain_of [dict create]
+foreach domain [lsort -unique [concat {*}[dict values $chain_domains]]] {
+  clock_domains [[$block findBTerm $domain] getNet] $domain
+}
+
+set on_chains 0
+set lengths {}
+dict for {bit allowed} $chain_domains {
+  set net [[$block findBTerm "scan_in\[$bit\]"] getNet]
+  set flops {}
+  set latches 0
+  set switches 0
+  set domain {}
+  set ending ""
+  while { [llength $flops] <= $scan_flops } {
+    set found [next_in_chain $net]
+    if { $found eq {} } {
+      break
+    }
+    lassign $found kind object
+    if { $kind eq "port" } {
+      set ending $object
+      break
+    }
+    set net [[$object findITerm Q] getNet]
+    if { $kind eq "latch" } {
+      incr latches
+      continue
+    }
+    set here [expr {[dict exists $::domain_of [$object getName]] ? [dict get $::domain_of [$object getName]] : "none"}]
+    if { $domain ne {} && $here ne $domain } {
+      incr switches
+    }
+    set domain $here
+    lappend flops $object
+  }
+  set count [llength $flops]
+  incr on_chains $count
+  lappend lengths $count
+  if { $count == 0 } {
+    report 0 "chain $bit is not stitched"
+    continue
+  }
+  set domains [lsort -unique [lmap inst $flops { dict get $::domain_of [$inst getName] }]]
+  set last [[lindex $flops end] getName]
+  report [expr {$ending eq "scan_out\[$bit\]"}] "chain $bit runs from scan_in\[$bit\] to [expr {$ending eq "" ? "nowhere" : $ending}]"
+  report [expr {$count <= $max_chain}] "chain $bit holds $count flops, at most $max_chain"
+  set foreign {}
+  foreach domain $domains {
+    if { $domain ni $allowed } {
+      lappend foreign $domain
+    }
+  }
+  report [expr {[llength $foreign] == 0}] "chain $bit holds flops of $domains, of $allowed allowed"
+  report [expr {$switches == $latches}] "chain $bit changes clock $switches times through $latches lockup latches"
+  report [expr {![regexp {\.stage1\y} $last]}] "chain $bit ends on $last, no synchronizer's first stage"
+}
+set spread [expr {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths]}]
+report [expr {$spread <= 1}] "chains are balanced ([join $lengths {, }] flops)"
+report [expr {$on_chains == $scan_flops}] "$on_chains of $scan_flops scan flops are on the chains"
 
 if { $failures > 0 } {
   puts "Floorplan check of $level: $failures failures"

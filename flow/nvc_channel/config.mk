@@ -10,6 +10,7 @@ SRAM := RM_IHPSG13_2P_256x32_c2_bm_bist
 BUILD ?= $(PROJECT)/build
 export SYNTH_NETLIST_FILES = $(BUILD)/synth/nvc_channel/netlist.v
 export SDC_FILE ?= $(PROJECT)/constraints/nvc_channel.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # Corners, with the SRAM views
 export CORNERS = slow fast
@@ -24,6 +25,7 @@ export DIE_AREA = 0 0 1151.04 729.54
 export CORE_AREA = 4.8 3.78 1146.24 725.76
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export REMOVE_ABC_BUFFERS = 1
@@ -56,8 +58,25 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
+# Scan chains, stitched by location after the first global placement
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk:0-3
+export SCAN_MAX_LENGTH = 700
+export SCAN_END_EXCLUDE = \.stage1\y
+
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+
+# Routing, cell fill and the closing ECO. The global routing layers of
+# flow/fastroute.tcl are set again by the hook that the project's Makefile
+# gives the flow before global routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
+export ECO_HOLD_MARGIN = 0.05
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SLEW_MARGIN = 0

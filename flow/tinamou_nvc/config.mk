@@ -10,21 +10,30 @@ SRAM := RM_IHPSG13_1P_256x32_c2_bm_bist
 BUILD ?= $(PROJECT)/build
 export SYNTH_NETLIST_FILES = $(BUILD)/synth/tinamou_nvc/netlist.v
 export SDC_FILE ?= $(PROJECT)/constraints/tinamou_nvc.sdc
+export LEVEL_SDC = $(SDC_FILE)
 
 # Corners, with the SRAM and partition views
 CHANNEL_VIEWS := $(BUILD)/nvc_channel/views
 export CORNERS = slow fast
 export ADDITIONAL_LEFS = $(SRAM_DIR)/lef/$(SRAM).lef $(CHANNEL_VIEWS)/nvc_channel.lef
-export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_GDS = $(SRAM_DIR)/gds/$(SRAM).gds \
+	$(BUILD)/flow/nvc_channel/results/ihp-sg13g2/nvc_channel/base/6_final.gds
 export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHANNEL_VIEWS)/nvc_channel_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/nvc_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/nvc_channel_typ.lib
 
-# Floorplan: 10,632 sites by 270 rows, a 5:1 outline
-export DIE_AREA = 0 0 5103.36 1020.6
-export CORE_AREA = 7.68 3.78 5095.68 1016.82
+# Floorplan: 12,450 sites by 315 rows, a 5:1 outline. About 1,500 nets cross
+# the middle of the north strip between the partitions' row and the die's
+# north edge, and the strip must be near 430 um tall to carry them. Each
+# NAND channel's pins stay within its quarter of the die only up to a width
+# of about 6,200 um.
+export DIE_AREA = 0 0 5991.36 1198.26
+export CORE_AREA = 7.68 3.78 5983.68 1194.48
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
+# Keep more of Metal3 than in the partition, since the strip's wires run
+# mostly east and west
+export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.3 Metal4-TopMetal1 0.15
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
@@ -33,7 +42,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 # Partitions in a row along the south edge, map SRAMs along the north edge.
 # The partition pitch is 15 strap pitches and 2,440 sites.
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
-export PARTITION_ORIGIN_X = 219.36
+export PARTITION_ORIGIN_X = 292.8
 export PARTITION_PITCH = 1171.2
 export PARTITION_SOUTH_BAND = 30.24
 export MAP_GAP = 0
@@ -41,14 +50,14 @@ export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
 export SOLVER_UNIT = u_solver
-export SOLVER_DENSITY = 0.65
+export SOLVER_DENSITY = 0.45
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/partition_power.tcl
 export PDN_STRAP_PITCH = 78.08
 export PDN_STRAP_WIDTH = 2.2
-export PDN_STRAP_ORIGIN = 238.88
+export PDN_STRAP_ORIGIN = 312.32
 export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
@@ -64,8 +73,32 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
 
+# Scan chains after the partitions' own, on bits 16 to 23. Seven chains of
+# 700 cannot hold the top's clk flops, so clk fills all eight and the
+# axil_clk flops take the start of bit 23, ahead of a lockup latch.
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export SCAN_CHAINS = clk:16-23 axil_clk:23
+export SCAN_MAX_LENGTH = 700
+export SCAN_END_EXCLUDE = \.stage1\y
+
 # Clock tree and repair
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export CLOCK_MATCH = axil_clk clk u_regs.*
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
+# Repair slews to 25% under the limit. Sign-off extracts the slow corner with
+# resistance and capacitance some 11% over the flow's rules, and found slews
+# up to 16% over the limit where the flow, at a margin of 15%, saw none.
+export SLEW_MARGIN = 25
+
+# Routing, cell fill and the closing ECO. The global routing layers of
+# flow/fastroute.tcl are set again by the hook that the project's Makefile
+# gives the flow before global routing.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
+export ECO_HOLD_MARGIN = 0.05
+export ECO_FILL_CELLS = $(FILL_CELLS)
+export ECO_SLEW_MARGIN = $(SLEW_MARGIN)

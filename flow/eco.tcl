@@ -1,0 +1,160 @@
+# Closing ECO on the routed design
+
+set block [ord::get_db_block]
+
+# Time the routed design on extracted parasitics, with port delays from the
+# mean clock arrival of this layout
+proc extract_and_read { name } {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(RESULTS_DIR)/$name.spef
+  read_spef $::env(RESULTS_DIR)/$name.spef
+}
+
+proc slew_violators { } {
+  with_output_to_variable text { report_check_types -max_slew -violators }
+  return [regexp -all -inline -line {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $text]
+}
+
+proc limit_violations { } {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -max_fanout -violators }
+  return [regexp -all {VIOLATED} $text]
+}
+
+# Find the input ports other than clocks that meet logic other than buffers,
+# antenna diodes and the pins of hardened blocks
+proc unbuffered_inputs { } {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set found {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if { [$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}
+         || [$bterm getName] in $clock_ports } {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if { ![$master isBlock] && ![regexp {_(buf|dly|antenna)} [$master getName]] } {
+        lappend found $bterm
+        break
+      }
+    }
+  }
+  return $found
+}
+
+proc eco_figures { } {
+  return [format "setup %.3f ns, hold %.3f ns, %d limit violations" \
+    [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]]
+}
+
+define_process_corner -ext_model_index 0 X
+extract_and_read 6_eco_before
+set ::clock_tree_built 1
+source $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+puts "ECO: routed design: [eco_figures]"
+
+set limits_fail [expr {[limit_violations] > 0}]
+set open_ports [unbuffered_inputs]
+puts "ECO: [llength $open_ports] input ports without a buffer"
+if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && !$limits_fail
+     && [llength $open_ports] == 0 } {
+  puts "ECO: nothing to repair"
+  return
+}
+
+# Remember every cell's master and place, so that the nets of changed cells
+# can be found afterwards
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+remove_fillers
+global_route -start_incremental
+
+# Give clock buffers that break the slew limit the strongest cell of their
+# kind. repair_design leaves clock nets alone.
+if { $limits_fail } {
+  set upsized 0
+  foreach {line pin_name} [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" || ![sta::is_clock [lindex $pin 0]] } {
+      continue
+    }
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [$block findInst [get_full_name [$driver instance]]]
+      set strongest [regsub {_[0-9]+$} [[$inst getMaster] getName] {_16}]
+      set master [[ord::get_db] findMaster $strongest]
+      if { $master ne "NULL" && $master ne [$inst getMaster] } {
+        $inst swapMaster $master
+        incr upsized
+      }
+    }
+  }
+  puts "ECO: $upsized clock drivers upsized"
+  if { [limit_violations] > 0 } {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  }
+}
+
+# Put a buffer back on every input port that repairs left without one
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm $open_ports {
+  set box [$bterm getBBox]
+  set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name $name -net_name $name
+}
+
+# Repair setup and hold where they fail, also where the edits above made
+# them fail. Only the nets of changed cells lack extracted parasitics.
+if { [sta::worst_slack -max] < 0 } {
+  repair_timing -setup -repair_tns 100
+}
+if { [sta::worst_slack -min] < 0 } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+detailed_placement
+
+# Take the wires off every net that touches a new, resized or moved cell,
+# so that the router connects it afresh
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if { [$net getWire] ne "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+filler_placement $::env(ECO_FILL_CELLS)
+global_connect
+check_placement
+
+# Write the stage's database here. Without metal fill the flow has already
+# copied the routed database in its place.
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+extract_and_read 6_eco_after
+puts "ECO: after repair: [eco_figures]"
