@@ -4,7 +4,7 @@ Tinamou-NVC integration notes
 Tinamou-NVC is delivered as one hard block, ``tinamou_nvc``, with its four
 channel partitions merged in. It sits between the DRAM controller on its north
 side and the NAND PHY row on its south side, and it is planned at
-4,690 x 938 um. The specification gives its function, floorplan and clocking,
+5,991.36 x 1,198.26 um. The specification gives its function, floorplan and clocking,
 and the interface description gives its ports and registers.
 
 
@@ -103,8 +103,9 @@ Scan
 ----
 
 The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Bits 4c+3 to
-4c run through partition c, bits 22 to 16 through the top's ``clk`` flip-flops
-and bit 23 through its ``axil_clk`` flip-flops. No chain is longer than 700
+4c run through partition c, bits 22 to 16 through the top's ``clk`` flip-flops,
+and bit 23 through its ``axil_clk`` flip-flops, a lockup latch and more ``clk``
+flip-flops. No chain is longer than 700
 flip-flops.
 
 =============  =============  ===========  ==================================

@@ -23,7 +23,7 @@ Port                Dir  Width  Clock     Description
 ``power_fail``      in   1      async     high while the module's supply is failing
 ``test_mode``       in   1      static    1 in the ``shift`` and ``capture`` modes, 0 in ``func``
 ``scan_en``         in   1      clk       1 selects shift while ``test_mode`` is 1
-``scan_in``         in   24     clk       chain inputs, bits 4c+3 to 4c to partition c, bit 23 shifts on ``axil_clk``
+``scan_in``         in   24     clk       chain inputs, bits 4c+3 to 4c to partition c, bit 23 starts on ``axil_clk``
 ``scan_out``        out  24     clk       chain outputs, numbered as ``scan_in``
 ``s_axis_tdata``    in   64     clk       dump data, lane c (bits 16c+15 to 16c) for channel c
 ``s_axis_tvalid``   in   1      clk       dump beat valid

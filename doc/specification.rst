@@ -124,14 +124,17 @@ partition  ``scan_in[3:0]``,  4       the partition's clk flip-flops
            ``scan_out[3:0]``
 top        bits 4c+3 to 4c    16      the chains of partition c
 top        bits 22 to 16      7       the top's own clk flip-flops
-top        bit 23             1       the axil_clk flip-flops
+top        bit 23             1       the axil_clk flip-flops, a lockup
+                                      latch, then clk flip-flops
 =========  =================  ======  ==============================
 
 The partition's ``scan_out`` and the top's ``scan_out[23:16]`` are tied to 0 in
 the RTL until the chains are stitched. No chain is longer than 700 flip-flops,
-and none ends on the first stage of a synchronizer. Because each chain holds one
-clock domain, no lockup latch is needed. If the axil_clk domain grows beyond 700
-flip-flops, it takes bit 22 as well.
+and none ends on the first stage of a synchronizer. The top has 5,009 clk
+flip-flops, more than seven chains can hold, so all eight of its chains carry
+656 flip-flops: chain 23 shifts the 239 axil_clk flip-flops first, then passes
+through a lockup latch (``sg13g2_dllrq_1``, its reset tied inactive) to 417 clk
+flip-flops. No other chain changes clock.
 
 
 Data flow
@@ -695,6 +698,16 @@ map row, each end          4 x 416.64 + 3 x 10                              1,69
 top centre                 4,660 - 2 x 1,697                                1,266 um
 logic band under the maps  288 - 118.78 - 20 (pin-edge halo)                149 um
 =========================  ===============================================  ===========
+
+The first synthesis replaced these estimates (run records "Trial placement of
+both levels" and "First full pass of the top"). The partition is 1,151.04 x
+729.54 um, because scan flip-flops and the real cell sizes raised its area. The
+top's own logic came to about 34,000 cells against the 18,000 planned, and
+global routing overflowed the first 5,103.36 x 1,020.60 um outline in the north
+strip, where about 1,500 nets must cross its middle. The die is therefore
+5,991.36 x 1,198.26 um, still 5:1. The partition pitch is 1,171.2 um, 15 strap
+pitches of 78.08 um, so that every partition's pins fall on the 0.48 um track
+grid.
 
 At 615 um the partition starts at 51.3% instead of 52%, which leaves about 1% for
 the cell area to grow. The first synthesis sets the height that gives 52%. Each

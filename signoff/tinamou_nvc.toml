@@ -55,3 +55,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_23"]
+reason = "lockup latch where scan chain 23 passes from the axil_clk flip-flops to the clk flip-flops"

@@ -10,18 +10,23 @@ copies of one channel partition (`nvc_channel`) and a top (`tinamou_nvc`) that
 holds the shared locator solver, the striper and gatherer, the bad-block maps and
 the register file.
 
-![Placed top level](runs/images/02_tinamou_nvc_placed.png)
+![Routed top level](runs/images/04_tinamou_nvc_final.png)
 
-The picture shows the top as placed in run 02: the four partitions along the
-south edge, the eight map SRAMs on the north edge and the solver in the centre.
+The picture shows the top as routed in run 04: the four partitions along the
+south edge, the eight map SRAMs on the north edge and the solver's logic in the
+strip between them.
 
 ## State
 
-This is the trial netlist: specification, reference model, full RTL,
+The trial netlist is complete: specification, reference model, full RTL,
 testbench, constraints by mode, and both levels synthesized and placed at full
-size. Clock trees, routing, GDS and the whole sign-off are not done at this
-commit, so nothing here is signed off. `signoff/pending` lists every open item,
-among them 8 surviving mutants of the first draw (22 of 30 caught, 85% needed).
+size (run 02). A first full pass then took both levels through scan, clock
+trees, routing and GDS (runs 03 and 04). It is not signed off: no whole
+sign-off run has been made, the top misses setup by 0.129 ns and the 0.8 ns
+transition limit on 7 pins when the sign-off command times its extracted
+layout, its clock tree is not yet balanced across the hierarchy, and 8 mutants
+of the first draw survive (22 of 30 caught, 85% needed). `signoff/pending`
+lists every open item with its figure.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
@@ -33,11 +38,14 @@ among them 8 surviving mutants of the first draw (22 of 30 caught, 85% needed).
 | Partition cells (planned 14,000) | 28,000 | 14,194 synthesized, 16,846 placed | runs 01 and 02 |
 | Top cells of its own (planned 18,000) | 36,000 | 33,848 synthesized, 46,207 placed | runs 01 and 02 |
 | Partition utilization at start | 52% | 52.8% | run 02 |
-| Die outline | 5:1 | 5,103.36 x 1,020.60 um (5.21 mm2) | run 02 |
+| Die outline | 5:1 | 5,103.36 x 1,020.60 um at placement (run 02); 5,991.36 x 1,198.26 um to route (run 04) | runs 02 and 04 |
 | Syndrome-to-locator round trip | 44 clocks | 36 | counted from the RTL; no kept test measures it yet |
 | Restore-buffer peak | 1,024 bytes | 655 | bench `test=contention`, `e64e2a7` |
 | Mutants caught | 85% of all, 70% of control | 73% (22 of 30), 75% (15 of 20) | CI at `e64e2a7` |
-| Hold at slow and fast, skew 0.6 ns, transitions 0.8/0.4 ns, IR drop 3% | see specification | not measured yet | |
+| Routed partition: setup, hold slow/fast, router violations | met, 0 | +0.291 ns, +0.227/+0.086 ns, 0 | run 03, `db540f9` |
+| Routed top, timed by the sign-off command: setup, hold, transition | met, 0.8 ns | -0.129 ns, +0.042 ns, 7 pins over (1.035 ns) | run 04, `db540f9` |
+| Clock trunks on Metal4/Metal5 at double width | no wire off | partition passes; top fails on 2 nets (8 um) | run 04 |
+| Skew across both levels, IR drop 3% | 0.6 ns, 3% | not measured yet (skew estimated near 1.0 ns) | |
 
 ## Layout of the repository
 
@@ -67,7 +75,9 @@ proof of its netlist, and the early constraint check of both levels. On a clean
 checkout of `e64e2a7` it took 14 minutes 51 seconds and passed, with the
 mutants open as listed.
 
-`make place-top` synthesizes and places both levels. The tools it needs are the
+`make place-top` synthesizes and places both levels, `make signoff-build`
+takes both to GDS, and `make signoff` then runs the sign-off command on both
+levels and the project's own checks. The tools it needs are the
 machine's own: the synthesis, layout and equivalence programs named in
 `tools/README.rst`, OpenROAD-flow-scripts, Verilator, Yosys and the `signoff`
 command, which is the project's sign-off. Only SIGNOFF PASS counts as signed
