@@ -23,6 +23,10 @@ sdc = ["constraints/nvc_channel.capture.sdc"]
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the top's map SRAMs, which the bench around the partition simulates
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
 # port budgets toward the top, derived in the specification from the top's wires
 [[timing.port]]
 name = ["cmd_*", "dump_*", "rd_*", "loc_*", "peak_clear", "ppb_log2*", "rsp_*", "syn_*", "fill_peak*"]
@@ -35,6 +39,11 @@ name = ["nand_*"]
 modes = ["func"]
 input_ns = [0.0, 3.8]
 output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
 
 [[timing.port]]
 name = "*"
@@ -69,3 +78,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["ppb_log2"]
+reason = "the pages-per-block setting reaches every partition, but the command row already carries the page, so the partition reads none of it"
