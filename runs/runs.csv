@@ -4,3 +4,4 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 02,02_trial_placement.rst,e599475,tinamou_nvc,placement,+0.511,0,-0.104 (before the tree),0.094 (placement),n/a,"726,731"
 03,03_partition_first_pass.rst,db540f9,nvc_channel,final (routed),+0.291,0,+0.086 (fast),"29 edges over adjusted capacity, none without free tracks",0,"299,938"
 04,04_top_first_pass.rst,db540f9,tinamou_nvc,final (routed),+0.012 (sign-off -0.129),0,+0.069 (fast; sign-off +0.042),"0.3% of the die over adjusted capacity",0,"747,297"
+05,05_partition_signoff.rst,65522e4,nvc_channel,sign-off (whole run),+0.289,0,-0.016 (fast; shift and capture),n/a,0 (DRC and router),"299,940"

@@ -21,11 +21,13 @@ strip between them.
 The trial netlist is complete: specification, reference model, full RTL,
 testbench, constraints by mode, and both levels synthesized and placed at full
 size (run 02). A first full pass then took both levels through scan, clock
-trees, routing and GDS (runs 03 and 04). It is not signed off: no whole
-sign-off run has been made, the top misses setup by 0.129 ns and the 0.8 ns
+trees, routing and GDS (runs 03 and 04). It is not signed off. The partition's
+first whole sign-off run (run 05) passes DRC, LVS, routing, antennas and setup,
+and misses hold by 16 ps in the test modes; its bench did not build there. The
+top has had no whole run; it misses setup by 0.129 ns and the 0.8 ns
 transition limit on 7 pins when the sign-off command times its extracted
 layout, its clock tree is not yet balanced across the hierarchy, and 8 mutants
-of the first draw survive (22 of 30 caught, 85% needed). `signoff/pending`
+survive (24 of 30 caught, 85% needed). `signoff/pending`
 lists every open item with its figure.
 
 | Target | Limit | Measured | Where from |
@@ -41,8 +43,9 @@ lists every open item with its figure.
 | Die outline | 5:1 | 5,103.36 x 1,020.60 um at placement (run 02); 5,991.36 x 1,198.26 um to route (run 04) | runs 02 and 04 |
 | Syndrome-to-locator round trip | 44 clocks | 36 | counted from the RTL; no kept test measures it yet |
 | Restore-buffer peak | 1,024 bytes | 655 | bench `test=contention`, `e64e2a7` |
-| Mutants caught | 85% of all, 70% of control | 73% (22 of 30), 75% (15 of 20) | CI at `e64e2a7` |
+| Mutants caught | 85% of all, 70% of control | 80% (24 of 30), 75% (15 of 20) | CI at `22df0f4` |
 | Routed partition: setup, hold slow/fast, router violations | met, 0 | +0.291 ns, +0.227/+0.086 ns, 0 | run 03, `db540f9` |
+| Routed partition, whole sign-off run: setup, hold, DRC, LVS | met, clean | +0.289 ns, -0.016 ns in the test modes, DRC and LVS pass | run 05, `65522e4` |
 | Routed top, timed by the sign-off command: setup, hold, transition | met, 0.8 ns | -0.129 ns, +0.042 ns, 7 pins over (1.035 ns) | run 04, `db540f9` |
 | Clock trunks on Metal4/Metal5 at double width | no wire off | partition passes; top fails on 2 nets (8 um) | run 04 |
 | Skew across both levels, IR drop 3% | 0.6 ns, 3% | not measured yet (skew estimated near 1.0 ns) | |
@@ -72,8 +75,9 @@ It runs the model's self-test, the Chien and correction unit test at 4 to 8
 roots, the testbench and its mutants through the sign-off command, the flow
 through global placement of the partition with its checks and an equivalence
 proof of its netlist, and the early constraint check of both levels. On a clean
-checkout of `e64e2a7` it took 14 minutes 51 seconds and passed, with the
-mutants open as listed.
+checkout of `22df0f4` it took 15 minutes 21 seconds and passed, with the
+mutants open as listed. The twelve bench runs take 42 s together there, just
+over the 40 s that the bench should keep to.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
