@@ -24,7 +24,8 @@ CORNERS := slow typ fast
 .PHONY: all synth-channel place-channel cts-channel route-channel eco-channel views-channel \
 	synth-top place-top cts-top route-top eco-top signoff-build signoff ci-flow ci \
 	model-test unit-test bench early-channel early-top \
-	equiv-channel check-channel check-top check-clock-trunks four-state lint-rtl clean FORCE
+	equiv-channel check-channel check-top check-clock-trunks check-flat-timing check-ir-drop \
+	check-bad-inputs four-state scan-shift lint-rtl clean FORCE
 all: place-top
 
 # Sources
@@ -245,9 +246,11 @@ model-test:
 unit-test:
 	tests/run_unit.sh
 
-# Testbench and its mutants on the RTL, by the sign-off command
+# Testbench, its mutants and its coverage on the RTL, by the sign-off command,
+# and the coverage of the partition's modules alone
 bench:
-	signoff run signoff/tinamou_nvc.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run signoff/tinamou_nvc.toml --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/bench
+	signoff run signoff/nvc_channel.toml --only coverage --out $(BUILD)/signoff/coverage_nvc_channel
 
 # Constraints of each level before routing: the partition as CI places it,
 # the top as synthesized with the partition left a black box
@@ -267,7 +270,10 @@ signoff: signoff-build
 	signoff run signoff/nvc_channel.toml --out $(BUILD)/signoff/nvc_channel || status=1; \
 	signoff run signoff/tinamou_nvc.toml --out $(BUILD)/signoff/tinamou_nvc || status=1; \
 	$(MAKE) --no-print-directory check-clock-trunks || status=1; \
+	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-ir-drop || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
+	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
 
 # Clock trunks of each routed level against Metal4/Metal5 and double width
@@ -275,6 +281,75 @@ check-clock-trunks:
 	for level in nvc_channel tinamou_nvc; do \
 	  DESIGN_DB=$(BUILD)/$$level/final.odb $(LAYOUT_CMD) scripts/check_clock_trunks.tcl || exit 1; \
 	done
+
+# Flat timing of the top with the partitions' final netlists and parasitics in
+# place of their views, one session for each corner: setup and hold at slow,
+# hold at fast, and clk skew across both levels at each
+FLAT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
+FLAT_LIBS = $(CELL_LIB_$(1)) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_$(1)).lib \
+	$(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_$(1)).lib
+define flat_timing
+	@mkdir -p $(BUILD)/flat_timing/$(1)
+	@echo "flat timing: $(1) corner, log in $(BUILD)/flat_timing/$(1)"
+	@CORNER=$(1) CORNER_LIBS="$(call FLAT_LIBS,$(1))" LEVEL_LEFS="$(FLAT_LEFS)" \
+	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final.spef \
+	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final.spef \
+	  TOP_SDC=constraints/tinamou_nvc.func.sdc REPORT_DIR=$(BUILD)/flat_timing/$(1) \
+	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$(1)/flat_timing.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^(  |Flat|Reading|Linking|Clocks|Insertion|Skew|Slack|Reports)" $(BUILD)/flat_timing/$(1)/flat_timing.log; \
+	  exit $$status
+endef
+
+check-flat-timing: $(BUILD)/nvc_channel/final.def $(BUILD)/tinamou_nvc/final.def
+	status=0; \
+	$(MAKE) --no-print-directory flat-timing-slow || status=1; \
+	$(MAKE) --no-print-directory flat-timing-fast || status=1; \
+	exit $$status
+
+flat-timing-%: FORCE
+	$(call flat_timing,$*)
+
+# Static IR drop of the two levels added per rail, from each level's last
+# whole sign-off run
+check-ir-drop:
+	python3 scripts/ir_drop_sum.py --partition $(BUILD)/signoff/nvc_channel/report.json \
+	  --top $(BUILD)/signoff/tinamou_nvc/report.json
+
+# Each of these checks on its bad input; the run fails if a check passes there
+BAD := $(BUILD)/bad_inputs
+check-bad-inputs:
+	@mkdir -p $(BAD)
+	! python3 scripts/ir_drop_sum.py --partition tests/cases/ir_drop_partition.json \
+	  --top tests/cases/ir_drop_top_over.json > $(BAD)/ir_drop.log
+	grep -q "FAIL  sum on VDD" $(BAD)/ir_drop.log
+	! env CORNER=fast CORNER_LIBS="$(call FLAT_LIBS,fast)" LEVEL_LEFS="$(FLAT_LEFS)" \
+	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final.spef \
+	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final.spef \
+	  TOP_SDC=tests/cases/flat_timing_one_clock.sdc \
+	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(BAD)/flat_timing.log 2>&1
+	grep -q "FAIL  clock axil_clk is not defined" $(BAD)/flat_timing.log
+	for level in nvc_channel tinamou_nvc; do \
+	  DESIGN_DB=$(BUILD)/$$level/final.odb BAD_DB=$(BAD)/$$level.odb \
+	    $(LAYOUT_CMD) tests/cases/floorplan_bad_db.tcl > $(BAD)/doctor_$$level.log 2>&1 || exit 1; \
+	  ! DESIGN_DB=$(BAD)/$$level.odb LEVEL=$$level \
+	    $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BAD)/floorplan_$$level.log 2>&1 || exit 1; \
+	done
+	grep -q "FAIL  channel between u_channel2 and u_channel3" $(BAD)/floorplan_tinamou_nvc.log
+	grep -q "FAIL  .* pins but nand_\*" $(BAD)/floorplan_nvc_channel.log
+	! UTILIZATION_TARGET=40 DESIGN_DB=$(BUILD)/nvc_channel/final.odb LEVEL=nvc_channel \
+	  $(LAYOUT_CMD) scripts/check_floorplan.tcl > $(BAD)/utilization.log 2>&1
+	grep -q "FAIL  utilization" $(BAD)/utilization.log
+	tests/cases/broken_scan_copy.sh build/flow/nvc_channel/results/ihp-sg13g2/nvc_channel/base/6_final.v \
+	  build/flow/nvc_channel/reports/ihp-sg13g2/nvc_channel/base/scan_chains.rpt $(BAD)/scan
+	! CHANNEL_NETLIST=$(BAD)/scan/nvc_channel_cut.v SCAN_SHIFT_OUT=$(BAD)/scan/cut \
+	  scripts/scan_shift.sh nvc_channel > $(BAD)/scan_shift.log 2>&1
+	grep -q "chain 2 .*FAIL" $(BAD)/scan_shift.log
+	@echo "bad inputs: every check failed on its bad input"
+
+# Shift a pattern through every scan chain of the final netlists of both levels
+scan-shift:
+	SCAN_SHIFT_OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 # No control output unknown after reset, in a four-state simulation
 four-state:

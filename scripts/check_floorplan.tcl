@@ -23,6 +23,28 @@ proc box_list { box } {
   return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
 }
 
+proc clip { box limits } {
+  lassign $box x1 y1 x2 y2
+  lassign $limits lx1 ly1 lx2 ly2
+  return [list [expr {max($x1, $lx1)}] [expr {max($y1, $ly1)}] [expr {min($x2, $lx2)}] [expr {min($y2, $ly2)}]]
+}
+
+proc bounding_box { boxes } {
+  set x1s {}
+  set y1s {}
+  set x2s {}
+  set y2s {}
+  foreach box $boxes {
+    lassign $box x1 y1 x2 y2
+    lappend x1s $x1
+    lappend y1s $y1
+    lappend x2s $x2
+    lappend y2s $y2
+  }
+  return [list [tcl::mathfunc::min {*}$x1s] [tcl::mathfunc::min {*}$y1s] \
+    [tcl::mathfunc::max {*}$x2s] [tcl::mathfunc::max {*}$y2s]]
+}
+
 proc overlaps { a b } {
   lassign $a ax1 ay1 ax2 ay2
   lassign $b bx1 by1 bx2 by2
@@ -61,12 +83,14 @@ proc union_area { boxes } {
 # Targets of each level: macro patterns with their orientation and pin edge,
 # utilization, top routing layer and the pin regions
 set halo 40.0
+set east_halo 0.0
 if { $level eq "nvc_channel" } {
   set macro_rules {
     u_restore_buffer* R0 south
     u_staging_buffer* MX north
   }
-  set utilization_target 52.0
+  set east_halo $halo
+  set utilization_target [expr {[info exists ::env(UTILIZATION_TARGET)] ? $::env(UTILIZATION_TARGET) : 52.0}]
   set utilization_below 3.0
   set utilization_above 8.0
   set top_layer Metal5
@@ -77,6 +101,7 @@ if { $level eq "nvc_channel" } {
     u_map* R0 south
   }
   set utilization_target {}
+  set channel_limit [expr {[info exists ::env(CHANNEL_LIMIT)] ? $::env(CHANNEL_LIMIT) : 30.0}]
   set top_layer TopMetal1
   set chain_domains {16 clk 17 clk 18 clk 19 clk 20 clk 21 clk 22 clk 23 {axil_clk clk}}
 }
@@ -100,11 +125,14 @@ foreach inst [$block getInsts] {
     lappend macros $inst
     continue
   }
-  if { [$master isFiller] || [$master getType] ne "CORE" } {
+  if { [$master isFiller] } {
+    continue
+  }
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if { [$master getType] ne "CORE" } {
     continue
   }
   lappend cells $inst
-  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   set name [$master getName]
   if { [string match sg13g2_sdf* $name] } {
     incr scan_flops
@@ -116,7 +144,7 @@ foreach inst [$block getInsts] {
 # Macros: placed, inside the core, orientation and pin edge
 puts "Macros"
 set keepouts {}
-set excluded {}
+set taken {}
 foreach {pattern orientation pin_edge} $macro_rules {
   set found 0
   foreach inst $macros {
@@ -132,7 +160,7 @@ foreach {pattern orientation pin_edge} $macro_rules {
       "$name lies inside the core"
     report [expr {[$inst getOrient] eq $orientation}] "$name is in $orientation ([$inst getOrient])"
     if { $pin_edge eq "" } {
-      lappend excluded $box
+      lappend taken $box
       continue
     }
 
@@ -156,7 +184,10 @@ foreach {pattern orientation pin_edge} $macro_rules {
       set keepout [list $x1 $y2 $x2 [expr {$y2 + $halo}]]
     }
     lappend keepouts $name $keepout
-    lappend excluded $box $keepout
+
+    # Take the macro with its halos, the one east of the strip included
+    lassign [bounding_box [list $box $keepout]] grown_x1 grown_y1 grown_x2 grown_y2
+    lappend taken [list $grown_x1 $grown_y1 [expr {$grown_x2 + $east_halo}] $grown_y2]
   }
   report [expr {$found > 0}] "$found macros match $pattern"
 }
@@ -184,17 +215,21 @@ foreach {name keepout} $keepouts {
   report [expr {$intruders == 0}] "$intruders cells in the [format %.0f $halo] um halo on the pins of $name"
 }
 
-# Utilization over the core less macros, halos and hard blockages
+# Utilization: the area of every cell but fill over the core less the
+# macros and their halos. The partition's two SRAMs, their halos and the
+# 10 um slit between them make up one strip, as in the floorplan's
+# arithmetic, so its bounding box is taken there.
 puts "Utilization"
-foreach blockage [$block getBlockages] {
-  if { ![$blockage isSoft] && [$blockage getMaxDensity] == 0 } {
-    lappend excluded [box_list [$blockage getBBox]]
-  }
+if { $level eq "nvc_channel" && [llength $taken] > 0 } {
+  set taken [list [bounding_box $taken]]
 }
+set taken [lmap box $taken { clip $box $core }]
 set core_area [expr {($core_x2 - $core_x1) * ($core_y2 - $core_y1)}]
-set free_area [expr {$core_area - [union_area $excluded]}]
+set taken_area [union_area $taken]
+set free_area [expr {$core_area - $taken_area}]
 set utilization [expr {100.0 * $cell_area / $free_area}]
-puts "  cell area [format %.0f $cell_area] um2 over [format %.0f $free_area] um2 free of [format %.0f $core_area] um2 core"
+puts "  cell area [format %.0f $cell_area] um2 over [format %.0f $free_area] um2,\
+  the [format %.0f $core_area] um2 core less [format %.0f $taken_area] um2 of macros and halos"
 # The floorplan starts the partition at its target, and placement adds port
 # buffers, scan ties and repair on top
 if { $utilization_target ne "" } {
@@ -204,6 +239,35 @@ if { $utilization_target ne "" } {
     "utilization [format %.1f $utilization]% between $low% and $high%, for a start at $utilization_target%"
 } else {
   puts "  note  utilization [format %.1f $utilization]%"
+}
+
+# Channels: the gaps between neighbouring partitions. The band under the
+# row carries the channel pins' wires and is reported, not limited.
+if { $level eq "tinamou_nvc" } {
+  puts "Channels"
+  set row {}
+  foreach inst $macros {
+    if { [string match u_channel* [$inst getName]] } {
+      lappend row [list [$inst getName] {*}[box_list [$inst getBBox]]]
+    }
+  }
+  set row [lsort -real -index 1 $row]
+  for { set i 0 } { $i < [llength $row] - 1 } { incr i } {
+    lassign [lindex $row $i] west_name - - west_x2
+    lassign [lindex $row [expr {$i + 1}]] east_name east_x1
+    set gap [expr {$east_x1 - $west_x2}]
+    report [expr {$gap >= 0 && $gap <= $channel_limit}] \
+      "channel between $west_name and $east_name [format %.2f $gap] um, at most $channel_limit um"
+  }
+  foreach entry $row {
+    lassign $entry name x1 y1
+    set gap [expr {$y1 - $die_y1}]
+    puts [format "  note  %s stands %.2f um off the south edge" $name $gap]
+  }
+  if { [llength $row] > 0 } {
+    puts [format "  note  %.2f um from the west edge and %.2f um from the east edge to the row" \
+      [expr {[lindex $row 0 1] - $die_x1}] [expr {$die_x2 - [lindex $row end 3]}]]
+  }
 }
 
 # Pins: sides and regions
@@ -228,11 +292,22 @@ proc pin_side { bterm } {
   return [list $best $x $y]
 }
 
-proc check_pins { pattern side x_min x_max } {
+# Check that the signal pins that match a pattern, and none of the
+# exceptions, lie on one edge within an x range
+proc check_pins { pattern side x_min x_max { except {} } } {
   set count 0
   set wrong {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if { [$bterm getSigType] in {POWER GROUND} || ![string match $pattern [$bterm getName]] } {
+      continue
+    }
+    set excepted 0
+    foreach other $except {
+      if { [string match $other [$bterm getName]] } {
+        set excepted 1
+      }
+    }
+    if { $excepted } {
       continue
     }
     incr count
@@ -241,8 +316,9 @@ proc check_pins { pattern side x_min x_max } {
       lappend wrong "[$bterm getName] ($actual [format %.1f $x])"
     }
   }
+  set label [expr {$except eq {} ? "pins $pattern" : "pins but [join $except {, }]"}]
   report [expr {$count > 0 && [llength $wrong] == 0}] \
-    "$count pins $pattern on the $side edge in x [format %.1f $x_min] to [format %.1f $x_max] [lrange $wrong 0 4]"
+    "$count $label on the $side edge in x [format %.1f $x_min] to [format %.1f $x_max] [lrange $wrong 0 4]"
 }
 
 if { $level eq "nvc_channel" } {
@@ -254,6 +330,7 @@ if { $level eq "nvc_channel" } {
   foreach pattern {clk rst_n test_mode scan_* cmd_* rsp_* dump_* rd_* syn_* loc_* fill_peak* peak_clear ppb_log2*} {
     check_pins $pattern north $column_x1 $die_x2
   }
+  check_pins * north $column_x1 $die_x2 {nand_*}
 } else {
   set centre [expr {($die_x1 + $die_x2) / 2}]
   check_pins s_axis_* north [expr {$centre - 635}] [expr {$centre + 635}]
@@ -268,6 +345,7 @@ if { $level eq "nvc_channel" } {
   foreach pattern {clk axil_clk rst_n axil_rst_n power_fail test_mode scan_* s_axil_* irq} {
     check_pins $pattern west $die_x1 $die_x2
   }
+  check_pins * west $die_x1 $die_x2 {s_axis_* m_axis_* ch0_* ch1_* ch2_* ch3_*}
 }
 
 # Routing layers: signals and pins no higher than the level's top layer
