@@ -57,12 +57,21 @@ extract_and_read 6_eco_before
 set ::clock_tree_built 1
 source $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+
+# Judge the routed design with guard bands. Sign-off extracts the slow corner
+# with more resistance and capacitance than these rules, and on the top's long
+# wires it read slews up to 6% over the data limit and setup 0.5 ns worse
+# where this extraction passed both.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set data_slew [expr {0.8 * (1.0 - $::env(ECO_SLEW_GUARD) / 100.0)}]
+set_max_transition $data_slew [current_design]
+puts "ECO: setup margin $setup_margin ns, data slew limit [format %.3f $data_slew] ns"
 puts "ECO: routed design: [eco_figures]"
 
 set limits_fail [expr {[limit_violations] > 0}]
 set open_ports [unbuffered_inputs]
 puts "ECO: [llength $open_ports] input ports without a buffer"
-if { [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 && !$limits_fail
+if { [sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= 0 && !$limits_fail
      && [llength $open_ports] == 0 } {
   puts "ECO: nothing to repair"
   return
@@ -115,8 +124,8 @@ foreach bterm $open_ports {
 
 # Repair setup and hold where they fail, also where the edits above made
 # them fail. Only the nets of changed cells lack extracted parasitics.
-if { [sta::worst_slack -max] < 0 } {
-  repair_timing -setup -repair_tns 100
+if { [sta::worst_slack -max] < $setup_margin } {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 }
 if { [sta::worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

@@ -28,7 +28,7 @@ if { [info exists ::env(CLOCK_MATCH)] } {
   set step 0.0
   set added 0
   puts "Clock match: $clock [format %.3f $gap] ns ahead of $reference at $pattern"
-  while { $gap > $step / 2 && $added < 20 } {
+  while { $gap > $step / 2 && $added < 64 } {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$port getNet] getName] -location $location \
       -buffer_name clock_match_$added -net_name clock_match_$added
     incr added

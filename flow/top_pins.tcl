@@ -20,9 +20,19 @@ foreach bterm [$block getBTerms] {
     lappend stream_pins $name
   } elseif { [regexp {^ch([0-3])_} $name -> channel] } {
     lappend channel_pins($channel) $name
-  } else {
+  } elseif { $name ni {clk axil_clk} } {
     lappend west_pins $name
   }
+}
+
+# Put the clock pins on Metal5 at the trunk's double width, where the
+# trunks leave them eastward, so that no narrow or upright stub joins a
+# trunk to its pin
+set die_y1 [expr {double([$die yMin]) / $dbu}]
+set clock_y [expr {$die_y1 + 0.77 * ($die_y2 - $die_y1)}]
+foreach {name offset} {clk 0.0 axil_clk 20.16} {
+  place_pin -pin_name $name -layer Metal5 -location [list $die_x1 [expr {$clock_y + $offset}]] \
+    -pin_size {4.0 0.4} -force_to_die_boundary
 }
 
 # Put the DRAM streams in the centre of the north edge, between the two

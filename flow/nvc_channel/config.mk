@@ -65,8 +65,12 @@ export SCAN_MAX_LENGTH = 700
 export SCAN_END_EXCLUDE = \.stage1\y
 
 # Clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree is held to 0.15 ns of skew with the SRAMs' clock pins among its
+# sinks. Left free, the builder hung the SRAMs on a tree of their own that
+# reached them 0.75 ns before the flops, which broke the 0.6 ns skew across
+# the hierarchy. The SRAMs' hold times (up to 0.96 ns at the slow corner) are
+# then met by hold repair on their inputs.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 100 -max_skew 0.15
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.1
@@ -78,5 +82,7 @@ export TNS_END_PERCENT = 100
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.2
+export ECO_SLEW_GUARD = 15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SLEW_MARGIN = 0

@@ -82,8 +82,13 @@ export SCAN_MAX_LENGTH = 700
 export SCAN_END_EXCLUDE = \.stage1\y
 
 # Clock tree and repair
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+# The tree is held to 0.15 ns of skew, counted at the partitions' flops through
+# their insertion delay, and buffers stand up to 300 um apart on the double-width
+# trunks. The builder's default of 151 um gave 38 to 50 levels and 4.9 ns of
+# latency over the 6 mm die. The axil_clk tree does not wait for the clk tree
+# here: flow/post_cts.tcl delays it at its port to meet clk at the register
+# file, as the clock plan asks.
+export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.15 -no_tree_balance
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CLOCK_MATCH = axil_clk clk u_regs.*
@@ -100,5 +105,7 @@ export SLEW_MARGIN = 25
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05
+export ECO_SETUP_MARGIN = 0.2
+export ECO_SLEW_GUARD = 15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
