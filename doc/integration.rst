@@ -104,7 +104,7 @@ Scan
 
 The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Bits 4c+3 to
 4c run through partition c, bits 22 to 16 through the top's ``clk`` flip-flops,
-and bit 23 through its ``axil_clk`` flip-flops, a lockup latch and more ``clk``
+and bit 23 through more ``clk`` flip-flops, a lockup latch and the ``axil_clk``
 flip-flops. No chain is longer than 700
 flip-flops.
 

@@ -23,7 +23,7 @@ Port                Dir  Width  Clock     Description
 ``power_fail``      in   1      async     high while the module's supply is failing
 ``test_mode``       in   1      static    1 in the ``shift`` and ``capture`` modes, 0 in ``func``
 ``scan_en``         in   1      clk       1 selects shift while ``test_mode`` is 1
-``scan_in``         in   24     clk       chain inputs, bits 4c+3 to 4c to partition c, bit 23 starts on ``axil_clk``
+``scan_in``         in   24     clk       chain inputs, bits 4c+3 to 4c to partition c, bit 23 ends on ``axil_clk``
 ``scan_out``        out  24     clk       chain outputs, numbered as ``scan_in``
 ``s_axis_tdata``    in   64     clk       dump data, lane c (bits 16c+15 to 16c) for channel c
 ``s_axis_tvalid``   in   1      clk       dump beat valid
@@ -105,6 +105,19 @@ data in       0    0    1     1     1      1       data byte
 read request  0    0    1     0     0      0       0
 idle          0    0    1     1     0      0       0
 ============  ===  ===  ====  ====  =====  ======  ============
+
+Before a die has been switched to NV-DDR2, the block sends only SDR cycles of 16
+clocks. In each, ``cle``, ``ale``, ``dq_oe`` and ``dq_out`` hold the values below
+for all 16 clocks and ``we_n`` is low in clocks 2 to 11. The PHY passes them
+through unchanged, and the die latches the byte at the rising edge of ``we_n``.
+
+================  ===  ===  =====  ==============
+SDR cycle         cle  ale  dq_oe  dq_out
+================  ===  ===  =====  ==============
+command           1    0    1      command byte
+address           0    1    1      address byte
+parameter         0    0    1      parameter byte
+================  ===  ===  =====  ==============
 
 At most one bit of ``ce_n`` is low in any clock, and the bit of the die addressed
 is low in every command, address, data-in and read-request cycle. Each read

@@ -92,9 +92,14 @@ as synchronous. The axil_clk tree is built to the same insertion delay as the cl
 tree at the register file.
 
 ``rst_n`` resets the clk domain and ``axil_rst_n`` the axil_clk domain. Both are
-active low, asserted asynchronously and released through a ``reset_sync`` in
-each domain of each level. Every partition takes the raw ``rst_n`` and has its
-own synchronizer. Control flip-flops have an asynchronous reset, and only wide
+active low and pass through a ``reset_sync`` in each domain of each level, which
+both asserts and releases the internal reset on a rising edge of the domain's
+clock, two to three clocks after the pin. Every partition takes the raw ``rst_n``
+and has its own synchronizer. A reset of one domain alone therefore changes the
+other domain's inputs only on a clock edge, as a timed synchronous path, and never
+through an unclocked reset-to-output change. You must hold each reset pin low for
+at least four clocks of its domain with the clock running. The two synchronizer
+stages have no reset of their own. Control flip-flops have an asynchronous reset, and only wide
 data registers and SRAM-side data paths may go without one.
 
 ``power_fail`` and the two ready/busy inputs of each channel are asynchronous and
@@ -124,17 +129,17 @@ partition  ``scan_in[3:0]``,  4       the partition's clk flip-flops
            ``scan_out[3:0]``
 top        bits 4c+3 to 4c    16      the chains of partition c
 top        bits 22 to 16      7       the top's own clk flip-flops
-top        bit 23             1       the axil_clk flip-flops, a lockup
-                                      latch, then clk flip-flops
+top        bit 23             1       clk flip-flops, a lockup latch,
+                                      then the axil_clk flip-flops
 =========  =================  ======  ==============================
 
 The partition's ``scan_out`` and the top's ``scan_out[23:16]`` are tied to 0 in
 the RTL until the chains are stitched. No chain is longer than 700 flip-flops,
 and none ends on the first stage of a synchronizer. The top has 5,009 clk
 flip-flops, more than seven chains can hold, so all eight of its chains carry
-656 flip-flops: chain 23 shifts the 239 axil_clk flip-flops first, then passes
-through a lockup latch (``sg13g2_dllrq_1``, its reset tied inactive) to 417 clk
-flip-flops. No other chain changes clock.
+656 flip-flops: chain 23 shifts 417 clk flip-flops first, then passes through a
+lockup latch (``sg13g2_dllrq_1``, its reset tied inactive), which is open while
+clk is low, to the 239 axil_clk flip-flops. No other chain changes clock.
 
 
 Data flow
@@ -359,10 +364,19 @@ started at any time uses only blocks that are erased. A die is armed when its
 erase limit is above 0.
 
 A block whose erase fails is set bad in the map and marked on the NAND, with the
-single byte 0x00 programmed at column 8,192 of its page 0. The next scan then rebuilds
+byte 0x00 programmed at column 8,192 of its page 0. The next scan then rebuilds
 the same map, and the restore replays the dump's block order. The failed block
 does not count towards ARM_BLOCKS. The result of the marker program is not
 checked, because the map bit is set either way.
+
+A block that the host has set bad in the map has no marker yet. When the walk of
+a die reaches a bad block, it reads the block's two markers as the scan does, and
+if both read good it programs the marker before it issues the die's next erase.
+A factory-bad block or one marked before reads bad and is passed over. The erase
+limit moves only when an erase ends, so no dump can use a block beyond a bad
+block whose marker is still missing. The next scan then rebuilds the map that the
+dump used. Clearing a map bit that a scan has set is not supported, because the
+next scan sets it again.
 
 Dump
 ~~~~
@@ -414,18 +428,21 @@ k+2 waits until the records of stripe k have been voted on every channel.
 The field area of each page is read first, and a page is confirmed before its
 data is streamed. The gatherer takes the bitwise majority of the three copies and
 compares it with the expected record: the stripe's LBN, the AGE register and a
-flag of 0xFC or 0xF8. The page is confirmed when one of these holds:
-
-* the majority matches LBN and AGE exactly and its flag is 0xFC or 0xF8,
-* one copy is within three bits (Hamming distance over its 56 bits) of the
-  expected record with flag 0xFC or with flag 0xF8.
-
-The flag of a confirmed page comes from the majority when it matched, and
-otherwise from the first matching copy in column order, as whichever of 0xFC and
-0xF8 is nearer. The two differ in one bit, so there is no tie. An unconfirmed
+flag of 0xFC or 0xF8. The page is confirmed only when the majority equals one of
+these two records exactly, and its flag is then the majority's. An unconfirmed
 page is counted in UNCONFIRMED and reported with IRQ bit 6, and its data is still
-streamed. The three-bit allowance keeps a sound page from being reported, since
-at the raw error rate the bare majority is wrong on about one page in 750.
+streamed.
+
+No tolerance is allowed, because a page left from an earlier dump differs from
+the expected record in AGE alone, often in one bit. Such a stale page is reported
+unless two of its copies share a read error in that bit, which happens to about
+one stale page in 80,000 at the raw error rate that the code is sized for. The
+price is that at that rate the majority of a sound page is wrong on about one page
+in 750, and that page is reported too. About one sound page in 45,000 is
+confirmed with the wrong flag (0xF8 for 0xFC or the reverse), because two copies
+share an error in flag bit 2; the restore then ends one stripe early or runs past
+the image's last stripe to RESTORE_LEN. These rates come from the reference
+model's self-test.
 
 The restore ends at the first of these:
 
@@ -492,10 +509,14 @@ in order.
      - Bus cycles
      - Used by
    * - reset
-     - FFh, wait for ready
+     - FFh as an SDR command cycle, wait for ready
      - boot
+   * - set features
+     - EFh, address 01h, wait tADL (SDR), parameters 0x22, 0x00, 0x00, 0x00, wait
+       for ready, all as SDR cycles
+     - boot, after the reset, on each die
    * - status
-     - 70h, wait tWHR, one read request
+     - 70h, wait tWHR, two read requests, the first byte used
      - after every erase and program
    * - erase
      - 60h, 3 row bytes, D0h, wait for ready, status
@@ -505,18 +526,25 @@ in order.
        (cache) or 10h (final), wait for ready, status
      - dump
    * - read
-     - 00h, 5 address bytes (column 8,513), 30h, wait for ready, wait tRR, 21 read
-       requests, then 05h, 2 column bytes (column 0), E0h, wait tCCS, 8,513 read
-       requests, with the byte of column 8,192 dropped
+     - 00h, 5 address bytes (column 8,512), 30h, wait for ready, wait tRR, 22 read
+       requests with the first byte dropped, then 05h, 2 column bytes (column 0),
+       E0h, wait tCCS, 8,514 read requests, with the bytes of columns 8,192 and
+       8,513 dropped
      - restore
    * - marker
-     - 00h, 5 address bytes (column 8,192), 30h, wait for ready, wait tRR, one
-       read request
-     - scan
+     - 00h, 5 address bytes (column 8,192), 30h, wait for ready, wait tRR, two
+       read requests, the first byte used
+     - scan, arming
    * - mark bad
-     - 80h, 5 address bytes (column 8,192), wait tADL, the byte 0x00, 10h, wait
-       for ready
-     - arming, after a failed erase
+     - 80h, 5 address bytes (column 8,192), wait tADL, the bytes 0x00 and 0xFF,
+       10h, wait for ready
+     - arming, after a failed erase or for a block that the host set bad
+
+NV-DDR2 moves data in byte pairs, so every column address that the block sends is
+even and every data-in run and read-request run has an even length. The read
+starts the field area at column 8,512, the last parity byte of codeword 15, and
+drops that byte. The status byte comes back on both read requests of a status
+read.
 
 The address is two column bytes, low first, then three row bytes, low first,
 with ``row = block << 8 | page``. The status byte gives RDY (bit 6, equal to
@@ -526,6 +554,20 @@ fail. After a cache program, FAILC reports the page before the one just taken.
 Before the final program closes, the partition polls the other die with 70h
 until ARDY is 1 and takes FAIL for that die's last page. No read or erase is sent
 to a die whose array is still programming.
+
+Dies power up in the SDR data interface at timing mode 0, and a reset (FFh)
+returns them to it. Every cycle that may reach a die in SDR is therefore sent as
+an SDR cycle of 16 clocks. The die's ``ce_n`` bit is low and ``cle``, ``ale`` and
+``dq_out`` hold the cycle's values for all 16 clocks, while ``we_n`` is low in
+clocks 2 to 11 (75 ns). The die latches the byte at the rising edge of ``we_n``.
+This meets the mode-0 limits on write pulse, write cycle, setup and hold, and the
+PHY passes such cycles through unchanged. A die in NV-DDR2 that is reset through a
+PHY in NV-DDR2 mode takes FFh on ten consecutive clocks, which only restarts its
+reset. After the boot reset each die gets Set Features on feature address 01h
+with P1 = 0x22, which selects NV-DDR2 (bits 5 and 4 at 10b) in timing mode 2 (66
+MHz DQS, 133 MT/s, one byte a clock). The die is busy for tFEAT and is in NV-DDR2
+when ready/busy rises again. The reset response goes to the core only after both
+dies of the channel have finished Set Features. No DQS transfer is sent before.
 
 The design waits these counts of 7.5 ns clocks, which are the minimums that the
 NAND model checks. tRR is counted from the synchronized ready/busy, and the
@@ -538,13 +580,14 @@ tADL    10      last address cycle to first data-in byte
 tWHR    11      70h to the status read request
 tCCS    40      E0h to the first read request after a column change
 tRR     3       ready/busy seen high after its synchronizer to the first read request
+tADL    27      SDR: rising ``we_n`` of the last address cycle to that of the first parameter
 ======  ======  =====================================================================
 
 Sustained rate
 ~~~~~~~~~~~~~~
 
 A program moves 8,534 bytes and 17 clocks of command, address and tADL, 8,551
-clocks (64.1 us) in all. A read moves 8,534 bytes in about 8,590 clocks. Both fit
+clocks (64.1 us) in all. A read moves 8,536 bytes in about 8,592 clocks. Both fit
 in the 8,640 clocks of one page transfer, ``T = 8,640 x 7.5 ns = 64.8 us``, which
 this section uses as the transfer time. With pages alternating between the two
 dies and cache program, a die gets a page every 2T, so a channel keeps one byte a

@@ -384,7 +384,7 @@ package bch_model_pkg;
     return sum;
   endfunction
 
-  // search every stream position for roots
+  // search the code positions for roots
   function automatic void bch_chien(input locator_t lambda, output position_queue_t positions, output int roots);
     /* verilator no_inline_task */
     gf_table_t antilog;
@@ -403,8 +403,10 @@ package bch_model_pkg;
     end
 
     // step term j by alpha^j per position
+    // The pad positions are not searched, so a root there is left out of
+    // the count and the sector is flagged.
     positions = {};
-    for (int i = 0; i < FRAME_BITS; i++) begin
+    for (int i = 0; i < CODE_BITS; i++) begin
       sum = 0;
       for (int j = 0; j <= BCH_T; j++) begin
         if (lambda[j] != 0) begin
@@ -424,7 +426,7 @@ package bch_model_pkg;
 
   // decode one frame
   // An uncorrectable sector keeps its data as received and reports zero
-  // corrected bits. Roots in the parity and pad are counted but not applied.
+  // corrected bits. Roots in the parity are counted but not applied.
   function automatic void bch_decode(input frame_t frame, output sector_t data, output int corrected, output logic uncorrectable);
     /* verilator no_inline_task */
     syndrome_t syndrome;

@@ -15,7 +15,7 @@ package format_model_pkg;
   localparam int FIELD_BYTES = 21;
   localparam int FIELD_END = RECORD_COLUMN + FIELD_BYTES;
   localparam int STRIPE_BEATS = 4096;
-  localparam int CONFIRM_DISTANCE = 3;
+  localparam int MARKER_BAD_ZEROS = 4;
 
   // record flags
   localparam logic [7:0] FLAG_READY = 8'hFF;
@@ -147,46 +147,20 @@ package format_model_pkg;
     return (copies[0] & copies[1]) | (copies[0] & copies[2]) | (copies[1] & copies[2]);
   endfunction
 
-  // count differing bits over all 56
-  function automatic int record_distance(input record_t a, input record_t b);
-    return $countones(a ^ b);
+  // confirm a page against its expected LBN and AGE
+  // Only an exact majority confirms, and its flag tells the last page.
+  function automatic void record_confirm(input record_copies_t copies, input logic [15:0] lbn, input logic [31:0] age, output logic confirmed, output logic last);
+    record_t voted;
+    voted = record_vote(copies);
+    confirmed = (voted == record_make(lbn, age, FLAG_WRITTEN)) || (voted == record_make(lbn, age, FLAG_LAST));
+    last = confirmed && (voted.flags == FLAG_LAST);
   endfunction
 
-  // confirm a page against its expected LBN and AGE
-  // The vote is tried first. Failing that, copies are tried in order 0, 1, 2
-  // and the first within three bits confirms. A copy is always nearer to one
-  // of FC and F8 than to the other because the two differ in bit 2 only, and
-  // the nearer one gives the last flag.
-  function automatic void record_confirm(input record_copies_t copies, input logic [15:0] lbn, input logic [31:0] age, output logic confirmed, output logic last);
-    /* verilator no_inline_task */
-    record_t voted;
-    record_t written;
-    record_t final_page;
-    int written_distance;
-    int last_distance;
-    voted = record_vote(copies);
-    written = record_make(lbn, age, FLAG_WRITTEN);
-    final_page = record_make(lbn, age, FLAG_LAST);
-    confirmed = 1'b0;
-    last = 1'b0;
-
-    // try the vote
-    if (voted == written || voted == final_page) begin
-      confirmed = 1'b1;
-      last = (voted == final_page);
-      return;
-    end
-
-    // try each copy
-    for (int copy = 0; copy < RECORD_COPIES; copy++) begin
-      written_distance = record_distance(copies[copy], written);
-      last_distance = record_distance(copies[copy], final_page);
-      if (written_distance <= CONFIRM_DISTANCE || last_distance <= CONFIRM_DISTANCE) begin
-        confirmed = 1'b1;
-        last = (last_distance < written_distance);
-        return;
-      end
-    end
+  // judge a marker byte
+  // Up to three zero bits read as an erased 0xFF, because an erased marker
+  // can pick up read errors.
+  function automatic logic marker_bad(input logic [7:0] marker);
+    return $countones(~marker) >= MARKER_BAD_ZEROS;
   endfunction
 
   // build a page image from data and a record

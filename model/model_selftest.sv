@@ -7,6 +7,7 @@ module model_selftest;
   int unsigned seed;
   int frames_per_count;
   int beyond_frames;
+  int record_pages;
   int failures;
   longint unsigned random_state;
 
@@ -472,6 +473,99 @@ module model_selftest;
     $display("beyond: 13 errors, %0d frames, %0d flagged, %0d miscorrected", count, flagged, miscorrected);
   endtask
 
+  // build a received frame whose locator has a root in the pad
+  // Adding x^k g(x) for k = 0 to 3 clears the low four degrees of the error
+  // polynomial and keeps its syndromes, so the frame decodes to the locator
+  // of the code errors and the pad error together.
+  function automatic logic pad_root_case(input int pad, input int count);
+    position_queue_t errors;
+    logic [FRAME_BITS-1:0] polynomial;
+    sector_t sector;
+    sector_t decoded;
+    frame_t frame;
+    syndrome_t syndrome;
+    syndrome_t expected;
+    locator_t lambda;
+    position_queue_t found;
+    int roots;
+    int corrected;
+    logic uncorrectable;
+    logic good;
+    string label;
+    label = $sformatf("pad bit %0d with %0d code errors", pad, count);
+
+    // form the error polynomial
+    random_positions(count, errors);
+    polynomial = '0;
+    foreach (errors[p]) begin
+      polynomial[FRAME_BITS-1-errors[p]] = 1'b1;
+    end
+    polynomial[FRAME_BITS-1-pad] = 1'b1;
+    for (int j = 1; j <= 2 * BCH_T; j++) begin
+      expected[j] = 0;
+      for (int d = 0; d < FRAME_BITS; d++) begin
+        if (polynomial[d]) begin
+          expected[j] = expected[j] ^ gf_alpha(j * d);
+        end
+      end
+    end
+
+    // clear the pad degrees with multiples of g
+    for (int k = 0; k < 4; k++) begin
+      if (polynomial[k]) begin
+        polynomial = polynomial ^ (FRAME_BITS'(BCH_GENERATOR) << k);
+      end
+    end
+
+    // flip the remaining degrees in an encoded frame
+    random_sector(sector);
+    bch_encode(sector, frame);
+    for (int d = 4; d < FRAME_BITS; d++) begin
+      if (polynomial[d]) begin
+        bch_flip_bit(frame, FRAME_BITS - 1 - d);
+      end
+    end
+
+    // check the syndromes, the search and the verdict
+    good = 1'b1;
+    bch_syndromes(frame, syndrome);
+    for (int j = 1; j <= 2 * BCH_T; j++) begin
+      good = good & (syndrome[j] == expected[j]);
+    end
+    bch_solve(syndrome, lambda);
+    bch_chien(lambda, found, roots);
+    good = good & (bch_degree(lambda) == count + 1);
+    good = good & (roots == count);
+    good = good & (found == errors);
+    bch_decode(frame, decoded, corrected, uncorrectable);
+    good = good & uncorrectable & (corrected == 0);
+    for (int n = 0; n < SECTOR_BYTES; n++) begin
+      good = good & (decoded[n] == frame[n]);
+    end
+    if (!good) begin
+      $display("  %s: degree %0d, roots %0d, uncorrectable %0b", label, bch_degree(lambda), roots, uncorrectable);
+    end
+    return good;
+  endfunction
+
+  // locators with a root in each pad position
+  task automatic test_pad_roots();
+    int frames;
+    int wrong;
+    frames = 0;
+    wrong = 0;
+    for (int pad = CODE_BITS; pad < FRAME_BITS; pad++) begin
+      for (int n = 0; n < 6; n++) begin
+        if (!pad_root_case(pad, (n == 0) ? 0 : (n == 1) ? BCH_T - 1 : random_below(BCH_T))) begin
+          wrong++;
+        end
+        frames++;
+      end
+    end
+    check(wrong == 0, $sformatf("%0d of %0d frames with a root in the pad not flagged as expected", wrong, frames));
+    $display("chien: root in the pad, %0d frames, %0d wrong", frames, wrong);
+  endtask
+
   // page layout, records and striping
   task automatic test_format();
     page_data_t data;
@@ -572,6 +666,46 @@ module model_selftest;
     check(stripe_flags(1'b1) == FLAG_LAST && stripe_flags(1'b0) == FLAG_WRITTEN, "stripe flags");
   endtask
 
+  // run one marker case
+  function automatic void marker_case(input logic [7:0] marker, input logic expect_bad);
+    logic bad;
+    bad = marker_bad(marker);
+    check(bad == expect_bad, $sformatf("marker %02h read as %0s", marker, bad ? "bad" : "good"));
+    $display("  %02h, %0d zero bits: %0s", marker, $countones(~marker), bad ? "bad" : "good");
+  endfunction
+
+  // marker bytes around the four-zero threshold
+  task automatic test_marker();
+    int zeros;
+    int bad_count;
+    logic agree;
+    $display("marker: four or more zero bits mark the block bad");
+    marker_case(8'hFF, 1'b0);
+    marker_case(8'hBF, 1'b0);
+    marker_case(8'hE3, 1'b0);
+    marker_case(8'h6D, 1'b0);
+    marker_case(8'hF0, 1'b1);
+    marker_case(8'h5A, 1'b1);
+    marker_case(8'h0F, 1'b1);
+    marker_case(8'h01, 1'b1);
+    marker_case(8'h00, 1'b1);
+
+    // compare every byte with a bit count
+    agree = 1'b1;
+    bad_count = 0;
+    for (int value = 0; value < 256; value++) begin
+      zeros = 0;
+      for (int b = 0; b < 8; b++) begin
+        zeros = zeros + ((value >> b) % 2 == 0 ? 1 : 0);
+      end
+      agree = agree & (marker_bad(8'(value)) == (zeros >= 4));
+      bad_count = bad_count + (marker_bad(8'(value)) ? 1 : 0);
+    end
+    check(agree, "marker decision differs from the bit count");
+    check(bad_count == 163, $sformatf("%0d of 256 marker values read bad", bad_count));
+    $display("  %0d of 256 values read bad", bad_count);
+  endtask
+
   // run one vote case
   function automatic void vote_case(input string label, input record_copies_t copies, input logic expect_confirmed, input logic expect_last);
     logic confirmed;
@@ -588,6 +722,8 @@ module model_selftest;
     record_t voted;
     record_t reserve;
     record_t ready;
+    record_t stale;
+    record_t stale_last;
     record_copies_t copies;
     logic match;
     $display("vote: majority and confirm");
@@ -595,6 +731,8 @@ module model_selftest;
     final_page = record_make(16'h0153, 32'h0000_0029, FLAG_LAST);
     reserve = record_make(16'h0153, 32'h0000_0029, FLAG_RESERVE);
     ready = record_make(16'h0153, 32'h0000_0029, FLAG_READY);
+    stale = record_make(16'h0153, 32'h0000_0028, FLAG_WRITTEN);
+    stale_last = record_make(16'h0153, 32'h0000_0028, FLAG_LAST);
 
     // check the majority bit by bit
     match = 1'b1;
@@ -613,33 +751,95 @@ module model_selftest;
     // clean copies
     vote_case("clean, written", '{written, written, written}, 1'b1, 1'b0);
     vote_case("clean, last", '{final_page, final_page, final_page}, 1'b1, 1'b1);
-    vote_case("two last, one written", '{final_page, written, final_page}, 1'b1, 1'b1);
+
+    // take the flag from the majority
+    vote_case("one written, two last", '{written, final_page, final_page}, 1'b1, 1'b1);
+    vote_case("one last, two written", '{final_page, written, written}, 1'b1, 1'b0);
+    vote_case("flags FC, F8, F0", '{written, final_page, reserve}, 1'b1, 1'b1);
 
     // one corrupted copy
     vote_case("one copy all ones", '{written, '1, written}, 1'b1, 1'b0);
     vote_case("one copy 20 bits off", '{final_page, final_page, final_page ^ 56'h0F_FFFF_0000_0000}, 1'b1, 1'b1);
 
-    // two corrupted copies in different bits
+    // corrupt copies in different bits
     vote_case("two copies, disjoint bits", '{written ^ 56'hF0_0000_0000_0000, written ^ 56'h00_00F0_0000_0F00, written}, 1'b1, 1'b0);
-
-    // two copies corrupted alike, so the vote is wrong
-    vote_case("two alike, third clean", '{written ^ 56'h00_0000_FFFF_0000, written ^ 56'h00_0000_FFFF_0000, written}, 1'b1, 1'b0);
-    vote_case("two alike, third 3 bits off", '{final_page ^ 56'h00_0000_FFFF_0000, final_page ^ 56'h00_0000_FFFF_0000, final_page ^ 56'h01_0000_0001_0001}, 1'b1, 1'b1);
-    vote_case("two alike, third 4 bits off", '{written ^ 56'h00_0000_FFFF_0000, written ^ 56'h00_0000_FFFF_0000, written ^ 56'h03_0000_0001_0001}, 1'b0, 1'b0);
-
-    // three corrupted copies
     vote_case("three copies, disjoint bits", '{written ^ 56'h07_0000_0000_0000, written ^ 56'h00_0000_0700_0000, written ^ 56'h00_0000_0000_0007}, 1'b1, 1'b0);
-    vote_case("three copies, shared bits, one 3 off", '{written ^ 56'hFF_0000_0000_0000, written ^ 56'hFF_0000_0000_0100, written ^ 56'h00_0000_0001_0003}, 1'b1, 1'b0);
-    vote_case("three copies, all 4 or more off", '{written ^ 56'hFF_0000_0000_0000, written ^ 56'hFF_0000_0000_0100, written ^ 56'h00_0000_0003_0003}, 1'b0, 1'b0);
-    vote_case("vote fails, copy 0 nearer F8", '{final_page ^ 56'h00_0000_0000_0300, written ^ 56'hFF_0000_0000_0000, written ^ 56'hFF_0000_0000_0000}, 1'b1, 1'b1);
+
+    // corrupt two copies alike, so the vote is wrong
+    // A clean third copy does not rescue the page.
+    vote_case("two alike, third clean", '{written ^ 56'h00_0000_FFFF_0000, written ^ 56'h00_0000_FFFF_0000, written}, 1'b0, 1'b0);
+    vote_case("two alike in one bit, third clean", '{final_page ^ 56'h00_0000_0001_0000, final_page, final_page ^ 56'h00_0000_0001_0000}, 1'b0, 1'b0);
+    vote_case("three copies, shared bits, one 3 off", '{written ^ 56'hFF_0000_0000_0000, written ^ 56'hFF_0000_0000_0100, written ^ 56'h00_0000_0001_0003}, 1'b0, 1'b0);
 
     // wrong identity or flags
     vote_case("erased page", '{'1, '1, '1}, 1'b0, 1'b0);
-    vote_case("LBN 3 bits off", '{written ^ 56'h10_1100_0000_0000, written ^ 56'h10_1100_0000_0000, written ^ 56'h10_1100_0000_0000}, 1'b1, 1'b0);
-    vote_case("LBN 4 bits off", '{written ^ 56'h30_1100_0000_0000, written ^ 56'h30_1100_0000_0000, written ^ 56'h30_1100_0000_0000}, 1'b0, 1'b0);
-    vote_case("previous AGE, 1 bit off", '{written ^ 56'h00_0000_0000_0100, written ^ 56'h00_0000_0000_0100, written ^ 56'h00_0000_0000_0100}, 1'b1, 1'b0);
-    vote_case("flags F0, 1 bit from F8", '{reserve, reserve, reserve}, 1'b1, 1'b1);
-    vote_case("flags FF, 2 bits from FC", '{ready, ready, ready}, 1'b1, 1'b0);
+    vote_case("LBN 1 bit off", '{written ^ 56'h10_0000_0000_0000, written ^ 56'h10_0000_0000_0000, written ^ 56'h10_0000_0000_0000}, 1'b0, 1'b0);
+    vote_case("previous AGE", '{stale, stale, stale}, 1'b0, 1'b0);
+    vote_case("previous AGE, last", '{stale_last, stale_last, stale_last}, 1'b0, 1'b0);
+    vote_case("flags F0, 1 bit from F8", '{reserve, reserve, reserve}, 1'b0, 1'b0);
+    vote_case("flags FF, 2 bits from FC", '{ready, ready, ready}, 1'b0, 1'b0);
+  endtask
+
+  // flip each bit of a record with the given chance
+  function automatic record_t record_noise(input record_t record, input logic [31:0] threshold);
+    record_t noisy;
+    noisy = record;
+    for (int i = 0; i < 56; i++) begin
+      if (random_word() < threshold) begin
+        noisy[i] = ~noisy[i];
+      end
+    end
+    return noisy;
+  endfunction
+
+  // count unconfirmed sound pages at the raw error rate
+  // Each record bit flips with chance 12 / 4256, which should leave about one
+  // page in 750 unconfirmed. The check accepts 1 in 1000 to 1 in 600, which
+  // needs at least 100,000 pages.
+  task automatic test_vote_rate(input int pages);
+    logic [31:0] threshold;
+    record_t expected;
+    record_t stale;
+    record_copies_t copies;
+    logic last;
+    logic confirmed;
+    logic confirmed_last;
+    int unconfirmed;
+    int wrong_flag;
+    int stale_confirmed;
+    threshold = 32'((64'(BCH_T) << 32) / FRAME_BITS);
+    unconfirmed = 0;
+    wrong_flag = 0;
+    stale_confirmed = 0;
+    for (int n = 0; n < pages; n++) begin
+      last = random_word() < 32'h2000_0000;
+
+      // vote on a sound page
+      expected = record_make(16'(random_word()), random_word(), stripe_flags(last));
+      for (int copy = 0; copy < RECORD_COPIES; copy++) begin
+        copies[copy] = record_noise(expected, threshold);
+      end
+      record_confirm(copies, expected.lbn, expected.age, confirmed, confirmed_last);
+      if (!confirmed) begin
+        unconfirmed++;
+      end else if (confirmed_last != last) begin
+        wrong_flag++;
+      end
+
+      // vote on a page of the dump before
+      stale = record_make(expected.lbn, expected.age - 1, expected.flags);
+      for (int copy = 0; copy < RECORD_COPIES; copy++) begin
+        copies[copy] = record_noise(stale, threshold);
+      end
+      record_confirm(copies, expected.lbn, expected.age, confirmed, confirmed_last);
+      if (confirmed) begin
+        stale_confirmed++;
+      end
+    end
+    check(pages >= 100000, $sformatf("%0d record pages are too few to judge the rate", pages));
+    check(unconfirmed * 1000 >= pages && unconfirmed * 600 <= pages, $sformatf("%0d of %0d sound pages unconfirmed", unconfirmed, pages));
+    $display("vote: %0d sound pages at 12 errors in 4256 bits, %0d unconfirmed (%0.2f in 1000), %0d confirmed with the wrong flag", pages, unconfirmed, 1000.0 * unconfirmed / pages, wrong_flag);
+    $display("vote: %0d pages of the previous dump, %0d confirmed", pages, stale_confirmed);
   endtask
 
   initial begin
@@ -653,8 +853,11 @@ module model_selftest;
     if (!$value$plusargs("beyond=%d", beyond_frames)) begin
       beyond_frames = 200;
     end
+    if (!$value$plusargs("records=%d", record_pages)) begin
+      record_pages = 200000;
+    end
     random_state = {32'h9E37_79B9, seed} ^ 64'h0000_0000_7F4A_7C15;
-    $display("model self-test, seed %0d, %0d frames per error count, %0d frames of 13 errors", seed, frames_per_count, beyond_frames);
+    $display("model self-test, seed %0d, %0d frames per error count, %0d frames of 13 errors, %0d record pages", seed, frames_per_count, beyond_frames, record_pages);
 
     test_field();
     test_generator();
@@ -662,8 +865,11 @@ module model_selftest;
     test_directed();
     test_correctable(frames_per_count);
     test_beyond(beyond_frames);
+    test_pad_roots();
     test_format();
+    test_marker();
     test_vote();
+    test_vote_rate(record_pages);
 
     $display("%0d failed checks", failures);
     if (failures == 0) begin

@@ -4,6 +4,7 @@ module block_allocator (
   input  logic        rst_n,
   input  logic        start,
   input  logic        use_limit,
+  input  logic        visit_bad,
   input  logic        advance,
   input  logic        limit_write,
   input  logic [13:0] limit_value,
@@ -11,6 +12,7 @@ module block_allocator (
   output logic        ready,
   output logic [12:0] block,
   output logic        block_valid,
+  output logic        block_bad,
   output logic        map_request,
   output logic [7:0]  map_address,
   input  logic        map_grant,
@@ -29,9 +31,11 @@ module block_allocator (
   logic [13:0] position;
   logic        exclusive;
   logic        limited;
+  logic        visiting;
   logic [13:0] limit;
   logic [31:0] below;
   logic [31:0] candidates;
+  logic [31:0] next_block;
   logic        word_has_good;
   logic [4:0]  first_good;
 
@@ -51,8 +55,13 @@ module block_allocator (
     end
   end
 
-  assign candidates = ~(map_rdata | below);
+  // Arming stops on bad blocks too, to read their markers. Masking the map word keeps the mode off the
+  // path from the position through the search.
+  assign candidates = ~((map_rdata & {32{!visiting}}) | below);
   assign word_has_good = candidates != '0;
+
+  // Take the bad flag of a visited block from the edge of the mask, which is shorter than the search.
+  assign next_block = ~below & {below[30:0], 1'b1};
 
   // find the lowest good block of the word
   always_comb begin
@@ -71,11 +80,14 @@ module block_allocator (
       position <= 14'd8192;
       exclusive <= 1'b0;
       limited <= 1'b0;
+      visiting <= 1'b0;
+      block_bad <= 1'b0;
     end else if (start) begin
       state <= SEARCH_READ;
       position <= '0;
       exclusive <= 1'b0;
       limited <= use_limit;
+      visiting <= visit_bad;
     end else begin
       case (state)
         SEARCH_IDLE: begin
@@ -101,6 +113,7 @@ module block_allocator (
           state <= word_has_good ? SEARCH_IDLE : SEARCH_STEP;
           position[4:0] <= word_has_good ? first_good : 5'd0;
           exclusive <= 1'b0;
+          block_bad <= visiting && (map_rdata & next_block) != '0;
         end
 
         // The next word is taken in a clock of its own, to keep its increment off the test.

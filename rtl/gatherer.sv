@@ -66,16 +66,6 @@ module gatherer
     return total[32] ? '1 : total[31:0];
   endfunction
 
-  // count the bits set in a byte
-  function automatic logic [3:0] popcount8(input logic [7:0] value);
-    logic [3:0] total;
-    total = '0;
-    for (int i = 0; i < 8; i++) begin
-      total = total + {3'b000, value[i]};
-    end
-    return total;
-  endfunction
-
   // per-channel state
   logic [CHANNELS-1:0]  in_page;
   logic [CHANNELS-1:0]  fifo_present;
@@ -140,17 +130,11 @@ module gatherer
     logic [7:0]  lbn_pages;
     logic [7:0]  expected;
     logic [7:0]  mismatch;
-    logic [3:0]  mismatch_count;
-    logic [2:0]  copy_distance;
-    logic [4:0]  distance_sum;
-    logic [2:0]  distance [RECORD_COPIES];
     logic [7:0]  differing [RECORD_BYTES];
     logic        vote_ok;
     logic [2:0]  copy_last;
     logic        record_done;
     logic [12:0] data_count;
-    logic        copy_near [RECORD_COPIES];
-    logic        vote_last;
     logic        confirmed;
     logic        last;
 
@@ -183,9 +167,6 @@ module gatherer
 
     // Bit 2 is the only one in which the written and last flags differ, so it is left out of the comparison.
     assign mismatch = (byte_in ^ expected) & ((position == 3'd6) ? 8'hFB : 8'hFF);
-    assign mismatch_count = popcount8(mismatch);
-    assign copy_distance = (copy == 2'd0) ? distance[0] : ((copy == 2'd1) ? distance[1] : distance[2]);
-    assign distance_sum = {2'b00, copy_distance} + {1'b0, mismatch_count};
 
     // The vote fails where two copies differ from the expected bit, so only the bits in which an earlier
     // copy differed are kept, one byte position at a time, in a seven-byte ring.
@@ -203,33 +184,22 @@ module gatherer
       differing[RECORD_BYTES-1] <= (copy == 2'd0) ? mismatch : (differing[0] | mismatch);
     end
 
-    // accumulate distances and the vote over the record
+    // accumulate the vote over the record
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         position <= '0;
         copy <= '0;
-        for (int k = 0; k < RECORD_COPIES; k++) begin
-          distance[k] <= '0;
-        end
         vote_ok <= 1'b1;
         copy_last <= '0;
         record_done <= 1'b0;
       end else if (restore_start) begin
         position <= '0;
         copy <= '0;
-        for (int k = 0; k < RECORD_COPIES; k++) begin
-          distance[k] <= '0;
-        end
         vote_ok <= 1'b1;
         record_done <= 1'b0;
       end else begin
         record_done <= 1'b0;
         if (record_byte) begin
-          for (int k = 0; k < RECORD_COPIES; k++) begin
-            if (copy == 2'(k)) begin
-              distance[k] <= (distance_sum > 5'd4) ? 3'd4 : distance_sum[2:0];
-            end
-          end
           if (copy != 2'd0 && (differing[0] & mismatch) != '0) begin
             vote_ok <= 1'b0;
           end
@@ -247,9 +217,6 @@ module gatherer
           end
         end
         if (record_done) begin
-          for (int k = 0; k < RECORD_COPIES; k++) begin
-            distance[k] <= '0;
-          end
           vote_ok <= 1'b1;
         end
       end
@@ -273,24 +240,9 @@ module gatherer
       end
     end
 
-    // confirm the page from the vote or from one near copy
-    assign vote_last = (copy_last[0] && copy_last[1]) || (copy_last[0] && copy_last[2]) || (copy_last[1] && copy_last[2]);
-
-    always_comb begin
-      for (int k = 0; k < RECORD_COPIES; k++) begin
-        copy_near[k] = distance[k] <= 3'd3;
-      end
-      confirmed = vote_ok || copy_near[0] || copy_near[1] || copy_near[2];
-      if (vote_ok) begin
-        last = vote_last;
-      end else if (copy_near[0]) begin
-        last = copy_last[0];
-      end else if (copy_near[1]) begin
-        last = copy_last[1];
-      end else begin
-        last = copy_last[2];
-      end
-    end
+    // confirm the page only when the majority is the expected record, and take its flag
+    assign confirmed = vote_ok;
+    assign last = (copy_last[0] && copy_last[1]) || (copy_last[0] && copy_last[2]) || (copy_last[1] && copy_last[2]);
 
     // keep one result per stripe parity until the summary takes it
     // A channel is at most one stripe ahead of the summary, so two slots are enough.

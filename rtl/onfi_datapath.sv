@@ -44,8 +44,9 @@ module onfi_datapath
   output logic        cw_last
 );
 
-  // columns of the page pass
-  localparam int PAGE_READ_COLUMNS = RECORD_COLUMN;
+  // NV-DDR2 moves bytes in pairs, so every read has an even length. The page
+  // pass reads columns 0 to 8,513 and the field pass 8,512 to 8,533.
+  localparam int PAGE_READ_COLUMNS = RECORD_COLUMN + 1;
   localparam int CHIEN_CLOCKS = (SEARCH_BITS + CHIEN_ROOTS - 1) / CHIEN_ROOTS;
   localparam int MARKER_OFFSET = MARKER_COLUMN % CODEWORD_BYTES;
 
@@ -58,8 +59,12 @@ module onfi_datapath
   localparam logic [4:0]  LAST_RECORD_BYTE = 5'(FIELD_BYTES - 1);
   localparam logic [4:0]  FLAG_BYTE = 5'(RECORD_BYTES - 1);
   localparam logic [13:0] MARKER_POSITION = 14'(MARKER_COLUMN);
+  localparam logic [13:0] TAIL_POSITION = 14'(RECORD_COLUMN);
+  localparam logic [13:0] BEFORE_MARKER_POSITION = 14'(MARKER_COLUMN - 1);
+  localparam logic [13:0] BEFORE_TAIL_POSITION = 14'(RECORD_COLUMN - 1);
   localparam logic [13:0] PAGE_REQUESTS = 14'(PAGE_READ_COLUMNS);
-  localparam logic [13:0] RECORD_REQUESTS = 14'(FIELD_BYTES);
+  localparam logic [13:0] RECORD_REQUESTS = 14'(FIELD_BYTES + 1);
+  localparam logic [13:0] STATUS_REQUESTS = 14'd2;
   localparam logic [10:0] PACE_START = 11'(CHIEN_CLOCKS - 1);
 
   typedef enum logic [2:0] {
@@ -68,7 +73,8 @@ module onfi_datapath
     WRITE_MARKER,
     WRITE_PARITY,
     WRITE_RECORD,
-    WRITE_MARK
+    WRITE_MARK,
+    WRITE_MARK_FILL
   } write_state_t;
 
   typedef enum logic [1:0] {
@@ -108,10 +114,13 @@ module onfi_datapath
   logic [13:0]  requests_left;
   logic [13:0]  request_column;
   logic [9:0]   request_byte;
+  logic         request_spare;
   logic [10:0]  pace_count;
+  logic         pace_over;
   logic [3:0]   outstanding;
   logic [13:0]  return_column;
   logic [9:0]   return_byte;
+  logic         return_spare;
   logic         request_ok;
   logic         request;
   logic         read_finish;
@@ -140,10 +149,11 @@ module onfi_datapath
 
   // drive data-in cycles
   always_comb begin
-    bus_dqs_oe = stage_take || (write_state == WRITE_MARKER) || (write_state == WRITE_PARITY) || (write_state == WRITE_MARK);
+    bus_dqs_oe = stage_take || (write_state == WRITE_MARKER) || (write_state == WRITE_PARITY) || (write_state == WRITE_MARK) || (write_state == WRITE_MARK_FILL);
     bus_dq_oe = bus_dqs_oe;
     case (write_state)
       WRITE_MARKER: bus_dq_out = 8'hFF;
+      WRITE_MARK_FILL: bus_dq_out = 8'hFF;
       WRITE_PARITY: bus_dq_out = encoder_parity;
       WRITE_MARK: bus_dq_out = 8'h00;
       default: bus_dq_out = stage_byte;
@@ -270,7 +280,11 @@ module onfi_datapath
             end
           end
         end
+        // follow the marker with 0xFF to make the run even
         WRITE_MARK: begin
+          write_state <= WRITE_MARK_FILL;
+        end
+        WRITE_MARK_FILL: begin
           write_finish <= 1'b1;
           write_state <= WRITE_IDLE;
         end
@@ -294,7 +308,7 @@ module onfi_datapath
   always_comb begin
     case (read_kind)
       KIND_RECORD: request_ok = record_room || (requests_left != RECORD_REQUESTS);
-      KIND_PAGE: request_ok = cw_room && ((request_byte != 10'd0) || (pace_count == 11'd0));
+      KIND_PAGE: request_ok = cw_room && ((request_byte != 10'd0) || request_spare || pace_over);
       default: request_ok = 1'b1;
     endcase
     request = (read_state == READ_ISSUE) && request_ok;
@@ -309,14 +323,19 @@ module onfi_datapath
       requests_left <= 14'd0;
       request_column <= 14'd0;
       request_byte <= 10'd0;
+      request_spare <= 1'b0;
       pace_count <= 11'd0;
+      pace_over <= 1'b1;
       outstanding <= 4'd0;
       read_finish <= 1'b0;
     end else begin
       read_finish <= 1'b0;
 
-      if (pace_count != 11'd0) begin
+      // Keep pace_over equal to a zero pace_count, registered so that the
+      // request gate does not wait for an 11-bit compare.
+      if (!pace_over) begin
         pace_count <= pace_count - 11'd1;
+        pace_over <= (pace_count == 11'd1);
       end
 
       // track requests still in the PHY
@@ -330,9 +349,10 @@ module onfi_datapath
         READ_IDLE: begin
           request_column <= 14'd0;
           request_byte <= 10'd0;
+          request_spare <= 1'b0;
           if (read_status || read_marker) begin
             read_kind <= KIND_STATUS;
-            requests_left <= 14'd1;
+            requests_left <= STATUS_REQUESTS;
             read_state <= READ_ISSUE;
           end else if (read_record) begin
             read_kind <= KIND_RECORD;
@@ -349,16 +369,22 @@ module onfi_datapath
             requests_left <= requests_left - 14'd1;
             if (read_kind == KIND_PAGE) begin
               request_column <= request_column + 14'd1;
-              if (request_column != MARKER_POSITION) begin
+
+              // Flag the marker column and the column after codeword 15 a
+              // clock ahead, to keep the compare off the pacing path.
+              request_spare <= (request_column == BEFORE_MARKER_POSITION) || (request_column == BEFORE_TAIL_POSITION);
+              if (!request_spare) begin
                 if (request_byte == LAST_CODEWORD_BYTE) begin
                   request_byte <= 10'd0;
                 end else begin
                   request_byte <= request_byte + 10'd1;
                 end
-              end
-              // pace codewords to the Chien search
-              if (request_byte == 10'd0) begin
-                pace_count <= PACE_START;
+
+                // pace codewords to the Chien search
+                if (request_byte == 10'd0) begin
+                  pace_count <= PACE_START;
+                  pace_over <= 1'b0;
+                end
               end
             end
             if (requests_left == 14'd1) begin
@@ -380,6 +406,8 @@ module onfi_datapath
   end
 
   // sort returned bytes
+  assign return_spare = (return_column == MARKER_POSITION) || (return_column == TAIL_POSITION);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       return_column <= 14'd0;
@@ -395,21 +423,22 @@ module onfi_datapath
         return_column <= 14'd0;
         return_byte <= 10'd0;
       end else if (bus_dq_in_valid) begin
-        if (read_kind == KIND_RECORD) begin
+        return_column <= return_column + 14'd1;
+
+        // drop the byte of column 8,512 ahead of the field area
+        if ((read_kind == KIND_RECORD) && (return_column != 14'd0)) begin
           record_valid <= 1'b1;
         end
-        if (read_kind == KIND_PAGE) begin
-          return_column <= return_column + 14'd1;
-          // drop the marker column from codeword 15
-          if (return_column != MARKER_POSITION) begin
-            cw_valid <= 1'b1;
-            cw_first <= (return_byte == 10'd0);
-            cw_last <= (return_byte == LAST_CODEWORD_BYTE);
-            if (return_byte == LAST_CODEWORD_BYTE) begin
-              return_byte <= 10'd0;
-            end else begin
-              return_byte <= return_byte + 10'd1;
-            end
+
+        // drop the marker column and the column after codeword 15
+        if ((read_kind == KIND_PAGE) && !return_spare) begin
+          cw_valid <= 1'b1;
+          cw_first <= (return_byte == 10'd0);
+          cw_last <= (return_byte == LAST_CODEWORD_BYTE);
+          if (return_byte == LAST_CODEWORD_BYTE) begin
+            return_byte <= 10'd0;
+          end else begin
+            return_byte <= return_byte + 10'd1;
           end
         end
       end
@@ -424,11 +453,11 @@ module onfi_datapath
     end
   end
 
-  // keep the status or marker byte
+  // keep the first of the two status or marker bytes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       transfer_byte <= 8'h00;
-    end else if (bus_dq_in_valid && (read_kind == KIND_STATUS)) begin
+    end else if (bus_dq_in_valid && (read_kind == KIND_STATUS) && (return_column == 14'd0)) begin
       transfer_byte <= bus_dq_in;
     end
   end

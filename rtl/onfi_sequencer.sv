@@ -58,14 +58,39 @@ module onfi_sequencer
   // because the die lowers it some time after the command cycle.
   localparam logic [3:0] BUSY_BLIND = 4'd15;
 
+  // An SDR cycle lasts 16 clocks with we_n low in clocks 2 to 11. tADL in SDR
+  // mode 0 is 27 clocks between the we_n rises of the address and the first
+  // parameter cycle, which are 16 apart back to back, so the wait adds 11 and
+  // one clock of margin.
+  localparam logic [3:0] SDR_STROBE_FIRST = 4'd2;
+  localparam logic [3:0] SDR_STROBE_LAST = 4'd11;
+  localparam int SDR_ADDRESS_WAIT = 12;
+
+  // tWB in SDR mode 0 is up to 200 ns (27 clocks) from the rise of we_n. The
+  // wait after an SDR cycle also covers the output register and the ready/busy
+  // synchronizer, with one clock of margin.
+  localparam int SDR_BUSY_WAIT = 28;
+
+  // Set Features to timing mode 2 of NV-DDR2
+  localparam logic [7:0] FEATURE_TIMING_MODE = 8'h01;
+  localparam logic [7:0] TIMING_MODE_NV_DDR2 = 8'h22;
+  localparam logic [2:0] LAST_PARAMETER = 3'd3;
+
+  // NV-DDR2 needs even columns, so the field area is read from the column
+  // before it.
   localparam logic [15:0] PROGRAM_COLUMN = 16'd0;
   localparam logic [15:0] MARKER_ADDRESS = 16'(MARKER_COLUMN);
-  localparam logic [15:0] RECORD_ADDRESS = 16'(RECORD_COLUMN);
+  localparam logic [15:0] RECORD_ADDRESS = 16'(RECORD_COLUMN - 1);
 
   typedef enum logic [4:0] {
     STATE_IDLE,
-    STATE_RESET_FIRST,
-    STATE_RESET_SECOND,
+    STATE_RESET,
+    STATE_RESET_WAIT,
+    STATE_FEATURE_COMMAND,
+    STATE_FEATURE_ADDRESS,
+    STATE_FEATURE_WAIT,
+    STATE_FEATURE_PARAMETER,
+    STATE_FEATURE_READY,
     STATE_COMMAND,
     STATE_ADDRESS,
     STATE_ADDRESS_WAIT,
@@ -93,6 +118,7 @@ module onfi_sequencer
   logic                current_final;
   logic [2:0]          address_index;
   logic [5:0]          wait_count;
+  logic [3:0]          sdr_clock;
 
   logic [1:0]          die_busy;
   logic [2:0]          die_op [2];
@@ -102,7 +128,6 @@ module onfi_sequencer
   logic [ROW_BITS-1:0] cache_row [2];
   logic [3:0]          blind_count [2];
   logic                older_die;
-  logic                reset_wait;
   logic                poll_other;
   logic                final_fail;
 
@@ -112,6 +137,8 @@ module onfi_sequencer
   logic                second_die;
   logic                resume;
   logic                wait_over;
+  logic                sdr_cycle;
+  logic                sdr_last;
   logic [7:0]          first_command;
   logic [7:0]          confirm_command;
   logic [15:0]         column;
@@ -139,11 +166,17 @@ module onfi_sequencer
     end else begin
       head_start_ok = !die_busy[head_die] && die_usable[head_die] && ((head_op != OP_PROGRAM) || stage_start_ok);
     end
-    dispatch = (state == STATE_IDLE) && !reset_wait && head_valid && head_start_ok;
+    dispatch = (state == STATE_IDLE) && head_valid && head_start_ok;
     second_die = die_busy[older_die] ? older_die : !older_die;
-    resume = (state == STATE_IDLE) && !reset_wait && !dispatch && die_busy[second_die] && die_usable[second_die];
+    resume = (state == STATE_IDLE) && !dispatch && die_busy[second_die] && die_usable[second_die];
     head_take = dispatch;
     wait_over = (wait_count == 6'd0);
+  end
+
+  // find the SDR cycles and their last clock
+  always_comb begin
+    sdr_cycle = (state == STATE_RESET) || (state == STATE_FEATURE_COMMAND) || (state == STATE_FEATURE_ADDRESS) || (state == STATE_FEATURE_PARAMETER);
+    sdr_last = (sdr_clock == 4'd15);
   end
 
   // decode command bytes and address
@@ -202,20 +235,25 @@ module onfi_sequencer
     bus_dq_oe = 1'b0;
     bus_dq_out = 8'h00;
 
-    if ((state != STATE_IDLE) && (state != STATE_RESET_FIRST) && (state != STATE_RESET_SECOND)) begin
+    if ((state != STATE_IDLE) && (state != STATE_RESET_WAIT) && (state != STATE_FEATURE_READY)) begin
       bus_ce_n[current_die ^ poll_other] = 1'b0;
     end
 
     case (state)
-      STATE_RESET_FIRST: begin
-        bus_ce_n = 2'b10;
+      STATE_RESET: begin
         bus_cle = 1'b1;
         bus_dq_out = 8'hFF;
       end
-      STATE_RESET_SECOND: begin
-        bus_ce_n = 2'b01;
+      STATE_FEATURE_COMMAND: begin
         bus_cle = 1'b1;
-        bus_dq_out = 8'hFF;
+        bus_dq_out = 8'hEF;
+      end
+      STATE_FEATURE_ADDRESS: begin
+        bus_ale = 1'b1;
+        bus_dq_out = FEATURE_TIMING_MODE;
+      end
+      STATE_FEATURE_PARAMETER: begin
+        bus_dq_out = (address_index == 3'd0) ? TIMING_MODE_NV_DDR2 : 8'h00;
       end
       STATE_COMMAND: begin
         bus_cle = 1'b1;
@@ -248,7 +286,10 @@ module onfi_sequencer
       end
     endcase
 
-    if (bus_cle || bus_ale) begin
+    if (sdr_cycle) begin
+      bus_we_n = (sdr_clock < SDR_STROBE_FIRST) || (sdr_clock > SDR_STROBE_LAST);
+      bus_dq_oe = 1'b1;
+    end else if (bus_cle || bus_ale) begin
       bus_we_n = 1'b0;
       bus_dq_oe = 1'b1;
     end
@@ -275,11 +316,11 @@ module onfi_sequencer
       current_final <= 1'b0;
       address_index <= 3'd0;
       wait_count <= 6'd0;
+      sdr_clock <= 4'd0;
       die_busy <= 2'b00;
       die_final <= 2'b00;
       cache_valid <= 2'b00;
       older_die <= 1'b0;
-      reset_wait <= 1'b0;
       poll_other <= 1'b0;
       final_fail <= 1'b0;
       for (int d = 0; d < 2; d++) begin
@@ -325,19 +366,14 @@ module onfi_sequencer
         wait_count <= wait_count - 6'd1;
       end
 
+      // count the clocks of an SDR cycle
+      if (sdr_cycle) begin
+        sdr_clock <= sdr_clock + 4'd1;
+      end
+
       case (state)
         STATE_IDLE: begin
-          if (reset_wait) begin
-            if (die_usable == 2'b11) begin
-              reset_wait <= 1'b0;
-              rsp_valid <= 1'b1;
-              rsp_op <= OP_RESET;
-              rsp_fail <= 1'b0;
-              rsp_die <= 1'b0;
-              rsp_row <= '0;
-              rsp_data <= 8'h00;
-            end
-          end else if (dispatch && (head_op > OP_MARK_BAD)) begin
+          if (dispatch && (head_op > OP_MARK_BAD)) begin
             // answer an unknown command with a failure, touching no die
             rsp_valid <= 1'b1;
             rsp_op <= head_op;
@@ -351,7 +387,12 @@ module onfi_sequencer
             current_row <= head_row;
             current_final <= head_final;
             address_index <= (head_op == OP_ERASE) ? 3'd2 : 3'd0;
-            state <= (head_op == OP_RESET) ? STATE_RESET_FIRST : STATE_COMMAND;
+            if (head_op == OP_RESET) begin
+              current_die <= 1'b0;
+              state <= STATE_RESET;
+            end else begin
+              state <= STATE_COMMAND;
+            end
           end else if (resume) begin
             current_op <= die_op[second_die];
             current_die <= second_die;
@@ -371,16 +412,66 @@ module onfi_sequencer
           end
         end
 
-        // reset both dies
-        STATE_RESET_FIRST: begin
-          blind_count[0] <= BUSY_BLIND;
-          state <= STATE_RESET_SECOND;
+        // reset die 0, then die 1, in SDR cycles
+        STATE_RESET: begin
+          if (sdr_last) begin
+            current_die <= !current_die;
+            if (current_die) begin
+              cache_valid <= 2'b00;
+              wait_count <= 6'(SDR_BUSY_WAIT - 1);
+              state <= STATE_RESET_WAIT;
+            end
+          end
         end
-        STATE_RESET_SECOND: begin
-          blind_count[1] <= BUSY_BLIND;
-          cache_valid <= 2'b00;
-          reset_wait <= 1'b1;
-          state <= STATE_IDLE;
+        STATE_RESET_WAIT: begin
+          if (wait_over && (die_ready == 2'b11)) begin
+            state <= STATE_FEATURE_COMMAND;
+          end
+        end
+
+        // switch each die in turn to NV-DDR2 with Set Features
+        STATE_FEATURE_COMMAND: begin
+          if (sdr_last) begin
+            state <= STATE_FEATURE_ADDRESS;
+          end
+        end
+        STATE_FEATURE_ADDRESS: begin
+          if (sdr_last) begin
+            wait_count <= 6'(SDR_ADDRESS_WAIT - 1);
+            state <= STATE_FEATURE_WAIT;
+          end
+        end
+        STATE_FEATURE_WAIT: begin
+          if (wait_over) begin
+            address_index <= 3'd0;
+            state <= STATE_FEATURE_PARAMETER;
+          end
+        end
+        STATE_FEATURE_PARAMETER: begin
+          if (sdr_last) begin
+            if (address_index == LAST_PARAMETER) begin
+              wait_count <= 6'(SDR_BUSY_WAIT - 1);
+              state <= STATE_FEATURE_READY;
+            end else begin
+              address_index <= address_index + 3'd1;
+            end
+          end
+        end
+        STATE_FEATURE_READY: begin
+          if (wait_over && die_ready[current_die]) begin
+            if (current_die) begin
+              rsp_valid <= 1'b1;
+              rsp_op <= OP_RESET;
+              rsp_fail <= 1'b0;
+              rsp_die <= 1'b0;
+              rsp_row <= '0;
+              rsp_data <= 8'h00;
+              state <= STATE_IDLE;
+            end else begin
+              state <= STATE_FEATURE_COMMAND;
+            end
+            current_die <= !current_die;
+          end
         end
 
         // issue command and address

@@ -9,14 +9,12 @@ module reset_sync (
   logic stage1;
   logic stage2;
 
-  always_ff @(posedge clk or negedge rst_n_in) begin
-    if (!rst_n_in) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // sample the raw reset on the domain clock
+  // The stages have no reset of their own, so the internal reset asserts and releases on a clock edge
+  // of its domain and is timed as a synchronous path. The pin must be held low for four clocks.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n_in;
+    stage2 <= stage1;
   end
 
   // Scan drives every reset from the pin, so the synchronizer is bypassed in test mode.

@@ -176,6 +176,7 @@ module tinamou_nvc
   // allocators and maps
   logic [7:0]   alloc_start;
   logic         alloc_use_limit;
+  logic         alloc_visit_bad;
   logic [7:0]   alloc_advance;
   logic [7:0]   alloc_limit_write;
   logic [111:0] alloc_limit_value;
@@ -183,6 +184,7 @@ module tinamou_nvc
   logic [7:0]   alloc_ready;
   logic [103:0] alloc_block;
   logic [7:0]   alloc_block_valid;
+  logic [7:0]   alloc_block_bad;
   logic [7:0]   alloc_map_request;
   logic [63:0]  alloc_map_address;
   logic [7:0]   alloc_map_grant;
@@ -711,6 +713,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[0]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[0]),
     .limit_write(alloc_limit_write[0]),
     .limit_value(alloc_limit_value[13:0]),
@@ -718,6 +721,7 @@ module tinamou_nvc
     .ready(alloc_ready[0]),
     .block(alloc_block[12:0]),
     .block_valid(alloc_block_valid[0]),
+    .block_bad(alloc_block_bad[0]),
     .map_request(alloc_map_request[0]),
     .map_address(alloc_map_address[7:0]),
     .map_grant(alloc_map_grant[0]),
@@ -738,6 +742,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[1]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[1]),
     .limit_write(alloc_limit_write[1]),
     .limit_value(alloc_limit_value[27:14]),
@@ -745,6 +750,7 @@ module tinamou_nvc
     .ready(alloc_ready[1]),
     .block(alloc_block[25:13]),
     .block_valid(alloc_block_valid[1]),
+    .block_bad(alloc_block_bad[1]),
     .map_request(alloc_map_request[1]),
     .map_address(alloc_map_address[15:8]),
     .map_grant(alloc_map_grant[1]),
@@ -765,6 +771,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[2]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[2]),
     .limit_write(alloc_limit_write[2]),
     .limit_value(alloc_limit_value[41:28]),
@@ -772,6 +779,7 @@ module tinamou_nvc
     .ready(alloc_ready[2]),
     .block(alloc_block[38:26]),
     .block_valid(alloc_block_valid[2]),
+    .block_bad(alloc_block_bad[2]),
     .map_request(alloc_map_request[2]),
     .map_address(alloc_map_address[23:16]),
     .map_grant(alloc_map_grant[2]),
@@ -792,6 +800,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[3]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[3]),
     .limit_write(alloc_limit_write[3]),
     .limit_value(alloc_limit_value[55:42]),
@@ -799,6 +808,7 @@ module tinamou_nvc
     .ready(alloc_ready[3]),
     .block(alloc_block[51:39]),
     .block_valid(alloc_block_valid[3]),
+    .block_bad(alloc_block_bad[3]),
     .map_request(alloc_map_request[3]),
     .map_address(alloc_map_address[31:24]),
     .map_grant(alloc_map_grant[3]),
@@ -819,6 +829,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[4]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[4]),
     .limit_write(alloc_limit_write[4]),
     .limit_value(alloc_limit_value[69:56]),
@@ -826,6 +837,7 @@ module tinamou_nvc
     .ready(alloc_ready[4]),
     .block(alloc_block[64:52]),
     .block_valid(alloc_block_valid[4]),
+    .block_bad(alloc_block_bad[4]),
     .map_request(alloc_map_request[4]),
     .map_address(alloc_map_address[39:32]),
     .map_grant(alloc_map_grant[4]),
@@ -846,6 +858,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[5]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[5]),
     .limit_write(alloc_limit_write[5]),
     .limit_value(alloc_limit_value[83:70]),
@@ -853,6 +866,7 @@ module tinamou_nvc
     .ready(alloc_ready[5]),
     .block(alloc_block[77:65]),
     .block_valid(alloc_block_valid[5]),
+    .block_bad(alloc_block_bad[5]),
     .map_request(alloc_map_request[5]),
     .map_address(alloc_map_address[47:40]),
     .map_grant(alloc_map_grant[5]),
@@ -873,6 +887,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[6]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[6]),
     .limit_write(alloc_limit_write[6]),
     .limit_value(alloc_limit_value[97:84]),
@@ -880,6 +895,7 @@ module tinamou_nvc
     .ready(alloc_ready[6]),
     .block(alloc_block[90:78]),
     .block_valid(alloc_block_valid[6]),
+    .block_bad(alloc_block_bad[6]),
     .map_request(alloc_map_request[6]),
     .map_address(alloc_map_address[55:48]),
     .map_grant(alloc_map_grant[6]),
@@ -900,6 +916,7 @@ module tinamou_nvc
     .rst_n(core_rst_n),
     .start(alloc_start[7]),
     .use_limit(alloc_use_limit),
+    .visit_bad(alloc_visit_bad),
     .advance(alloc_advance[7]),
     .limit_write(alloc_limit_write[7]),
     .limit_value(alloc_limit_value[111:98]),
@@ -907,6 +924,7 @@ module tinamou_nvc
     .ready(alloc_ready[7]),
     .block(alloc_block[103:91]),
     .block_valid(alloc_block_valid[7]),
+    .block_bad(alloc_block_bad[7]),
     .map_request(alloc_map_request[7]),
     .map_address(alloc_map_address[63:56]),
     .map_grant(alloc_map_grant[7]),
@@ -971,6 +989,7 @@ module tinamou_nvc
     .rsp_data(rsp_data_q),
     .alloc_start(alloc_start),
     .alloc_use_limit(alloc_use_limit),
+    .alloc_visit_bad(alloc_visit_bad),
     .alloc_advance(alloc_advance),
     .alloc_limit_write(alloc_limit_write),
     .alloc_limit_value(alloc_limit_value),
@@ -978,6 +997,7 @@ module tinamou_nvc
     .alloc_ready(alloc_ready),
     .alloc_block(alloc_block),
     .alloc_block_valid(alloc_block_valid),
+    .alloc_block_bad(alloc_block_bad),
     .alloc_map_request(alloc_map_request),
     .alloc_map_address(alloc_map_address),
     .alloc_map_grant(alloc_map_grant),

@@ -55,6 +55,7 @@ module vault_control
 
   output logic [7:0]   alloc_start,
   output logic         alloc_use_limit,
+  output logic         alloc_visit_bad,
   output logic [7:0]   alloc_advance,
   output logic [7:0]   alloc_limit_write,
   output logic [111:0] alloc_limit_value,
@@ -62,6 +63,7 @@ module vault_control
   input  logic [7:0]   alloc_ready,
   input  logic [103:0] alloc_block,
   input  logic [7:0]   alloc_block_valid,
+  input  logic [7:0]   alloc_block_bad,
   input  logic [7:0]   alloc_map_request,
   input  logic [63:0]  alloc_map_address,
   output logic [7:0]   alloc_map_grant,
@@ -155,13 +157,17 @@ module vault_control
     DIE_SEARCH,
     DIE_ISSUE,
     DIE_WAIT,
-    DIE_DONE
+    DIE_DONE,
+    DIE_PROBE,
+    DIE_PROBE_WAIT,
+    DIE_MARK
   } die_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     MAP_IDLE,
     MAP_READ,
     MAP_WAIT,
+    MAP_MERGE,
     MAP_WRITE
   } map_state_t;
 
@@ -258,11 +264,16 @@ module vault_control
   logic [7:0]  erase_ok;
   logic [7:0]  erase_failed;
   logic [7:0]  marker_rsp;
+  logic [7:0]  marker_last;
   logic [7:0]  marker_bad;
   logic [7:0]  first_marker_bad;
   logic [12:0] rsp_block [DIES_TOTAL];
   logic [7:0]  mark_pick;
-  logic [7:0]  erase_pick;
+  logic [7:0]  walk_want;
+  logic [7:0]  walk_pick;
+  logic [2:0]  walk_op [DIES_TOTAL];
+  logic [7:0]  walk_page [DIES_TOTAL];
+  logic [7:0]  probe_last;
   logic [7:0]  dies_done;
 
   logic [7:0]  set_pending;
@@ -282,6 +293,7 @@ module vault_control
   logic        engine_value;
   logic [31:0] engine_old;
   logic [31:0] engine_wdata;
+  logic [31:0] engine_merged;
   logic [31:0] engine_mask;
   logic        engine_idle;
   logic        maps_settled;
@@ -491,6 +503,7 @@ module vault_control
           end else if (host_start_arm) begin
             state <= MAIN_ARM_START;
             arm_blocks <= cfg_arm_blocks;
+            ppb_log2 <= cfg_ppb_log2;
           end else if (host_start_restore) begin
             state <= MAIN_RESTORE_START;
             ppb_log2 <= cfg_ppb_log2;
@@ -663,10 +676,17 @@ module vault_control
       if (die_state[d] == DIE_WAIT && erase_rsp[d] && !stop && !(erase_ok[d] && erase_last[d])) begin
         alloc_advance[d] = 1'b1;
       end
+      if (die_state[d] == DIE_PROBE_WAIT && marker_last[d] && !stop && (marker_bad[d] || first_marker_bad[d])) begin
+        alloc_advance[d] = 1'b1;
+      end
+      if (die_state[d] == DIE_MARK && walk_pick[d]) begin
+        alloc_advance[d] = 1'b1;
+      end
     end
   end
 
   assign alloc_use_limit = state == MAIN_DUMP_START;
+  assign alloc_visit_bad = state == MAIN_ARM_START;
 
   // move the erase limits past each erased block
   // A failed block moves the limit only once the map holds it as bad, so that no walk can take it.
@@ -729,16 +749,31 @@ module vault_control
 
   assign lock_issue = lock_want && channel_free == '1;
 
-  // pick one command a clock for each channel, mark-bad first
+  // choose each die's arming command
+  always_comb begin
+    for (int d = 0; d < DIES_TOTAL; d++) begin
+      walk_want[d] = die_state[d] == DIE_ISSUE || die_state[d] == DIE_PROBE || die_state[d] == DIE_MARK;
+      walk_page[d] = '0;
+      if (die_state[d] == DIE_PROBE) begin
+        walk_op[d] = OP_MARKER;
+        walk_page[d] = probe_last[d] ? page_mask : 8'd0;
+      end else if (die_state[d] == DIE_MARK) begin
+        walk_op[d] = OP_MARK_BAD;
+      end else begin
+        walk_op[d] = OP_ERASE;
+      end
+    end
+  end
+
+  // pick one command a clock for each channel, mark-bad after a failed erase first
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       mark_pick[2*c] = cmd_ready[c] && mark_pending[2*c];
       mark_pick[2*c+1] = cmd_ready[c] && mark_pending[2*c+1] && !mark_pending[2*c];
-      erase_pick[2*c] = cmd_ready[c] && mark_pending[2*c +: 2] == '0 && die_state[2*c] == DIE_ISSUE && !stop;
-      erase_pick[2*c+1] = cmd_ready[c] && mark_pending[2*c +: 2] == '0 && die_state[2*c+1] == DIE_ISSUE && !stop
-                       && die_state[2*c] != DIE_ISSUE;
-      channel_free[c] = cmd_ready[c] && mark_pending[2*c +: 2] == '0
-                     && die_state[2*c] != DIE_ISSUE && die_state[2*c+1] != DIE_ISSUE;
+      walk_pick[2*c] = cmd_ready[c] && mark_pending[2*c +: 2] == '0 && walk_want[2*c] && !stop;
+      walk_pick[2*c+1] = cmd_ready[c] && mark_pending[2*c +: 2] == '0 && walk_want[2*c+1] && !stop
+                      && !walk_want[2*c];
+      channel_free[c] = cmd_ready[c] && mark_pending[2*c +: 2] == '0 && walk_want[2*c +: 2] == '0;
     end
   end
 
@@ -750,11 +785,12 @@ module vault_control
         cmd_op[3*c +: 3] = OP_MARK_BAD;
         cmd_die[c] = mark_pick[2*c+1];
         cmd_row[21*c +: 21] = {pending_block[mark_pick[2*c+1] ? 2*c+1 : 2*c], 8'd0};
-      end else if (erase_pick[2*c] || erase_pick[2*c+1]) begin
+      end else if (walk_pick[2*c] || walk_pick[2*c+1]) begin
         cmd_valid[c] = 1'b1;
-        cmd_op[3*c +: 3] = OP_ERASE;
-        cmd_die[c] = erase_pick[2*c+1];
-        cmd_row[21*c +: 21] = {alloc_block[13*(erase_pick[2*c+1] ? 2*c+1 : 2*c) +: 13], 8'd0};
+        cmd_op[3*c +: 3] = walk_op[walk_pick[2*c+1] ? 2*c+1 : 2*c];
+        cmd_die[c] = walk_pick[2*c+1];
+        cmd_row[21*c +: 21] = {alloc_block[13*(walk_pick[2*c+1] ? 2*c+1 : 2*c) +: 13],
+                               walk_page[walk_pick[2*c+1] ? 2*c+1 : 2*c]};
       end else begin
         cmd_valid[c] = lock_issue;
         cmd_op[3*c +: 3] = lock_op;
@@ -832,11 +868,12 @@ module vault_control
       erase_ok[d] = erase_rsp[d] && !rsp_fail[d/2];
       erase_failed[d] = erase_rsp[d] && rsp_fail[d/2];
       marker_rsp[d] = die_rsp[d] && rsp_op[3*(d/2) +: 3] == OP_MARKER;
+      marker_last[d] = marker_rsp[d] && rsp_row[21*(d/2) +: 8] != '0;
       marker_bad[d] = zeros >= 4'd4;
     end
   end
 
-  // erase good blocks die by die while arming
+  // erase good blocks and mark host-marked ones die by die while arming
   // Count the erases still wanted down from ARM_BLOCKS, so that a response needs only a compare with 1.
   for (genvar d = 0; d < DIES_TOTAL; d++) begin : g_die
     assign erase_less[d] = erase_left[d] - 13'd1;
@@ -846,9 +883,11 @@ module vault_control
       if (!rst_n) begin
         die_state[d] <= DIE_IDLE;
         erase_left[d] <= '0;
+        probe_last[d] <= 1'b0;
       end else if (state == MAIN_ARM_START) begin
         die_state[d] <= (arm_blocks == '0) ? DIE_DONE : DIE_SEARCH;
         erase_left[d] <= arm_blocks;
+        probe_last[d] <= 1'b0;
       end else if (!in_arm) begin
         die_state[d] <= DIE_IDLE;
       end else begin
@@ -857,15 +896,46 @@ module vault_control
             if (stop) begin
               die_state[d] <= DIE_DONE;
             end else if (alloc_ready[d]) begin
-              die_state[d] <= alloc_block_valid[d] ? DIE_ISSUE : DIE_DONE;
+              if (!alloc_block_valid[d]) begin
+                die_state[d] <= DIE_DONE;
+              end else begin
+                die_state[d] <= alloc_block_bad[d] ? DIE_PROBE : DIE_ISSUE;
+              end
             end
           end
 
           DIE_ISSUE: begin
             if (stop) begin
               die_state[d] <= DIE_DONE;
-            end else if (erase_pick[d]) begin
+            end else if (walk_pick[d]) begin
               die_state[d] <= DIE_WAIT;
+            end
+          end
+
+          // read the first and the last page marker of a bad block, one after the other
+          DIE_PROBE: begin
+            if (stop) begin
+              die_state[d] <= DIE_DONE;
+            end else if (walk_pick[d]) begin
+              probe_last[d] <= !probe_last[d];
+              die_state[d] <= probe_last[d] ? DIE_PROBE_WAIT : DIE_PROBE;
+            end
+          end
+
+          // A block with both markers good was set bad by the host and gets its marker before the next erase.
+          DIE_PROBE_WAIT: begin
+            if (stop) begin
+              die_state[d] <= DIE_DONE;
+            end else if (marker_last[d]) begin
+              die_state[d] <= (marker_bad[d] || first_marker_bad[d]) ? DIE_SEARCH : DIE_MARK;
+            end
+          end
+
+          DIE_MARK: begin
+            if (stop) begin
+              die_state[d] <= DIE_DONE;
+            end else if (walk_pick[d]) begin
+              die_state[d] <= DIE_SEARCH;
             end
           end
 
@@ -896,10 +966,11 @@ module vault_control
         limit_pending[d] <= 1'b0;
         pending_block[d] <= '0;
       end else begin
-        if (marker_rsp[d] && rsp_row[21*(d/2) +: 8] == '0) begin
+        if (marker_rsp[d] && !marker_last[d]) begin
           first_marker_bad[d] <= marker_bad[d];
         end
-        if (erase_failed[d] || (marker_rsp[d] && rsp_row[21*(d/2) +: 8] != '0)) begin
+        // The markers that an arming reads belong to blocks already bad in the map, so only the scan writes them.
+        if (erase_failed[d] || (in_scan && marker_last[d])) begin
           set_pending[d] <= 1'b1;
           set_value[d] <= erase_failed[d] || marker_bad[d] || first_marker_bad[d];
           pending_block[d] <= rsp_block[d];
@@ -928,7 +999,7 @@ module vault_control
     assign map_en[d] = alloc_map_request[d] || engine_reads[d] || engine_writes[d];
     assign map_we[d] = engine_writes[d];
     assign map_addr[8*d +: 8] = alloc_map_grant[d] ? alloc_map_address[8*d +: 8] : engine_word;
-    assign map_wdata[32*d +: 32] = engine_wdata;
+    assign map_wdata[32*d +: 32] = engine_merged;
   end
 
   // pick the lowest die with a map update waiting
@@ -981,6 +1052,10 @@ module vault_control
         end
 
         MAP_WAIT: begin
+          engine_state <= MAP_MERGE;
+        end
+
+        MAP_MERGE: begin
           engine_state <= MAP_WRITE;
         end
 
@@ -996,6 +1071,17 @@ module vault_control
   assign engine_mask = 32'd1 << engine_bit;
   assign engine_wdata = (engine_op == MAP_OP_BIT) ? (engine_value ? (engine_old | engine_mask) : (engine_old & ~engine_mask))
                                                   : host_map_wdata;
+
+  // Register the merged word a clock before the write. The read data of any
+  // map may reach the write port of every other one, and across the die that
+  // path does not fit in one clock.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engine_merged <= '0;
+    end else if (engine_state == MAP_MERGE) begin
+      engine_merged <= engine_wdata;
+    end
+  end
 
   // answer host requests
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1025,7 +1111,7 @@ module vault_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= '0;
-    end else if (host_map_busy && engine_state == MAP_WRITE) begin
+    end else if (host_map_busy && engine_state == MAP_MERGE) begin
       host_rdata <= engine_old;
     end
   end

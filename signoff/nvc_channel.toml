@@ -65,7 +65,7 @@ reason = "ready/busy pins of the two dies are asynchronous"
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "asynchronous reset, released through the partition's own reset synchronizer"
+reason = "asynchronous reset pin, asserted and released on the clock through the partition's own two-stage reset synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -42,7 +42,7 @@ reason = "power-fail and the dies' ready/busy pins are asynchronous"
 scheme = "reset"
 from = ["rst_n", "axil_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through a reset synchronizer in each domain"
+reason = "asynchronous reset pins, each asserted and released on its own clock through a two-stage reset synchronizer in its domain"
 
 [[crossing]]
 scheme = "other"

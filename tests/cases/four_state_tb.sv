@@ -152,9 +152,9 @@ module four_state_tb;
   endtask
 
   initial begin
-    // Assert both resets before the first clock edge. They start unknown so
-    // that asserting them is a falling edge, which the asynchronous resets
-    // of the synchronizers need to act before any clock arrives.
+    // Assert both resets before the first clock edge. The synchronizers
+    // sample them on their clocks, so the internal resets act from the
+    // second edge on, and the pins are held for eight axil_clk cycles.
     #1;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
