@@ -9,7 +9,8 @@ EQUIV_EXE := eqcheck
 LAYOUT_CMD = $(OPENROAD_EXE) -exit -no_init -threads $(NUM_CORES)
 
 # Flow hooks that use the placer's own commands
-FLOW_TOOL_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/pre_global_route.tcl
+FLOW_TOOL_HOOKS = PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/tools/pre_global_route.tcl \
+	ECO_ROUTE_TCL=$(CURDIR)/tools/pre_global_route.tcl
 
 # Add the router's own figures to a stage summary: the congestion that global
 # routing left (GRT-9010, GRT-9011) and the violations of the last detailed
