@@ -99,8 +99,8 @@ STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
 STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl
 STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl
 STEP_INPUTS_4_1_cts = flow/post_cts.tcl
-STEP_INPUTS_5_1_grt = flow/fastroute.tcl tools/pre_global_route.tcl
-STEP_INPUTS_6_1_fill = flow/eco.tcl
+STEP_INPUTS_5_1_grt = flow/fastroute.tcl flow/clock_slew.tcl tools/pre_global_route.tcl
+STEP_INPUTS_6_1_fill = flow/eco.tcl tools/pre_global_route.tcl
 FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop \
 	3_3_place_gp 3_5_place_dp 4_1_cts 5_1_grt 6_1_fill
 
@@ -345,6 +345,10 @@ check-bad-inputs:
 	! CHANNEL_NETLIST=$(BAD)/scan/nvc_channel_cut.v SCAN_SHIFT_OUT=$(BAD)/scan/cut \
 	  scripts/scan_shift.sh nvc_channel > $(BAD)/scan_shift.log 2>&1
 	grep -q "chain 2 .*FAIL" $(BAD)/scan_shift.log
+	DESIGN_DB=$(BUILD)/nvc_channel/final.odb BAD_DB=$(BAD)/trunks.odb \
+	  $(LAYOUT_CMD) tests/cases/clock_trunk_bad_db.tcl > $(BAD)/doctor_trunks.log 2>&1
+	! DESIGN_DB=$(BAD)/trunks.odb $(LAYOUT_CMD) scripts/check_clock_trunks.tcl > $(BAD)/trunks.log 2>&1
+	grep -q "CLOCK TRUNKS FAIL" $(BAD)/trunks.log
 	@echo "bad inputs: every check failed on its bad input"
 
 # Shift a pattern through every scan chain of the final netlists of both levels

@@ -71,8 +71,28 @@ puts "ECO: routed design: [eco_figures]"
 set limits_fail [expr {[limit_violations] > 0}]
 set open_ports [unbuffered_inputs]
 puts "ECO: [llength $open_ports] input ports without a buffer"
+
+# Find every clock trunk that the router took above Metal5 in a crowded
+# spot, to be routed again once few nets compete for the tracks there
+set lifted_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if { $rule eq "NULL" || [$rule getName] ne "clock_trunk" || [$net getWire] eq "NULL" } {
+    continue
+  }
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin [$net getWire]
+  while { [$walker next $shape] } {
+    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 5 } {
+      lappend lifted_nets $net
+      break
+    }
+  }
+}
+puts "ECO: [llength $lifted_nets] clock trunks above Metal5"
 if { [sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= 0 && !$limits_fail
-     && [llength $open_ports] == 0 } {
+     && [llength $open_ports] == 0 && [llength $lifted_nets] == 0 } {
   puts "ECO: nothing to repair"
   return
 }
@@ -84,7 +104,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# Set the routing layers and the router's own holds on the clock trunks again,
+# which the routed database does not keep
 remove_fillers
+if { [info exists ::env(ECO_ROUTE_TCL)] } {
+  source $::env(ECO_ROUTE_TCL)
+}
 global_route -start_incremental
 
 # Give clock buffers that break the slew limit the strongest cell of their
@@ -130,7 +155,22 @@ if { [sta::worst_slack -max] < $setup_margin } {
 if { [sta::worst_slack -min] < 0 } {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+
+# Legalize with every unchanged cell held in place, so that only new and
+# resized cells move and the clock trunks keep their wires
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 
 # Take the wires off every net that touches a new, resized or moved cell,
 # so that the router connects it afresh
@@ -147,6 +187,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $lifted_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   if { [$net getWire] ne "NULL" } {

@@ -40,6 +40,107 @@ if { [info exists ::env(CLOCK_MATCH)] } {
   puts "Clock match: $added buffers, $clock [format %.3f $gap] ns ahead of $reference"
 }
 
+# Delay each partition's clock pin until its flops, reached through the
+# insertion delay of its timing view, meet the top's own flops on average.
+# Both are taken late at the slow corner, since this session also holds the
+# fast corner, whose early arrivals would mix with the slow ones.
+# PARTITION_MATCH names the partitions' instances and their slow view.
+proc view_insertion { lib_file slew } {
+  set file [open $lib_file r]
+  set lines [split [read $file] "\n"]
+  close $file
+
+  # Take the slew axis of the table template and the rise tables of the
+  # two clock tree path arcs
+  set axis {}
+  set tables [dict create]
+  set in_template 0
+  set kind ""
+  foreach line $lines {
+    if { [string match "*lu_table_template(template_2)*" $line] } {
+      set in_template 1
+    } elseif { $in_template && [regexp {index_1\("([^"]*)"\)} $line -> values] } {
+      set axis [split $values ,]
+      set in_template 0
+    } elseif { [regexp {timing_type : (min|max)_clock_tree_path;} $line -> found] } {
+      set kind $found
+    } elseif { $kind ne "" && [regexp {values\("([^"]*)"\)} $line -> values] } {
+      dict set tables $kind [split $values ,]
+      set kind ""
+    }
+  }
+  if { [llength $axis] < 2 || [dict size $tables] != 2 } {
+    error "no clock tree path tables in $lib_file"
+  }
+
+  # Interpolate the late table at the slew
+  set total 0.0
+  foreach kind {max} {
+    set values [dict get $tables $kind]
+    set value [lindex $values end]
+    for { set i 1 } { $i < [llength $axis] } { incr i } {
+      if { $slew <= [lindex $axis $i] } {
+        set x1 [lindex $axis [expr {$i - 1}]]
+        set x2 [lindex $axis $i]
+        set y1 [lindex $values [expr {$i - 1}]]
+        set y2 [lindex $values $i]
+        set value [expr {$y1 + ($y2 - $y1) * ($slew - $x1) / ($x2 - $x1)}]
+        break
+      }
+    }
+    set total [expr {$total + $value}]
+  }
+  return $total
+}
+
+proc partition_flop_latency { pin lib_file } {
+  set arrival [get_property $pin arrival_max_rise]
+  set slew [get_property $pin slew_max_rise]
+  return [expr {$arrival + [view_insertion $lib_file $slew]}]
+}
+
+if { [info exists ::env(PARTITION_MATCH)] } {
+  lassign $::env(PARTITION_MATCH) pattern lib_file
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock clk -clock_pins] {
+    set owner [$pin instance]
+    if { ![string match $pattern [get_full_name $owner]] && ![[[$block findInst [get_full_name $owner]] getMaster] isBlock] } {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+      incr count
+    }
+  }
+  set target [expr {$sum / max($count, 1)}]
+  puts "Partition match: the top's $count flops are reached at [format %.3f $target] ns on average"
+  foreach inst [$block getInsts] {
+    if { ![string match $pattern [$inst getName]] } {
+      continue
+    }
+    set name [$inst getName]
+    set pin [get_pins $name/clk]
+    set gap [expr {$target - [partition_flop_latency $pin $lib_file]}]
+    set step 0.1
+    set added 0
+    puts "Partition match: $name [format %.3f $gap] ns ahead of the top's flops"
+    while { $gap > $step / 2 && $added < 8 } {
+      set box [[$block findITerm $name/clk] getBBox]
+      set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
+        [expr {double([$box yMin]) / [$block getDbUnitsPerMicron] + 10}]]
+      insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
+        -buffer_name ${name}_clock_match_$added -net_name ${name}_clock_match_$added
+      incr added
+      estimate_parasitics -placement
+      set pin [get_pins $name/clk]
+      set now [expr {$target - [partition_flop_latency $pin $lib_file]}]
+      set step [expr {$gap - $now}]
+      set gap $now
+    }
+    puts "Partition match: $name $added buffers, [format %.3f $gap] ns ahead"
+  }
+}
+
 # Collect the clock network from each clock port through buffers, inverters
 # and clock gates. A net is a trunk if it drives any cell of the network
 # itself, and a leaf if it reaches only flops, latches (cells with a D pin)

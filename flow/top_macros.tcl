@@ -136,5 +136,28 @@ dict for {name inst} $members {
 }
 puts "Solver fence: [dict size $members] cells, [format %.0f $solver_area] um2, [format %.1f $fence_width] x [format %.1f $fence_height] um"
 
+# Keep the synchronizers of the west-edge asynchronous inputs beside that
+# edge, in the column west of partition 0, so that each input reaches its
+# first stage well within its bound. The core reset is the exception: its
+# synchronizer joins the solver's region at the die's centre, the root from
+# which its reset reaches every register of the top within a clock.
+set west_sync [odb::dbRegion_create $block west_synchronizers]
+$west_sync setRegionType INCLUSIVE
+odb::dbBox_create $west_sync [expr {round($core_x1 * $dbu)}] [expr {round($partition_y * $dbu)}] \
+  [expr {round(($core_x1 + $::env(SYNC_COLUMN_WIDTH)) * $dbu)}] [expr {round($partition_top * $dbu)}]
+set placed_west 0
+set placed_centre 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [regexp $::env(WEST_SYNCHRONIZERS) $name] } {
+    $west_sync addInst $inst
+    incr placed_west
+  } elseif { [regexp $::env(CENTRE_SYNCHRONIZERS) $name] } {
+    $fence addInst $inst
+    incr placed_centre
+  }
+}
+puts "Synchronizers: $placed_west by the west edge, $placed_centre at the centre"
+
 # Keep the read registers by their SRAMs
 source [file join [file dirname [info script]] sram_registers.tcl]

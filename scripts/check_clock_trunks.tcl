@@ -127,7 +127,8 @@ proc rule_is_double { net } {
 # a Metal1 to Metal3 segment wholly within 6 um of one, which covers a via
 # stack that lands beside its pin and a jumper between two close pins. A
 # narrow trunk-layer piece shorter than the trunk width that touches a via is
-# the router's via landing patch and is counted with pin access too.
+# the router's via landing patch, and one narrower than the layer's minimum
+# width is a notch fill, which no wire can be. Both count with pin access.
 set failed {}
 set sums {0.0 0.0 0.0 0.0}
 set shape [odb::dbShape]
@@ -163,7 +164,7 @@ foreach name $trunks {
       set total [expr {$total + $length}]
       set trunk_layer [expr {[$layer getName] in $trunk_layers}]
       set patch [expr {$trunk_layer && $width < 2 * [$layer getMinWidth] && $length < 2 * [um [$layer getMinWidth]] \
-        && [touches_any $x1 $y1 $x2 $y2 $vias]}]
+        && ([touches_any $x1 $y1 $x2 $y2 $vias] || $width < [$layer getMinWidth])}]
       if { [inside_any $x1 $y1 $x2 $y2 $boxes] || $patch
            || (!$trunk_layer && [inside_any $x1 $y1 $x2 $y2 $stack_boxes]) } {
         set pin_access [expr {$pin_access + $length}]

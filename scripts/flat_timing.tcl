@@ -148,6 +148,16 @@ set ::clock_tree_built 1
 must source $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 
+# Time the asynchronous inputs from the ideal clock edge. The top's constraints
+# count them from the flops' mean clock arrival, which holds back the time that
+# a partition's timing view credits to its own clock tree; timed flat, the
+# whole 7.5 ns belongs to the wire from the pin to the first synchronizer stage.
+set async_ports [get_ports -quiet {power_fail ch*_rb_n* rst_n axil_rst_n}]
+if { [llength $async_ports] > 0 } {
+  set_input_delay -clock clk 0.0 $async_ports
+  puts "  note  [llength $async_ports] asynchronous inputs timed from the ideal clock edge"
+}
+
 # Check the clocks: each one defined, propagated and reaching flops, and
 # no flop left without a clock
 puts "Clocks"

@@ -79,6 +79,8 @@ export TNS_END_PERCENT = 100
 # Routing, cell fill and the closing ECO. The global routing layers of
 # flow/fastroute.tcl are set again by the hook that the project's Makefile
 # gives the flow before global routing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/clock_slew.tcl
+export CLOCK_SLEW_GUARD = 0.3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.05

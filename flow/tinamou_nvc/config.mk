@@ -51,6 +51,9 @@ export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
 export SOLVER_UNIT = u_solver
 export SOLVER_DENSITY = 0.45
+export SYNC_COLUMN_WIDTH = 60
+export WEST_SYNCHRONIZERS = ^u_(axil_reset|power_sync)\.
+export CENTRE_SYNCHRONIZERS = ^u_core_reset\.
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
@@ -92,6 +95,7 @@ export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_ske
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
 export CLOCK_MATCH = axil_clk clk u_regs.*
+export PARTITION_MATCH = u_channel* $(CHANNEL_VIEWS)/nvc_channel_slow.lib
 export HOLD_SLACK_MARGIN = 0.1
 export TNS_END_PERCENT = 100
 # Repair slews to 25% under the limit. Sign-off extracts the slow corner with
@@ -102,9 +106,11 @@ export SLEW_MARGIN = 25
 # Routing, cell fill and the closing ECO. The global routing layers of
 # flow/fastroute.tcl are set again by the hook that the project's Makefile
 # gives the flow before global routing.
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/clock_slew.tcl
+export CLOCK_SLEW_GUARD = 0.3
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
-export ECO_HOLD_MARGIN = 0.05
+export ECO_HOLD_MARGIN = 0.1
 export ECO_SETUP_MARGIN = 0.2
 export ECO_SLEW_GUARD = 15
 export ECO_FILL_CELLS = $(FILL_CELLS)
