@@ -112,9 +112,20 @@ if { [info exists ::env(ECO_ROUTE_TCL)] } {
 }
 global_route -start_incremental
 
+# Put a buffer back on every input port that repairs left without one, ahead
+# of the slew repair, which then also buffers the long wire from it
+set dbu [$block getDbUnitsPerMicron]
+foreach bterm $open_ports {
+  set box [$bterm getBBox]
+  set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
+  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name $name -net_name $name
+}
+
 # Give clock buffers that break the slew limit the strongest cell of their
 # kind. repair_design leaves clock nets alone.
-if { $limits_fail } {
+if { $limits_fail || [llength $open_ports] > 0 } {
   set upsized 0
   foreach {line pin_name} [slew_violators] {
     set pin [get_pins -quiet $pin_name]
@@ -135,16 +146,6 @@ if { $limits_fail } {
   if { [limit_violations] > 0 } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   }
-}
-
-# Put a buffer back on every input port that repairs left without one
-set dbu [$block getDbUnitsPerMicron]
-foreach bterm $open_ports {
-  set box [$bterm getBBox]
-  set name port_buffer_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]
-  insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name $name -net_name $name
 }
 
 # Repair setup and hold where they fail, also where the edits above made
