@@ -6,7 +6,6 @@
     "rtl/sync_2ff.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_2p_256x32.sv",
-    "rtl/sram_1p_256x32.sv",
     "rtl/bch_encoder.sv",
     "rtl/bch_syndrome.sv",
     "rtl/bch_chien.sv",
@@ -39,6 +38,7 @@
       "rtl/block_allocator.sv",
       "rtl/vault_control.sv",
       "rtl/reg_file.sv",
+      "rtl/sram_1p_256x32.sv",
       "rtl/tinamou_nvc.sv",
       "model/bch_model_pkg.sv",
       "model/format_model_pkg.sv",

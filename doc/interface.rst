@@ -485,7 +485,10 @@ Resets
        ends during it.
    * - both
      - Everything returns to its reset value, and the map SRAMs keep their
-       contents.
+       contents. The top's resets act as soon as both pins are low, without a
+       clock. The partitions' resets act on the second ``clk`` edge after
+       ``rst_n`` falls, so the NAND outputs can change in the first two clocks
+       after power-up.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``,
 ``dump_ready`` and ``rd_ready`` are low while their receiver is in reset, and

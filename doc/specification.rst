@@ -98,8 +98,12 @@ clock, two to three clocks after the pin. Every partition takes the raw ``rst_n`
 and has its own synchronizer. A reset of one domain alone therefore changes the
 other domain's inputs only on a clock edge, as a timed synchronous path, and never
 through an unclocked reset-to-output change. You must hold each reset pin low for
-at least four clocks of its domain with the clock running. The two synchronizer
-stages have no reset of their own. Control flip-flops have an asynchronous reset, and only wide
+at least four clocks of its domain with the clock running. While both pins are
+low, no domain runs, so the top's two synchronizers are cleared at once without
+a clock, and the top's ports are idle from the moment both pins fall, power-up
+included. A partition's synchronizer has no such clear, so for up to two clocks
+after power-up, before its reset has been sampled, a partition's NAND outputs
+can change. The top ignores the partitions' outputs while it is in reset. Control flip-flops have an asynchronous reset, and only wide
 data registers and SRAM-side data paths may go without one.
 
 ``power_fail`` and the two ready/busy inputs of each channel are asynchronous and

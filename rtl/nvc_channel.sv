@@ -201,9 +201,11 @@ module nvc_channel
   assign scan_out = 4'b0000;
 
   // synchronize reset and ready/busy
+  // The partition sees no other domain, so its reset is only ever taken on the clock.
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
+    .clear_n(1'b1),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );

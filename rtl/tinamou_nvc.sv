@@ -92,6 +92,7 @@ module tinamou_nvc
 
   // synchronized resets
   logic core_rst_n;
+  logic both_rst_n;
   logic axil_core_rst_n;
 
   // power fail filter
@@ -253,9 +254,14 @@ module tinamou_nvc
   logic [8:0]   events;
 
   // synchronize the resets
+  // With both pins low no domain runs, so both resets then assert at once, without a clock. A pin
+  // alone is taken on its own clock.
+  assign both_rst_n = rst_n || axil_rst_n;
+
   reset_sync u_core_reset (
     .clk(clk),
     .rst_n_in(rst_n),
+    .clear_n(both_rst_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );
@@ -263,6 +269,7 @@ module tinamou_nvc
   reset_sync u_axil_reset (
     .clk(axil_clk),
     .rst_n_in(axil_rst_n),
+    .clear_n(both_rst_n),
     .test_mode(test_mode),
     .rst_n_out(axil_core_rst_n)
   );
