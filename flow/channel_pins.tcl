@@ -32,9 +32,11 @@ foreach bterm [$block getBTerms] {
 }
 
 # Fix the clock pin at the middle of the column's north edge, so that the
-# four copies present their clocks at one height
+# four copies present their clocks at one height. The pin has the width of
+# the top's double-width trunks, which otherwise narrow to reach it.
 set clock_x [expr {round(($column_x1 + $column_x2) / 2 / 0.48) * 0.48}]
-place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_x $die_y2] -force_to_die_boundary
+place_pin -pin_name clk -layer $::env(IO_PLACER_V) -location [list $clock_x $die_y2] \
+  -pin_size {0.4 2.0} -force_to_die_boundary
 
 # Put the NAND channel on the south edge and the rest on the north edge
 set_io_pin_constraint -pin_names $nand_pins -region bottom:$column_x1-$column_x2

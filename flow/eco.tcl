@@ -123,6 +123,16 @@ foreach bterm $open_ports {
     -buffer_name $name -net_name $name
 }
 
+# Repair the nets of the ports that case analysis holds constant, such as
+# test_mode, which repair_design otherwise leaves unbuffered. Sign-off read
+# 0.837 ns of slew on the partition's test_mode net at clock gates.
+set case_ports [get_ports -quiet test_mode]
+if { [llength $case_ports] > 0 } {
+  unset_case_analysis $case_ports
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+  set_case_analysis 0 $case_ports
+}
+
 # Give clock buffers that break the slew limit the strongest cell of their
 # kind. repair_design leaves clock nets alone.
 if { $limits_fail || [llength $open_ports] > 0 } {

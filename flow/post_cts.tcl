@@ -125,9 +125,16 @@ if { [info exists ::env(PARTITION_MATCH)] } {
     set added 0
     puts "Partition match: $name [format %.3f $gap] ns ahead of the top's flops"
     while { $gap > $step / 2 && $added < 8 } {
+      # Stand the buffer by the net's driver, so that the nets between the
+      # buffers stay short and only the last one runs to the partition
       set box [[$block findITerm $name/clk] getBBox]
+      foreach iterm [[[$block findITerm $name/clk] getNet] getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set box [[$iterm getInst] getBBox]
+        }
+      }
       set location [list [expr {double([$box xMin]) / [$block getDbUnitsPerMicron]}] \
-        [expr {double([$box yMin]) / [$block getDbUnitsPerMicron] + 10}]]
+        [expr {double([$box yMin]) / [$block getDbUnitsPerMicron]}]]
       insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [list $pin] -location $location \
         -buffer_name ${name}_clock_match_$added -net_name ${name}_clock_match_$added
       incr added

@@ -107,7 +107,10 @@ export SLEW_MARGIN = 25
 # flow/fastroute.tcl are set again by the hook that the project's Makefile
 # gives the flow before global routing.
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/clock_slew.tcl
-export CLOCK_SLEW_GUARD = 0.3
+# Clock buffers whose loads see over 0.2 ns on the global routes are upsized
+# before detailed routing. At 0.3 ns a solver branch of the tree ended 0.5 ns
+# late after routing, with 0.32 ns edges, and flat skew read 0.97 ns.
+export CLOCK_SLEW_GUARD = 0.2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.1
