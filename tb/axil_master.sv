@@ -71,8 +71,13 @@ module axil_master (
   endfunction
 
   // watch for handshakes while in reset
+  // The slave's reset is taken on its clock and acts from the second edge
+  // after the pin falls, so the check starts on the third.
+  int reset_clocks = 0;
+
   always @(posedge clk) begin
-    if (!rst_n && (awready || wready || bvalid || arready || rvalid)) begin
+    reset_clocks <= rst_n ? 0 : reset_clocks + 1;
+    if (!rst_n && reset_clocks >= 2 && (awready || wready || bvalid || arready || rvalid)) begin
       handshakes_in_reset++;
       $error("axil: ready or valid from the slave while axil_rst_n is asserted");
     end

@@ -91,6 +91,8 @@ module nand_channel_model #(
   endfunction
 
   function automatic void check_quiet(output int errors);
+    u_die0.finish_checks();
+    u_die1.finish_checks();
     errors = protocol_errors + u_die0.protocol_errors + u_die1.protocol_errors;
   endfunction
 
@@ -103,11 +105,11 @@ module nand_channel_model #(
           complain($sformatf("bus cycle with ce_n %b", ce_n));
         end
       end
-      if (!we_n && !(cle ^ ale)) begin
-        complain("write cycle that is neither command nor address");
+      if (!we_n && cle && ale) begin
+        complain("write cycle with both cle and ale");
       end
       if (!we_n && (!dq_oe || dqs_oe || !re_n)) begin
-        complain("command or address cycle without DQ or with a data strobe");
+        complain("write cycle without DQ or with a data strobe");
       end
       if (dqs_oe && (!we_n || cle || ale || !dq_oe || !re_n)) begin
         complain("data-in cycle mixed with another cycle");

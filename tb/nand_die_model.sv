@@ -32,6 +32,21 @@ module nand_die_model #(
   // tRR counts from the synchronizer output, two clocks after the pin rises
   localparam longint T_RR = 3 + 2;
 
+  // SDR timing mode 0 in ns
+  localparam real SDR_WP = 50.0;
+  localparam real SDR_WH = 30.0;
+  localparam real SDR_WC = 100.0;
+  localparam real SDR_CLS = 50.0;
+  localparam real SDR_CLH = 20.0;
+  localparam real SDR_DS = 40.0;
+  localparam real SDR_DH = 20.0;
+  localparam real SDR_CS = 70.0;
+  localparam real SDR_ADL = 200.0;
+
+  // Set Features to timing mode 2 of NV-DDR2
+  localparam logic [7:0] FEATURE_TIMING = 8'h01;
+  localparam logic [7:0] TIMING_NVDDR2_MODE2 = 8'h22;
+
   typedef logic [7:0] page_t [PAGE_COLUMNS];
 
   typedef enum int {
@@ -39,7 +54,8 @@ module nand_die_model #(
     ARRAY_READ,
     ARRAY_ERASE,
     ARRAY_PROGRAM,
-    ARRAY_RESET
+    ARRAY_RESET,
+    ARRAY_FEATURE
   } array_op_t;
 
   typedef enum int {
@@ -54,7 +70,8 @@ module nand_die_model #(
     SETUP_ERASE,
     SETUP_PROGRAM,
     SETUP_COLUMN,
-    SETUP_RETURN
+    SETUP_RETURN,
+    SETUP_FEATURE
   } setup_t;
 
   // array times in clocks, set by the testbench
@@ -63,6 +80,8 @@ module nand_die_model #(
   longint t_r = 3334;
   longint t_bers = 20000;
   longint t_rst = 134;
+  longint t_feat = 134;
+  real clock_ns = 7.5;
 
   // read completion aligned to a multiple of this many clocks (0 = off)
   longint ready_grid = 0;
@@ -74,6 +93,7 @@ module nand_die_model #(
   bit codeword_flips_random = 0;
   int sector_flips [int];
   logic [FIELD_BYTES*8-1:0] record_flips [int];
+  logic [7:0] marker_flips [int];
   bit keep_delivered [int];
   page_t delivered [int];
 
@@ -89,7 +109,10 @@ module nand_die_model #(
   longint erase_log_at [$];
   int program_log [$];
   longint program_log_at [$];
+  int mark_log [$];
+  bit stale_rows [int];
   int resets_seen = 0;
+  int features_seen = 0;
   int flips_data = 0;
   int sector_data_flips [int];
   int protocol_errors = 0;
@@ -130,8 +153,13 @@ module nand_die_model #(
   bit status_fail = 0;
   bit status_failc = 0;
   bit last_program_fail = 0;
+  bit array_marker_only = 0;
+  bit cache_marker_only = 0;
   bit rdy = 1;
   bit ardy = 1;
+
+  // data interface, SDR from power-up
+  bit nvddr2 = 0;
 
   // bus state
   setup_t setup = SETUP_NONE;
@@ -155,6 +183,29 @@ module nand_die_model #(
   bit first_read_after_change = 0;
   int cw_out_last_index = -1;
   longint cw_out_last_at = 0;
+  int read_run = 0;
+  int feature_count = 0;
+  logic [7:0] feature_bytes [4];
+  longint feature_address_at = 0;
+
+  // pin history for the SDR checks, in clocks of the sample in which a value first appeared
+  logic pin_we_n = 1'b1;
+  logic pin_ce_n = 1'b1;
+  logic pin_cle = 1'b0;
+  logic pin_ale = 1'b0;
+  logic [7:0] pin_dq = 8'h00;
+  longint ce_since = 0;
+  longint cle_since = 0;
+  longint ale_since = 0;
+  longint dq_since = 0;
+  longint we_fall_at = 0;
+  longint we_rise_at = -1000;
+  bit we_rise_latched = 0;
+  longint hold_cle_until = -1;
+  longint hold_dq_until = -1;
+  logic hold_cle = 1'b0;
+  logic hold_ale = 1'b0;
+  logic [7:0] hold_dq = 8'h00;
 
   initial begin
     dq_in = 8'h00;
@@ -164,6 +215,10 @@ module nand_die_model #(
 
   function automatic string name();
     return $sformatf("ch%0d die%0d", CHANNEL, DIE);
+  endfunction
+
+  function automatic longint sdr_clocks(real nanoseconds);
+    return longint'($ceil(nanoseconds / clock_ns));
   endfunction
 
   function automatic void complain(string text);
@@ -237,6 +292,18 @@ module nand_die_model #(
     programmed[(block << 8) | (pages_per_block - 1)] = 1'b1;
   endfunction
 
+  // leave a page of an earlier dump that arming did not erase
+  function automatic void leave_stale_page(int row, page_t page);
+    write_page(row, page);
+    stale_rows[row] = 1'b1;
+  endfunction
+
+  function automatic logic [7:0] marker_of(int block);
+    page_t page;
+    read_page(block << 8, page);
+    return page[MARKER_COLUMN];
+  endfunction
+
   // describe a program still in flight, or return an empty string
   function automatic string program_in_flight();
     if (cache_waiting) begin
@@ -295,6 +362,9 @@ module nand_die_model #(
         end
       end
     end
+    if (marker_flips.exists(row)) begin
+      page_register[MARKER_COLUMN] ^= marker_flips[row];
+    end
     if (record_flips.exists(row)) begin
       for (int i = 0; i < FIELD_BYTES; i++) begin
         page_register[RECORD_COLUMN + i] ^= record_flips[row][8*i +: 8];
@@ -323,6 +393,7 @@ module nand_die_model #(
           for (int page = 0; page < 256; page++) begin
             store.delete((block << 8) | page);
             programmed.delete((block << 8) | page);
+            stale_rows.delete((block << 8) | page);
           end
         end
       end
@@ -338,10 +409,19 @@ module nand_die_model #(
           store[array_row] = page;
         end
         programmed[array_row] = 1'b1;
+        if (array_marker_only) begin
+          mark_log.push_back(array_row);
+        end
         program_log.push_back(array_row);
         program_log_at.push_back(now);
         status_fail = failed;
         last_program_fail = failed;
+      end
+      ARRAY_FEATURE: begin
+        nvddr2 = 1'b1;
+        if (trace) begin
+          $display("nand %s clock %0d: NV-DDR2 timing mode 2", name(), now);
+        end
       end
       default: begin
       end
@@ -349,8 +429,9 @@ module nand_die_model #(
     array_op = ARRAY_IDLE;
   endfunction
 
-  function automatic void start_program(int row, page_t page, bit final_page);
+  function automatic void start_program(int row, page_t page, bit final_page, bit marker_only);
     array_op = ARRAY_PROGRAM;
+    array_marker_only = marker_only;
     array_row = row;
     array_page = page;
     array_final = final_page;
@@ -376,7 +457,7 @@ module nand_die_model #(
     end
     if (cache_waiting && array_op == ARRAY_IDLE && now >= cache_free_at) begin
       cache_waiting = 1'b0;
-      start_program(cache_row, cache_page, cache_final);
+      start_program(cache_row, cache_page, cache_final, cache_marker_only);
     end
     update_ready();
   endfunction
@@ -406,9 +487,18 @@ module nand_die_model #(
     if (!ardy && command inside {8'h00, 8'h05, 8'h30, 8'h60, 8'hD0, 8'hE0}) begin
       complain($sformatf("command %02h while the array programs", command));
     end
+
+    // A reset may cut any transfer, so only other commands close a read run.
+    if (command != 8'hFF && read_run % 2 != 0) begin
+      complain($sformatf("odd run of %0d read requests before command %02h", read_run, command));
+    end
+    read_run = 0;
+
     case (command)
       8'hFF: begin
         resets_seen++;
+        nvddr2 = 1'b0;
+        feature_count = 0;
         array_op = ARRAY_RESET;
         array_done_at = now + t_rst;
         cache_waiting = 1'b0;
@@ -416,6 +506,15 @@ module nand_die_model #(
         status_failc = 1'b0;
         last_program_fail = 1'b0;
         setup = SETUP_NONE;
+        output_mode = OUTPUT_NONE;
+      end
+      8'hEF: begin
+        if (nvddr2) begin
+          complain("Set Features in NV-DDR2, whose parameters would need DQS");
+        end
+        setup = SETUP_FEATURE;
+        address_count = 0;
+        feature_count = 0;
         output_mode = OUTPUT_NONE;
       end
       8'h70: begin
@@ -493,6 +592,9 @@ module nand_die_model #(
           if (program_bytes == 0) begin
             complain("program with no data");
           end
+          if (program_bytes % 2 != 0) begin
+            complain($sformatf("odd data-in run of %0d bytes", program_bytes));
+          end
           if (!program_marker_only && program_page[MARKER_COLUMN] != 8'hFF) begin
             complain($sformatf("page %06h programs the marker column with %02h", row, program_page[MARKER_COLUMN]));
           end
@@ -506,6 +608,7 @@ module nand_die_model #(
           cache_row = row;
           cache_page = program_page;
           cache_final = command == 8'h10;
+          cache_marker_only = program_marker_only;
         end
         setup = SETUP_NONE;
       end
@@ -543,6 +646,7 @@ module nand_die_model #(
       SETUP_READ, SETUP_PROGRAM: limit = 5;
       SETUP_ERASE: limit = 3;
       SETUP_COLUMN: limit = 2;
+      SETUP_FEATURE: limit = 1;
       default: limit = 0;
     endcase
     if (address_count >= limit) begin
@@ -552,6 +656,142 @@ module nand_die_model #(
       address_count++;
     end
     last_address_at = now;
+
+    // NV-DDR2 moves bytes in pairs, so every column must be even
+    if (address_count == 2 && setup inside {SETUP_READ, SETUP_PROGRAM, SETUP_COLUMN}) begin
+      if (address_column(0) % 2 != 0) begin
+        complain($sformatf("odd column %0d", address_column(0)));
+      end
+    end
+  endfunction
+
+  // handle one SDR parameter byte of Set Features
+  function automatic void take_parameter(logic [7:0] value);
+    if (setup != SETUP_FEATURE || address_count != 1 || feature_count >= 4) begin
+      complain($sformatf("parameter byte %02h outside Set Features", value));
+      return;
+    end
+    if (feature_count == 0 && now - feature_address_at < sdr_clocks(SDR_ADL)) begin
+      complain($sformatf("SDR tADL %0d clocks, under %.0f ns", now - feature_address_at, SDR_ADL));
+    end
+    feature_bytes[feature_count] = value;
+    feature_count++;
+    if (feature_count < 4) begin
+      return;
+    end
+
+    // take only timing mode 2 of NV-DDR2
+    if (address[0] != FEATURE_TIMING) begin
+      complain($sformatf("Set Features to feature address %02h", address[0]));
+    end else if (feature_bytes[0] != TIMING_NVDDR2_MODE2) begin
+      complain($sformatf("Set Features timing mode with P1 %02h", feature_bytes[0]));
+    end else if (feature_bytes[1] != 8'h00 || feature_bytes[2] != 8'h00 || feature_bytes[3] != 8'h00) begin
+      complain($sformatf("Set Features timing mode with reserved bytes %02h %02h %02h", feature_bytes[1],
+                         feature_bytes[2], feature_bytes[3]));
+    end
+    features_seen++;
+    array_op = ARRAY_FEATURE;
+    array_done_at = now + t_feat;
+    setup = SETUP_NONE;
+  endfunction
+
+  // latch one SDR cycle at the rising edge of we_n
+  function automatic void take_sdr_cycle(logic cycle_cle, logic cycle_ale, logic [7:0] value);
+    if (trace) begin
+      $display("nand %s clock %0d: SDR cycle cle %0d ale %0d byte %02h", name(), now, cycle_cle, cycle_ale, value);
+    end
+    if (cycle_cle && cycle_ale) begin
+      complain("SDR cycle with both cle and ale");
+    end else if (cycle_cle) begin
+      if (!(value inside {8'hFF, 8'hEF})) begin
+        complain($sformatf("command %02h in SDR", value));
+      end
+      take_command(value);
+    end else if (cycle_ale) begin
+      if (setup != SETUP_FEATURE) begin
+        complain($sformatf("address %02h in SDR outside Set Features", value));
+      end
+      take_address(value);
+      feature_address_at = now;
+    end else begin
+      take_parameter(value);
+    end
+  endfunction
+
+  // check SDR mode 0 timing at a rising edge of we_n
+  function automatic void check_sdr_timing();
+    if (now - we_fall_at < sdr_clocks(SDR_WP)) begin
+      complain($sformatf("SDR tWP %0d clocks", now - we_fall_at));
+    end
+    if (we_rise_latched && we_fall_at - we_rise_at < sdr_clocks(SDR_WH)) begin
+      complain($sformatf("SDR tWH %0d clocks", we_fall_at - we_rise_at));
+    end
+    if (we_rise_latched && now - we_rise_at < sdr_clocks(SDR_WC)) begin
+      complain($sformatf("SDR tWC %0d clocks", now - we_rise_at));
+    end
+    if (now - cle_since < sdr_clocks(SDR_CLS) || now - ale_since < sdr_clocks(SDR_CLS)) begin
+      complain($sformatf("SDR tCLS/tALS %0d/%0d clocks", now - cle_since, now - ale_since));
+    end
+    if (now - dq_since < sdr_clocks(SDR_DS)) begin
+      complain($sformatf("SDR tDS %0d clocks", now - dq_since));
+    end
+    if (now - ce_since < sdr_clocks(SDR_CS)) begin
+      complain($sformatf("SDR tCS %0d clocks", now - ce_since));
+    end
+  endfunction
+
+  // follow the pins, latch SDR cycles and check their hold times
+  function automatic void watch_pins();
+    bit rise;
+    rise = !pin_we_n && we_n;
+    if (rise && !pin_ce_n && !nvddr2) begin
+      check_sdr_timing();
+      hold_cle_until = now + sdr_clocks(SDR_CLH) - 1;
+      hold_dq_until = now + sdr_clocks(SDR_DH) - 1;
+      hold_cle = pin_cle;
+      hold_ale = pin_ale;
+      hold_dq = pin_dq;
+      take_sdr_cycle(pin_cle, pin_ale, pin_dq);
+    end
+    if (rise) begin
+      we_rise_latched = !pin_ce_n && !nvddr2;
+      we_rise_at = now;
+    end
+    if (now <= hold_cle_until && (cle != hold_cle || ale != hold_ale)) begin
+      complain("SDR tCLH/tALH");
+    end
+    if (now <= hold_dq_until && dq_out != hold_dq) begin
+      complain("SDR tDH");
+    end
+
+    // stamp the first sample of every new value
+    if (pin_we_n && !we_n) begin
+      we_fall_at = now;
+    end
+    if (ce_n != pin_ce_n) begin
+      ce_since = now;
+    end
+    if (cle != pin_cle) begin
+      cle_since = now;
+    end
+    if (ale != pin_ale) begin
+      ale_since = now;
+    end
+    if (dq_out != pin_dq) begin
+      dq_since = now;
+    end
+    pin_we_n = we_n;
+    pin_ce_n = ce_n;
+    pin_cle = cle;
+    pin_ale = ale;
+    pin_dq = dq_out;
+  endfunction
+
+  // a read run still open at the end must be even too
+  function automatic void finish_checks();
+    if (read_run % 2 != 0) begin
+      complain($sformatf("odd run of %0d read requests at the end", read_run));
+    end
   endfunction
 
   // handle one data-in byte
@@ -578,7 +818,7 @@ module nand_die_model #(
       complain("data in beyond the page");
       return;
     end
-    if (program_column != MARKER_COLUMN) begin
+    if (program_column != MARKER_COLUMN && !(program_column == MARKER_COLUMN + 1 && value == 8'hFF)) begin
       program_marker_only = 1'b0;
     end
     if (is_codeword_start(program_column, index)) begin
@@ -665,6 +905,7 @@ module nand_die_model #(
     endcase
     first_read_after_ready = 1'b0;
     first_read_after_change = 1'b0;
+    read_run++;
     return value;
   endfunction
 
@@ -674,18 +915,28 @@ module nand_die_model #(
     step_array();
 
     dq_in_valid <= 1'b0;
+    watch_pins();
 
-    // decode the bus cycle
-    if (!ce_n) begin
+    // decode one action a clock in NV-DDR2, and refuse DQS transfers in SDR
+    if (!ce_n && nvddr2) begin
       if (!we_n && cle) begin
         take_command(dq_out);
       end else if (!we_n && ale) begin
         take_address(dq_out);
+      end else if (!we_n) begin
+        complain("parameter cycle without DQS in NV-DDR2");
       end else if (dqs_oe) begin
         take_data(dq_out);
       end else if (!re_n) begin
         dq_in <= take_read_request();
         dq_in_valid <= 1'b1;
+      end
+    end else if (!ce_n) begin
+      if (dqs_oe) begin
+        complain($sformatf("data-in byte %02h in SDR", dq_out));
+      end
+      if (!re_n) begin
+        complain("read request in SDR");
       end
     end
 

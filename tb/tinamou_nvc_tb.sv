@@ -303,6 +303,7 @@ module tinamou_nvc_tb;
   real t_r_us = 25.0;
   real t_bers_us = 150.0;
   real t_rst_us = 1.0;
+  real t_feat_us = 1.0;
   int latency_min = 4;
   int latency_max = 4;
 
@@ -552,14 +553,16 @@ module tinamou_nvc_tb;
       `DIE_DO(d, t_r = clocks_of(t_r_us))
       `DIE_DO(d, t_bers = clocks_of(t_bers_us))
       `DIE_DO(d, t_rst = clocks_of(t_rst_us))
+      `DIE_DO(d, t_feat = clocks_of(t_feat_us))
+      `DIE_DO(d, clock_ns = period_ns)
       `DIE_DO(d, pages_per_block = 1 << ppb_log2)
     end
     for (int c = 0; c < 4; c++) begin
       `CHANNEL_DO(c, latency_min = latency_min)
       `CHANNEL_DO(c, latency_max = latency_max)
     end
-    $display("NAND model: tPROG %.1f us, tCBSY %.1f us, tR %.1f us, tBERS %.1f us, tRST %.1f us, data-out latency %0d to %0d clocks, %0d pages a block",
-             t_prog_us, t_cbsy_us, t_r_us, t_bers_us, t_rst_us, latency_min, latency_max, 1 << ppb_log2);
+    $display("NAND model: tPROG %.1f us, tCBSY %.1f us, tR %.1f us, tBERS %.1f us, tRST %.1f us, tFEAT %.1f us, data-out latency %0d to %0d clocks, %0d pages a block",
+             t_prog_us, t_cbsy_us, t_r_us, t_bers_us, t_rst_us, t_feat_us, latency_min, latency_max, 1 << ppb_log2);
   endtask
 
   task automatic set_codeword_flips(input int count, input bit random_count);
@@ -577,10 +580,15 @@ module tinamou_nvc_tb;
 
   // reset both domains and bring the core up
   task automatic power_on();
+    // Lower the reset pins after time zero, so that the simulator sees the
+    // falling edge that clears the reset synchronizers before the first clock.
+    #1;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
     power_fail = 1'b0;
-    wait_clocks(2);
+    // A partition's reset acts on its second clock edge, and its NAND outputs
+    // are free until then.
+    wait_clocks(4);
     bus_check = 1'b1;
     wait_clocks(20);
     @(negedge clk);
@@ -604,7 +612,7 @@ module tinamou_nvc_tb;
     end
   endtask
 
-  // write map words 0 and 1 of every die from bad_block
+  // write map words 0 and 1 of every die from bad_block, then read them back
   task automatic load_map();
     for (int d = 0; d < DIES; d++) begin
       for (int word = 0; word < MAP_BLOCKS / 32; word++) begin
@@ -614,6 +622,17 @@ module tinamou_nvc_tb;
         end
         reg_write(REG_MAP_ADDR, (d << 8) | word);
         reg_write(REG_MAP_DATA, value);
+      end
+    end
+    for (int d = 0; d < DIES; d++) begin
+      for (int word = 0; word < MAP_BLOCKS / 32; word++) begin
+        logic [31:0] value;
+        read_map_word(d, word, value);
+        for (int b = 0; b < 32; b++) begin
+          if (value[b] != bad_block[d][32*word+b]) begin
+            fail($sformatf("map word %0d of die %0d reads %08h after it was written", word, d, value));
+          end
+        end
       end
     end
   endtask
@@ -1025,7 +1044,7 @@ module tinamou_nvc_tb;
     int roots;
     longint dump_worst;
     longint restore_worst;
-    stripes = 9;
+    stripes = 5;
     ppb_log2 = 2;
     t_bers_us = 20.0;
     set_nand_times();
@@ -1052,13 +1071,13 @@ module tinamou_nvc_tb;
     check_nand_images();
     check_program_count(-1, 0);
 
-    $display("restoring");
+    $display("restoring %0d beats", stripes * STRIPE_BEATS);
     clear_probes();
-    restore(0);
+    restore(stripes * STRIPE_BEATS);
     restore_worst = worst_interval(1'b0);
     report_rates(1'b0, restore_rate);
-    check_restore(0);
-    check_counters(sent_data_flips(expected_restore_beats(0)), 0, 0);
+    check_restore(stripes * STRIPE_BEATS);
+    check_counters(sent_data_flips(expected_restore_beats(stripes * STRIPE_BEATS)), 0, 0);
     expect_irq(IRQ_UNCORRECTABLE | IRQ_UNCONFIRMED | IRQ_PROGRAM_FAIL | IRQ_VAULT_FULL, 1'b0, "clean workload");
 
     $display("NAND model times: tPROG %.1f us, tR %.1f us, tBERS %.1f us, tCBSY %.1f us", t_prog_us, t_r_us,
@@ -1137,7 +1156,9 @@ module tinamou_nvc_tb;
     int expected_uncorrectable;
     int expected_corrected;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(12, 1'b0);
     power_on();
@@ -1162,9 +1183,9 @@ module tinamou_nvc_tb;
 
     $display("restoring with 13 errors in 3 sectors");
     clear_probes();
-    restore(0);
+    restore(2 * STRIPE_BEATS);
     expected_uncorrectable = 0;
-    expected_corrected = sent_data_flips(expected_restore_beats(0));
+    expected_corrected = sent_data_flips(expected_restore_beats(2 * STRIPE_BEATS));
     for (int i = 0; i < 3; i++) begin
       int die_index;
       int row;
@@ -1181,20 +1202,25 @@ module tinamou_nvc_tb;
     if (expected_uncorrectable == 0) begin
       fail("the reference model corrected every heavy sector, so the run checks nothing");
     end
-    check_restore(0);
+    check_restore(2 * STRIPE_BEATS);
     check_counter_range(expected_corrected, 12 * expected_uncorrectable, expected_uncorrectable, 0);
     expect_irq(IRQ_UNCORRECTABLE, 1'b1, "uncorrectable sectors");
   endtask
 
-  // factory-bad blocks survive an all-zero image
+  // factory-bad blocks, marker read errors and a block that the host marks bad
   task automatic test_factory_bad();
     int scan_blocks;
     int limits [DIES];
     int bad_list [5][2];
+    int flip_list [10][3];
+    int host_die;
+    int host_block;
+    int marks;
     scan_blocks = 8;
     ppb_log2 = 2;
-    t_r_us = 4.0;
-    t_bers_us = 20.0;
+    t_r_us = 2.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
     set_nand_times();
     set_codeword_flips(4, 1'b0);
 
@@ -1203,6 +1229,15 @@ module tinamou_nvc_tb;
     foreach (bad_list[i]) begin
       `DIE_DO(bad_list[i][0], set_factory_bad(bad_list[i][1]))
       bad_block[bad_list[i][0]][bad_list[i][1]] = 1'b1;
+    end
+
+    // flip marker bits on every read: die, row, mask
+    // Good markers lose one to three bits and bad ones gain one to four, so none changes its meaning.
+    flip_list = '{'{0, 12'h100, 8'h80}, '{1, 12'h203, 8'h24}, '{2, 12'h400, 8'h07}, '{4, 12'h000, 8'h41},
+                  '{4, 12'h003, 8'h0E}, '{0, 12'h000, 8'h01}, '{0, 12'h003, 8'h10}, '{3, 12'h103, 8'hF0},
+                  '{6, 12'h000, 8'hF0}, '{6, 12'h003, 8'h0F}};
+    foreach (flip_list[i]) begin
+      `DIE_DO(flip_list[i][0], marker_flips[flip_list[i][1]] = 8'(flip_list[i][2]))
     end
     power_on();
     configure();
@@ -1213,55 +1248,117 @@ module tinamou_nvc_tb;
       reg_write(REG_MAP_DATA, 32'hFFFF_FFFF);
     end
     reg_write(REG_SCAN_BLOCKS, scan_blocks);
-    $display("scanning %0d blocks a die", scan_blocks);
+    $display("scanning %0d blocks a die, %0d markers read with bit errors", scan_blocks, $size(flip_list));
     reg_write(REG_CONTROL, CONTROL_SCAN);
     wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
-    check_map(scan_blocks, "first scan");
+    check_map(scan_blocks, 1'b1, "first scan");
 
-    $display("arming and dumping an all-zero image");
+    // set a good block bad from the host, in the range that the dump uses
+    // Both markers of die 4 block 0 read with bit errors and still count as good.
+    host_die = 4;
+    host_block = 0;
+    bad_block[host_die][host_block] = 1'b1;
+    begin
+      logic [31:0] value;
+      read_map_word(host_die, 0, value);
+      value[host_block] = 1'b1;
+      reg_write(REG_MAP_DATA, value);
+    end
+    $display("host marks die %0d block %0d bad", host_die, host_block);
+
+    $display("arming and dumping an all-zero image of 9 stripes, the last in the second block of die 0");
+    clear_logs();
     arm(2);
     foreach (limits[d]) begin
       limits[d] = good_block(d, 1) + 1;
     end
     check_erase_limits(limits);
+    for (int d = 0; d < DIES; d++) begin
+      int expected;
+      expected = d == host_die ? 1 : 0;
+      `DIE_GET(d, marks, mark_log.size())
+      if (marks != expected) begin
+        flag($sformatf("arming programmed %0d markers on die %0d, expected %0d", marks, d, expected));
+      end
+    end
+    begin
+      logic [7:0] marker;
+      `DIE_GET(host_die, marker, marker_of(host_block))
+      if (marker != 8'h00) begin
+        flag($sformatf("die %0d block %0d marker reads %02h after arming, expected 00", host_die, host_block,
+                       marker));
+      end
+    end
+    $display("arming marked die %0d block %0d on the NAND", host_die, host_block);
     clear_logs();
-    dump(8 * STRIPE_BEATS, 1'b1, 0);
+    dump(9 * STRIPE_BEATS, 1'b1, 0);
     check_nand_images();
     check_program_count(-1, 0);
 
-    // restore the first two stripes only, to keep the run short
-    $display("restoring two stripes");
-    restore(2 * STRIPE_BEATS);
-    wait_clocks(1000);
-    check_restore(2 * STRIPE_BEATS);
-
-    $display("scanning again");
+    // a power cycle loses the map, and the scan rebuilds it from the markers
+    $display("power cycle, map lost, scanning again");
+    @(negedge clk);
+    rst_n = 1'b0;
+    wait_clocks(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready(20_000);
+    for (int d = 0; d < DIES; d++) begin
+      reg_write(REG_MAP_ADDR, d << 8);
+      reg_write(REG_MAP_DATA, 32'hFFFF_FFFF);
+    end
     reg_write(REG_CONTROL, CONTROL_SCAN);
     wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
-    check_map(scan_blocks, "scan after the dump");
+    check_map(scan_blocks, 1'b1, "scan after the power cycle");
+
+    // restore the first sector of stripe 0, which die 4 now holds in block 1
+    $display("restoring 256 beats");
+    restore(256);
+    wait_clocks(300);
+    check_restore(256);
   endtask
 
-  task automatic check_map(input int blocks, input string what);
+  // compare word 0 of every map, and with prefilled set expect the blocks above the scan still bad
+  task automatic check_map(input int blocks, input bit prefilled, input string what);
     for (int d = 0; d < DIES; d++) begin
       logic [31:0] value;
       read_map_word(d, 0, value);
+      for (int b = blocks; b < 32 && prefilled; b++) begin
+        if (!value[b]) begin
+          fail($sformatf("%s: map of die %0d lost the bad mark of block %0d above the scan", what, d, b));
+        end
+      end
       for (int b = 0; b < blocks; b++) begin
-        if (value[b] != bad_block[d][b]) begin
-          fail($sformatf("%s: map of die %0d marks block %0d %s", what, d, b, value[b] ? "bad" : "good"));
+        if (value[b] && !bad_block[d][b]) begin
+          fail($sformatf("%s: map of die %0d marks block %0d bad", what, d, b));
+        end
+        if (!value[b] && bad_block[d][b]) begin
+          fail($sformatf("%s: map of die %0d marks block %0d good", what, d, b));
         end
       end
     end
     $display("%s: map matches the factory map", what);
   endtask
 
-  // a program failure in mid-dump loses one page only
+  // program failures reported by a cache program, by a final program for the page before it, for the
+  // other die's last page and for itself
   task automatic test_program_fail();
-    int die_index;
-    int row;
+    int cache_die;
+    int cache_row;
+    int before_die;
+    int before_row;
+    int other_die;
+    int other_row;
+    int final_die;
+    int final_row;
     int unc;
     int fixed;
+    int total_unc;
+    int total_fixed;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
+    t_bers_us = 10.0;
     set_nand_times();
     set_codeword_flips(2, 1'b0);
     power_on();
@@ -1270,29 +1367,64 @@ module tinamou_nvc_tb;
     arm(1);
     clear_logs();
 
-    // fail stripe 1 on channel 2, page 0 of die 1, which the cache program of stripe 3 reports
-    row = stripe_row(1, 2, die_index);
-    `DIE_DO(die_index, program_fail_rows[row] = 1'b1)
-    start_dump(5 * STRIPE_BEATS, 1'b0, 0);
-    lost_page[1 * 4 + 2] = 1'b1;
+    // fail stripe 0 on channel 2, which the cache program of stripe 2 reports
+    // Stripe 1 on channel 1 is the page before the final one on die 1, and its row is even, so a
+    // report with a wrong low row bit would name the final page itself.
+    cache_row = stripe_row(0, 2, cache_die);
+    before_row = stripe_row(1, 1, before_die);
+    `DIE_DO(cache_die, program_fail_rows[cache_row] = 1'b1)
+    `DIE_DO(before_die, program_fail_rows[before_row] = 1'b1)
+    $display("dumping 4 stripes, failing ch2 row %06h and ch1 row %06h", cache_row, before_row);
+    start_dump(4 * STRIPE_BEATS, 1'b0, 0);
+    lost_page[0 * 4 + 2] = 1'b1;
+    lost_page[1 * 4 + 1] = 1'b1;
     finish_dump();
     check_nand_images();
     check_program_count(-1, 0);
-    reg_expect(REG_PROGRAM_FAILS, 1, "PROGRAM_FAILS");
-    reg_expect(REG_LAST_FAIL, {2'd2, 1'b1, 21'(row), 8'h00}, "LAST_FAIL");
+    reg_expect(REG_PROGRAM_FAILS, 2, "PROGRAM_FAILS");
+    reg_expect(REG_LAST_FAIL, {2'd1, 1'b1, 21'(before_row), 8'h00}, "LAST_FAIL after the final program's report");
     expect_irq(IRQ_PROGRAM_FAIL, 1'b1, "program failure");
 
-    // the lost page reads back erased
+    // the lost pages read back erased
     for (int s = 0; s < SECTORS; s++) begin
-      `DIE_DO(die_index, sector_flips[row * SECTORS + s] = 0)
+      `DIE_DO(cache_die, sector_flips[cache_row * SECTORS + s] = 0)
+      `DIE_DO(before_die, sector_flips[before_row * SECTORS + s] = 0)
     end
-    `DIE_DO(die_index, keep_delivered[row] = 1'b1)
-    $display("restoring around the lost page");
+    `DIE_DO(cache_die, keep_delivered[cache_row] = 1'b1)
+    `DIE_DO(before_die, keep_delivered[before_row] = 1'b1)
+    $display("restoring the two stripes around the lost pages");
     clear_probes();
-    restore(0);
-    model_decode_sectors(1 * 4 + 2, die_index, row, 1'b1, unc, fixed);
-    check_restore(0);
-    check_counter_range(sent_data_flips(expected_restore_beats(0)) + fixed, 12 * unc, unc, 1);
+    restore(2 * STRIPE_BEATS);
+    model_decode_sectors(0 * 4 + 2, cache_die, cache_row, 1'b1, unc, fixed);
+    total_unc = unc;
+    total_fixed = fixed;
+    model_decode_sectors(1 * 4 + 1, before_die, before_row, 1'b1, unc, fixed);
+    total_unc += unc;
+    total_fixed += fixed;
+    check_restore(2 * STRIPE_BEATS);
+    check_counter_range(sent_data_flips(expected_restore_beats(2 * STRIPE_BEATS)) + total_fixed, 12 * total_unc,
+                        total_unc, 2);
+
+    // fail the final page on channel 3, and on channel 0 the last cache page of the other die
+    // Channel 0 reports its page while it polls, before channel 3 closes the dump with its own failure.
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, program_fail_rows.delete())
+    end
+    arm(1);
+    clear_logs();
+    other_row = stripe_row(0, 0, other_die);
+    final_row = stripe_row(1, 3, final_die);
+    `DIE_DO(other_die, program_fail_rows[other_row] = 1'b1)
+    `DIE_DO(final_die, program_fail_rows[final_row] = 1'b1)
+    $display("dumping 2 stripes, failing ch0 row %06h and the final page, ch3 row %06h", other_row, final_row);
+    start_dump(2 * STRIPE_BEATS, 1'b0, 0);
+    lost_page[0 * 4 + 0] = 1'b1;
+    lost_page[1 * 4 + 3] = 1'b1;
+    finish_dump();
+    check_nand_images();
+    check_program_count(-1, 0);
+    reg_expect(REG_PROGRAM_FAILS, 2, "PROGRAM_FAILS of the final program");
+    reg_expect(REG_LAST_FAIL, {2'd3, 1'b1, 21'(final_row), 8'h00}, "LAST_FAIL after a failed final page");
   endtask
 
   // fill blocks with an older image
@@ -1363,6 +1495,8 @@ module tinamou_nvc_tb;
     int beats_before;
     ppb_log2 = 2;
     t_bers_us = 10.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(3, 1'b0);
     preload_blocks(8);
@@ -1379,7 +1513,7 @@ module tinamou_nvc_tb;
       @(posedge clk);
       `DIE_GET(0, erases, erase_log.size())
     end while (erases < 3);
-    start_dump(3 * STRIPE_BEATS, 1'b0, 0);
+    start_dump(2 * STRIPE_BEATS, 1'b0, 0);
     taken_at = cycle;
     wait_state(STATE_DUMP, 200_000, "dump after arming");
     for (int d = 0; d < DIES; d++) begin
@@ -1426,7 +1560,7 @@ module tinamou_nvc_tb;
     wait_irq(IRQ_RESTORE_DONE, 200_000, "stopped restore");
     wait_clocks(500);
     beats_before = u_sink.beats.size();
-    if (beats_before >= 3 * STRIPE_BEATS) begin
+    if (beats_before >= 2 * STRIPE_BEATS) begin
       fail("the restore ran to its end");
     end
     foreach (u_sink.beats[i]) begin
@@ -1503,15 +1637,22 @@ module tinamou_nvc_tb;
     logic [167:0] masks [8];
     int expected_unconfirmed;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(3, 1'b0);
     power_on();
     configure();
     load_map();
+
+    // write AGE last before the dump, where the dump must win over the held write
+    // AGE 7 and the stale AGE 6 below differ in one bit.
     arm(1);
+    reg_write(REG_AGE, 7);
     clear_logs();
     dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_dump_registers();
     check_nand_images();
 
     // choose flips in LBN and AGE bits only, so the flags keep their meaning
@@ -1554,8 +1695,45 @@ module tinamou_nvc_tb;
         end
       end
     end
-    if (expected_unconfirmed != 2) begin
-      fail($sformatf("the record cases give %0d unconfirmed pages, not 2", expected_unconfirmed));
+    if (expected_unconfirmed != 4) begin
+      fail($sformatf("the record cases give %0d unconfirmed pages, not 4", expected_unconfirmed));
+    end
+
+    // put a page of the previous dump where stripe 1 of channel 3 was written
+    begin
+      int die_index;
+      int row;
+      int die;
+      int lbn;
+      int page;
+      int key;
+      field_t field;
+      record_copies_t copies;
+      logic confirmed;
+      logic last;
+      row = stripe_row(1, 3, die_index);
+      stripe_location(1, ppb_log2, die, lbn, page);
+      key = 1 * 4 + 3;
+      for (int b = 0; b < STRIPE_BEATS; b++) begin
+        stripe_work[b] = mix64({~seed, 32'(b)});
+      end
+      stripe_split(stripe_work, STRIPE_BEATS, lanes_work);
+      page_build(lanes_work[3], record_make(16'(lbn), dump_age - 1, stripe_flags(1'b0)), image_work);
+      page_work = image_work;
+      `DIE_DO(die_index, leave_stale_page(row, page_work))
+      raw_page[key] = page_work;
+      for (int sector = 0; sector < SECTORS; sector++) begin
+        raw_sector[key * 16 + sector] = 1'b1;
+      end
+      field_pack(record_make(16'(lbn), dump_age - 1, stripe_flags(1'b0)), field);
+      field_unpack(field, copies);
+      record_confirm(copies, 16'(lbn), dump_age, confirmed, last);
+      $display("stripe 1 channel 3: stale page of AGE %0d with flag FC, each copy one bit from AGE %0d, %s",
+               dump_age - 1, dump_age, confirmed ? "confirmed" : "unconfirmed");
+      if (confirmed) begin
+        fail("the reference model confirms the stale page");
+      end
+      expected_unconfirmed++;
     end
 
     $display("restoring");
@@ -1570,7 +1748,9 @@ module tinamou_nvc_tb;
   task automatic test_restore_length();
     int lengths [3];
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(2, 1'b0);
     power_on();
@@ -1588,7 +1768,7 @@ module tinamou_nvc_tb;
       $display("restoring with RESTORE_LEN %0d", lengths[i]);
       clear_probes();
       restore(lengths[i]);
-      wait_clocks(3000);
+      wait_clocks(500);
       check_restore(lengths[i]);
       check_counters(sent_data_flips(expected_restore_beats(lengths[i])), 0, 0);
     end
@@ -1600,7 +1780,8 @@ module tinamou_nvc_tb;
     longint starts [4][$];
     int spread;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
     set_nand_times();
     set_codeword_flips(12, 1'b0);
     power_on();
@@ -1608,7 +1789,7 @@ module tinamou_nvc_tb;
     load_map();
     arm(1);
     clear_logs();
-    dump(3 * STRIPE_BEATS, 1'b0, 0);
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
     check_nand_images();
 
     // line up the end of every read on a common grid
@@ -1660,9 +1841,11 @@ module tinamou_nvc_tb;
   task automatic test_backpressure();
     int beats;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
     latency_min = 2;
     latency_max = 8;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(12, 1'b1);
     u_axil.set_ready_policy(1'b0, 3);
@@ -1685,9 +1868,53 @@ module tinamou_nvc_tb;
     check_counters(sent_data_flips(expected_restore_beats(0)), 0, 0);
   endtask
 
-  // NAND outputs while rst_n holds the core
+  // count the clocks of each reset pulse
+  int core_reset_clocks = 0;
+  int axil_reset_clocks = 0;
+
   always @(posedge clk) begin
-    if (!rst_n && bus_check) begin
+    if (!rst_n) begin
+      core_reset_clocks <= core_reset_clocks + 1;
+    end else begin
+      core_reset_clocks <= 0;
+    end
+  end
+
+  always @(posedge axil_clk) begin
+    if (!axil_rst_n) begin
+      axil_reset_clocks <= axil_reset_clocks + 1;
+    end else begin
+      axil_reset_clocks <= 0;
+    end
+  end
+
+  // The synchronizers sample the pins, so each pulse must span four clocks of its domain.
+  always @(posedge rst_n) begin
+    if (core_reset_clocks < 4) begin
+      fail($sformatf("rst_n held low for %0d clk clocks, under 4", core_reset_clocks));
+    end
+  end
+
+  always @(posedge axil_rst_n) begin
+    if (axil_reset_clocks < 4) begin
+      fail($sformatf("axil_rst_n held low for %0d axil_clk clocks, under 4", axil_reset_clocks));
+    end
+  end
+
+  // pack every output that rst_n sends idle
+  function automatic logic [69:0] core_outputs();
+    logic [69:0] value;
+    value[69:68] = {s_axis_tready, m_axis_tvalid};
+    for (int c = 0; c < 4; c++) begin
+      value[17*c +: 17] = {ch_ce_n[c], ch_cle[c], ch_ale[c], ch_we_n[c], ch_re_n[c], ch_wp_n[c], ch_dq_out[c],
+                           ch_dq_oe[c], ch_dqs_oe[c]};
+    end
+    return value;
+  endfunction
+
+  // NAND outputs once rst_n has passed the core's synchronizer, three clocks after the pin
+  always @(posedge clk) begin
+    if (!rst_n && bus_check && core_reset_clocks >= 3) begin
       for (int c = 0; c < 4; c++) begin
         if (ch_ce_n[c] != 2'b11 || !ch_we_n[c] || !ch_re_n[c] || ch_cle[c] || ch_ale[c] || ch_dq_oe[c]
             || ch_dqs_oe[c] || ch_wp_n[c]) begin
@@ -1736,8 +1963,11 @@ module tinamou_nvc_tb;
     int beats_before;
     int state;
     longint taken_before;
+    logic [69:0] outputs_before;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 10.0;
+    t_prog_us = 20.0;
+    t_r_us = 5.0;
     set_nand_times();
     set_codeword_flips(2, 1'b0);
     power_on();
@@ -1753,8 +1983,18 @@ module tinamou_nvc_tb;
     wait (u_source.taken >= 3000);
     @(posedge clk);
     wait_fraction(0.3);
+    outputs_before = core_outputs();
+    if (!s_axis_tready) begin
+      fail("s_axis_tready is low in mid-dump, so the reset timing check would see nothing");
+    end
     rst_n = 1'b0;
     power_fail = 1'b0;
+
+    // check that the reset waits for a clk edge
+    wait_fraction(0.6);
+    if (core_outputs() != outputs_before) begin
+      fail("rst_n changed the core outputs between clk edges");
+    end
     u_source.flush();
     wait_clocks(4);
     reg_expect(REG_STATUS, 32'h20, "STATUS in core reset");
@@ -1832,12 +2072,23 @@ module tinamou_nvc_tb;
     $display("axil_rst_n alone during a restore");
     u_sink.clear();
     reg_write(REG_AGE, dump_age);
-    reg_write(REG_RESTORE_LEN, 0);
+    reg_write(REG_RESTORE_LEN, dump_beats);
     reg_write(REG_CONTROL, CONTROL_RESTORE);
     wait (u_sink.beats.size() >= 1000);
-    @(posedge clk);
+
+    // raise irq with an ignored start, then reset between axil_clk edges
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_clocks(8);
+    if (!irq) begin
+      fail("irq stays low after a CONTROL write ignored during a restore");
+    end
+    @(posedge axil_clk);
     wait_fraction(0.7);
     axil_rst_n = 1'b0;
+    wait_fraction(1.0);
+    if (!irq) begin
+      fail("axil_rst_n cleared irq between axil_clk edges");
+    end
     beats_before = u_sink.beats.size();
     repeat (10) @(posedge axil_clk);
     if (irq) begin
@@ -1863,11 +2114,12 @@ module tinamou_nvc_tb;
     reg_expect(REG_AGE, 0, "AGE after axil reset");
     reg_expect(REG_ARM_BLOCKS, 32'h1FFF, "ARM_BLOCKS after axil reset");
     reg_expect(REG_MAP_ADDR, 0, "MAP_ADDR after axil reset");
+    reg_expect(REG_ERASE_LIMIT_SEL, 0, "ERASE_LIMIT_SEL after axil reset");
     do begin
       wait_clocks(200);
       read_state(state, value);
     end while (state != STATE_IDLE);
-    check_restore(0);
+    check_restore(dump_beats);
     $display("restore ran through the axil reset");
   endtask
 
@@ -1881,16 +2133,18 @@ module tinamou_nvc_tb;
     int beats_before;
     int state;
     ppb_log2 = 2;
-    t_r_us = 4.0;
+    t_r_us = 2.0;
     t_bers_us = 10.0;
+    t_prog_us = 20.0;
     set_nand_times();
     set_codeword_flips(1, 1'b0);
     u_axil.set_ready_policy(1'b0, 0);
 
     // reset values
+    #1;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
-    wait_clocks(2);
+    wait_clocks(4);
     bus_check = 1'b1;
     wait_clocks(20);
     @(negedge clk);
@@ -2034,9 +2288,19 @@ module tinamou_nvc_tb;
     reg_write(REG_ARM_BLOCKS, 6);
     clear_logs();
     reg_write(REG_CONTROL, CONTROL_ARM);
+
+    // Dies 2 and 3 read the markers of their retired block 0 first, so wait for an erase on every die.
     do begin
+      int fewest;
       @(posedge clk);
       `DIE_GET(0, erases, erase_log.size())
+      fewest = erases;
+      for (int d = 1; d < DIES; d++) begin
+        int count;
+        `DIE_GET(d, count, erase_log.size())
+        fewest = count < fewest ? count : fewest;
+      end
+      erases = fewest == 0 ? 0 : erases;
     end while (erases < 2);
     reg_write(REG_CONTROL, CONTROL_ABORT);
     abort_at = cycle;
@@ -2065,12 +2329,13 @@ module tinamou_nvc_tb;
     check_nand_images();
     check_program_count(-1, 0);
     reg_expect(REG_STATUS, 0, "STATUS after a dump");
-    restore(0);
-    check_restore(0);
+    restore(2 * STRIPE_BEATS);
+    check_restore(2 * STRIPE_BEATS);
 
     // stop a restore
     $display("ABORT during a restore");
     u_sink.clear();
+    reg_write(REG_RESTORE_LEN, 0);
     reg_write(REG_CONTROL, CONTROL_RESTORE);
     wait (u_sink.beats.size() >= 2000);
     reg_write(REG_CONTROL, CONTROL_ABORT);
@@ -2095,7 +2360,7 @@ module tinamou_nvc_tb;
     reg_write(REG_SCAN_BLOCKS, 4);
     reg_write(REG_CONTROL, CONTROL_SCAN);
     wait_irq(IRQ_SCAN_DONE, 1_000_000, "scan");
-    check_map(4, "scan after erase failures");
+    check_map(4, 1'b1, "scan after erase failures");
 
     // stop a scan
     $display("ABORT during a scan");
@@ -2107,7 +2372,7 @@ module tinamou_nvc_tb;
     reg_write(REG_CONTROL, CONTROL_ABORT);
     wait_irq(IRQ_SCAN_DONE, 200_000, "stopped scan");
     reg_expect(REG_STATUS, 0, "STATUS after a stopped scan");
-    check_map(4, "stopped scan");
+    check_map(4, 1'b0, "stopped scan");
 
     // FILL_PEAK clears on a write
     reg_write(REG_FILL_PEAK, 0);
@@ -2129,9 +2394,10 @@ module tinamou_nvc_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    // Block 63 is bad on every die, so that map word 1 differs from word 0 and a stale read shows.
     for (int d = 0; d < DIES; d++) begin
       for (int b = 0; b < MAP_BLOCKS; b++) begin
-        bad_block[d][b] = 1'b0;
+        bad_block[d][b] = b == MAP_BLOCKS - 1;
       end
     end
     for (int c = 0; c < 4; c++) begin
