@@ -115,7 +115,7 @@ if { [info exists ::env(PARTITION_MATCH)] } {
   set target [expr {$sum / max($count, 1)}]
   puts "Partition match: the top's $count flops are reached at [format %.3f $target] ns on average"
   foreach inst [$block getInsts] {
-    if { ![string match $pattern [$inst getName]] } {
+    if { ![string match $pattern [$inst getName]] || ![[$inst getMaster] isBlock] } {
       continue
     }
     set name [$inst getName]

@@ -34,9 +34,15 @@ gds = "build/flow/nvc_channel/results/ihp-sg13g2/nvc_channel/base/6_final.gds"
 lib = { slow = "build/nvc_channel/views/nvc_channel_slow.lib", typical = "build/nvc_channel/views/nvc_channel_typ.lib", fast = "build/nvc_channel/views/nvc_channel_fast.lib" }
 
 [[crossing]]
+scheme = "other"
+from = ["ch0_rb_n", "ch1_rb_n", "ch2_rb_n", "ch3_rb_n", "rst_n"]
+to = ["u_channel0.*", "u_channel1.*", "u_channel2.*", "u_channel3.*"]
+reason = "each partition synchronizes its dies' ready/busy pins and its reset itself, and its own sign-off run checks those synchronizers"
+
+[[crossing]]
 scheme = "synchroniser"
-from = ["power_fail", "ch0_rb_n", "ch1_rb_n", "ch2_rb_n", "ch3_rb_n"]
-reason = "power-fail and the dies' ready/busy pins are asynchronous"
+from = ["power_fail"]
+reason = "power-fail is asynchronous"
 
 [[crossing]]
 scheme = "reset"
@@ -55,6 +61,11 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are 32 bits wide and addressed by byte, so the two low address bits are ignored, as the interface specifies"
 
 [[allow]]
 what = "latch"

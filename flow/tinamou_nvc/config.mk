@@ -75,6 +75,7 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
+export PARTITION_DIODES = sg13g2_antennanp
 
 # Scan chains after the partitions' own, on bits 16 to 23. Seven chains of
 # 700 cannot hold the top's clk flops, so clk fills all eight and the
@@ -114,7 +115,9 @@ export CLOCK_SLEW_GUARD = 0.2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 export ECO_HOLD_MARGIN = 0.1
-export ECO_SETUP_MARGIN = 0.2
+# Sign-off read the top's long map read paths 0.5 ns slower than this
+# extraction, so the top's ECO repairs setup to 0.5 ns.
+export ECO_SETUP_MARGIN = 0.5
 export ECO_SLEW_GUARD = 15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
