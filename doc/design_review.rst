@@ -8,7 +8,10 @@ could show. No requirement was eased. Each finding below gives the failing case,
 its severity, the fix now in the specification and the test or run that covers
 it. The covering tests are named as the testbench and the flow will run them,
 and each is marked as planned until its result is recorded, with the
-commit that it ran on.
+commit that it ran on. Findings R14 to R19 come from a second review of the
+plan, made by reading alone after the first full pass. R15 did not hold,
+because the specification already had the rule, and its test was added all
+the same.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +72,8 @@ commit that it ran on.
        wrong on about one page in 750 at the raw error rate of 12 errors in
        4,256 bits.
      - The majority is compared with the record that the restore expects, and
-       any single copy within three bits of it confirms the page. A mismatch is
-       reported and does not stop the restore.
+       a mismatch is reported and does not stop the restore. The first fix also
+       let any copy within three bits confirm the page, which R17 withdrew.
      - bench run ``test=record_errors``, with errors in one, two and three
        copies of the record (passes at ``e64e2a7``)
    * - R6
@@ -99,10 +102,10 @@ commit that it ran on.
      - The maps stand four at each end, which leaves about 1,270 um of the north
        edge for the centre, and the solver may spill into the bands under the
        nearest maps.
-     - the first top placement, with the utilization and congestion of the
-       centre (run 02 at ``e599475``: the solver fence holds 176,449 um2 of cells
-       in 1,071.8 x 253.3 um, 65% dense, and the top's placed setup is
-       +0.511 ns; congestion at global route not yet judged)
+     - the top's placement and routing (run 02 at ``e599475``: 176,449 um2 of
+       solver cells in a 1,071.8 x 253.3 um fence; run 07 at ``15dbcf3``: 176,224
+       um2 in 908.6 x 430.9 um, global route 0.2% of the die over capacity with
+       free tracks everywhere, no router violation, setup +0.207 ns)
    * - R9
      - serious
      - Balancing the clock tree at the partitions' clock pins left each
@@ -111,8 +114,9 @@ commit that it ran on.
      - The tree is balanced at the flip-flops, using each partition's insertion
        delay from its timing view. The partition's clock pin is in the east
        column, away from the SRAM strip, and skew is measured flat.
-     - flat timing and skew across both levels after the first full pass
-       (planned, with the first full pass)
+     - ``make check-flat-timing`` on the routed levels (run 07 at ``15dbcf3``:
+       0.609 ns at the slow corner, 9 ps over, and 0.225 ns at the fast corner;
+       listed open)
    * - R10
      - minor
      - The contention wait of 81 clocks assumed 27 clocks a solve, but a solve
@@ -136,11 +140,77 @@ commit that it ran on.
        is not.
      - The strap pitch is 78.08 um, and 15 of them make the partition pitch
        of 1,171.2 um, a whole number of 0.48 um tracks.
-     - the floorplan check, and the top's grid check (the straps are placed
-       on this pitch in run 02; the grid check comes with routing)
+     - the floorplan check, and the grid check of the top's whole sign-off
+       run (run 09)
    * - R13
      - minor
      - A dump that ended in mid-page was restored with the padding of its last
        page.
      - The restore stops at the host's length.
      - bench run ``test=restore_length`` (passes at ``e64e2a7``)
+   * - R14
+     - serious
+     - Dies power up in the SDR interface and enter NV-DDR2 only after Set
+       Features, sent in SDR. The sequencer never sent it, so the boot scan, dump
+       and restore would have failed on real dies, while a NAND model that
+       started in NV-DDR2 passed every test.
+     - After the boot reset, each die gets Set Features (timing mode 2,
+       NV-DDR2) in 16-clock SDR cycles before any DQS transfer. The NAND model
+       starts in SDR, checks the mode-0 timing and rejects DQS transfers before
+       the switch.
+     - every bench run, through the NAND model's checks of the SDR cycles
+       and the switch (passes at ``2ae0034``; the sequencer of ``3c02d8b``
+       fails the workload run on the model's SDR write-pulse check)
+   * - R15
+     - none
+     - A bad-block marker has no code. With 0.28% of bits wrong, about 4% of
+       good blocks show a marker other than 0xFF, and a rule of "anything but
+       0xFF is bad" would shift the rest of a die's restore by a block.
+     - Already in the plan: a marker is bad only with four or more bits at 0,
+       and markers are written as 0x00.
+     - bench run ``test=factory_bad``, whose marker reads lose one to three
+       bits of good markers and gain one to four on bad ones (passes at
+       ``2ae0034``)
+   * - R16
+     - serious
+     - NV-DDR2 moves bytes in pairs and needs even column addresses, but the
+       field area was read from column 8,513. A die that ignores the low bit
+       returns every copy a byte late, and no page is confirmed.
+     - Every column address and transfer length is even. The field area is read
+       from column 8,512 with the first byte dropped, the page read ends at
+       column 8,513, and markers and status take two bytes. The NAND model
+       rejects odd columns and odd lengths.
+     - every bench run, through the NAND model's checks of columns and
+       lengths (passes at ``2ae0034``)
+   * - R17
+     - serious
+     - A page left by an earlier dump differs from the expected record in AGE
+       alone, one bit from it in the usual case, so the three-bit allowance
+       confirmed stale pages and returned old data without an error.
+     - A page is confirmed only when the majority equals the expected record
+       exactly. A sound page is then reported about once in 750 pages at the
+       raw error rate that the code is sized for.
+     - bench run ``test=record_errors`` with a stale page of the previous AGE,
+       and the reference model's self-test of the vote (both pass at
+       ``2ae0034``)
+   * - R18
+     - serious
+     - A reset of one domain alone cleared that domain's registers at once,
+       through their reset pins, while the other domain sampled them, with no
+       timing check on the change.
+     - Each reset synchronizer asserts as well as releases its reset on its own
+       clock, so the change reaches the other domain as a timed synchronous
+       path, and recovery and removal are checked at every reset pin.
+     - the sign-off command's recovery, removal and crossing checks, and bench
+       run ``test=resets``, which checks that a reset pin alone waits for its
+       clock (pass in the partition's whole run 08 at ``2ae0034``)
+   * - R19
+     - serious
+     - A block that the host set bad got no NAND marker, so the next scan after
+       a power cycle rebuilt it as good and the restore read one block off from
+       the dump for the rest of that die.
+     - Arming reads the markers of every bad block it passes and programs the
+       marker where both read good, before the die's next erase.
+     - bench run ``test=factory_bad`` with a block set bad by the host, a power
+       cycle that loses the map and a restore (passes at ``2ae0034``)
+

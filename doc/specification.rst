@@ -139,11 +139,11 @@ top        bit 23             1       clk flip-flops, a lockup latch,
 
 The partition's ``scan_out`` and the top's ``scan_out[23:16]`` are tied to 0 in
 the RTL until the chains are stitched. No chain is longer than 700 flip-flops,
-and none ends on the first stage of a synchronizer. The top has 5,009 clk
+and none ends on the first stage of a synchronizer. The top has 5,030 clk
 flip-flops, more than seven chains can hold, so all eight of its chains carry
-656 flip-flops: chain 23 shifts 417 clk flip-flops first, then passes through a
-lockup latch (``sg13g2_dllrq_1``, its reset tied inactive), which is open while
-clk is low, to the 239 axil_clk flip-flops. No other chain changes clock.
+658 or 659 flip-flops: chain 23 shifts 420 clk flip-flops first, then passes
+through a lockup latch (``sg13g2_dllrq_1``, its reset tied inactive), which is
+open while clk is low, to the 239 axil_clk flip-flops. No other chain changes clock.
 
 
 Data flow
