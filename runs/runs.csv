@@ -5,3 +5,9 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 03,03_partition_first_pass.rst,db540f9,nvc_channel,final (routed),+0.291,0,+0.086 (fast),"29 edges over adjusted capacity, none without free tracks",0,"299,938"
 04,04_top_first_pass.rst,db540f9,tinamou_nvc,final (routed),+0.012 (sign-off -0.129),0,+0.069 (fast; sign-off +0.042),"0.3% of the die over adjusted capacity",0,"747,297"
 05,05_partition_signoff.rst,65522e4,nvc_channel,sign-off (whole run),+0.289,0,-0.016 (fast; shift and capture),n/a,0 (DRC and router),"299,940"
+06,06_clock_tree_study.rst,6bfa29a,tinamou_nvc,final (netlist of run 04),+0.464,0,+0.058 (fast),"0.3% of the die over adjusted capacity",0,"719,092"
+07,07_second_pass.rst,15dbcf3,nvc_channel,final (routed),+0.289,0,+0.055 (slow),"4 gcell edges over adjusted capacity, all with free tracks",0,"302,655"
+07,07_second_pass.rst,15dbcf3,tinamou_nvc,final (routed),+0.207,0,+0.103 (fast),"278 gcell edges over adjusted capacity, all with free tracks",0,"745,720"
+08,08_partition_signoff_pass.rst,2ae0034,nvc_channel,sign-off (whole run),+0.270,0,+0.038 (fast),n/a,0 (DRC and router),"302,655"
+09,09_top_signoff.rst,15dbcf3,tinamou_nvc,sign-off (whole run),-0.299,-0.324,+0.077 (fast),n/a,"not judged (DRC unfinished); router 0","745,720"
+10,10_top_antenna_and_crossings.rst,e3d09e9,tinamou_nvc,"final, sign-off slack and antenna",-0.290,-0.444,+0.136 (fast; flow),"278 gcell edges over adjusted capacity, all with free tracks",0 (router),"747,399"
