@@ -45,3 +45,9 @@ name = "*"
 modes = ["shift", "capture"]
 period_ns = 50.0
 uncertainty_ns = [0.05, 0.25]
+
+# outline: the partition at 52% start utilization (839,730 um2 at the RTL
+# freeze), with about 5% for the changes that closure may bring
+[[goal]]
+figure = "die_area_um2"
+max = 880000

@@ -3,8 +3,10 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# the top level's own cells, partitions excluded: twice the planned 18,000
-cells = 36000
+# the top level's own cells, partitions excluded: twice the corrected planned
+# size of 34,000 (the first synthesis gave 33,848 against the first estimate
+# of 18,000; the shared solver takes about 15,700 of them)
+cells = 68000
 
 [limits]
 # the 3% static drop is shared out: 1.5% at the top, 1.5% in each partition
@@ -101,3 +103,9 @@ max = 532
 figure = "bench_chien_roots"
 min = 4
 max = 8
+
+# outline: four partitions at 52% start utilization in a row with channels of
+# at most 30 um, and the top's strip, in a 5:1 rectangle (about 5,196 x 1,039 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5400000
