@@ -32,7 +32,7 @@ all: place-top
 COMMON_RTL := rtl/nvc_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 CHANNEL_UNITS := bch_encoder bch_syndrome bch_chien bch_correct onfi_sequencer \
 	onfi_datapath channel_control
-TOP_UNITS := bm_solver solver_arbiter striper gatherer block_allocator vault_control reg_file
+TOP_UNITS := bm_solver solver_arbiter striper gatherer block_allocator map_group vault_control reg_file
 CHANNEL_RTL ?= $(COMMON_RTL) rtl/sram_2p_256x32.sv $(CHANNEL_UNITS:%=rtl/%.sv) rtl/nvc_channel.sv
 TOP_RTL ?= $(COMMON_RTL) rtl/sram_1p_256x32.sv $(TOP_UNITS:%=rtl/%.sv) rtl/tinamou_nvc.sv
 CHANNEL_SDC ?= constraints/nvc_channel.sdc

@@ -20,6 +20,7 @@
     "rtl/striper.sv",
     "rtl/gatherer.sv",
     "rtl/block_allocator.sv",
+    "rtl/map_group.sv",
     "rtl/vault_control.sv",
     "rtl/reg_file.sv",
     "rtl/tinamou_nvc.sv"

@@ -83,19 +83,19 @@ if {$nvc_mode eq "flow"} {
 
 # asynchronous inputs
 if {$nvc_mode eq "func" || $nvc_mode eq "flow"} {
-  # Ready/busy and the reset are asynchronous and reach only synchronizers, so
+  # Ready/busy, the reset and its power-up clear are asynchronous and reach only synchronizers, so
   # their paths are bounded by one period. Sign-off drops their hold check; the
   # flow keeps it, so that the test modes, which time them from the pins, get
   # hold repair on them.
-  set_input_delay {*}$outside 0.0 [get_ports {nand_rb_n* rst_n}]
-  set_max_delay 7.5 -ignore_clock_latency -from [get_ports {nand_rb_n* rst_n}]
+  set_input_delay {*}$outside 0.0 [get_ports {nand_rb_n* rst_n rst_clear_n}]
+  set_max_delay 7.5 -ignore_clock_latency -from [get_ports {nand_rb_n* rst_n rst_clear_n}]
   if {$nvc_mode eq "func"} {
-    set_false_path -hold -from [get_ports {nand_rb_n* rst_n}]
+    set_false_path -hold -from [get_ports {nand_rb_n* rst_n rst_clear_n}]
   }
 } else {
   # In test modes the reset pin drives every flip-flop's reset directly.
-  set_input_delay {*}$outside -max $scan_budget [get_ports {nand_rb_n* rst_n}]
-  set_input_delay {*}$outside -min 0.0 [get_ports {nand_rb_n* rst_n}]
+  set_input_delay {*}$outside -max $scan_budget [get_ports {nand_rb_n* rst_n rst_clear_n}]
+  set_input_delay {*}$outside -min 0.0 [get_ports {nand_rb_n* rst_n rst_clear_n}]
 }
 
 # derates and limits

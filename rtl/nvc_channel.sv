@@ -4,6 +4,7 @@ module nvc_channel
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_clear_n,
   input  logic                test_mode,
   // Scan chains are stitched after synthesis, so scan_en and scan_in have no
   // load in the RTL.
@@ -201,11 +202,12 @@ module nvc_channel
   assign scan_out = 4'b0000;
 
   // synchronize reset and ready/busy
-  // The partition sees no other domain, so its reset is only ever taken on the clock.
+  // The top lowers rst_clear_n only while both of its reset pins are low, so the
+  // partition is reset at once at power-up, before its first clock edge.
   reset_sync u_reset_sync (
     .clk(clk),
     .rst_n_in(rst_n),
-    .clear_n(1'b1),
+    .clear_n(rst_clear_n),
     .test_mode(test_mode),
     .rst_n_out(core_rst_n)
   );

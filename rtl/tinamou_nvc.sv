@@ -187,13 +187,15 @@ module tinamou_nvc
   logic [7:0]   alloc_block_valid;
   logic [7:0]   alloc_block_bad;
   logic [7:0]   alloc_map_request;
-  logic [63:0]  alloc_map_address;
-  logic [7:0]   alloc_map_grant;
-  logic [7:0]   map_en;
-  logic [7:0]   map_we;
-  logic [63:0]  map_addr;
-  logic [255:0] map_wdata;
-  logic [255:0] map_rdata;
+  logic [7:0]   map_read;
+  logic [7:0]   map_write;
+  logic [7:0]   map_merge;
+  logic [7:0]   map_word;
+  logic [4:0]   map_bit;
+  logic         map_value;
+  logic         map_take_host;
+  logic         map_report;
+  logic [127:0] map_old;
 
   // striper and gatherer
   logic         dump_start;
@@ -423,6 +425,7 @@ module tinamou_nvc
   nvc_channel u_channel0 (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_clear_n(both_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[3:0]),
@@ -473,6 +476,7 @@ module tinamou_nvc
   nvc_channel u_channel1 (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_clear_n(both_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[7:4]),
@@ -523,6 +527,7 @@ module tinamou_nvc
   nvc_channel u_channel2 (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_clear_n(both_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[11:8]),
@@ -573,6 +578,7 @@ module tinamou_nvc
   nvc_channel u_channel3 (
     .clk(clk),
     .rst_n(rst_n),
+    .rst_clear_n(both_rst_n),
     .test_mode(test_mode),
     .scan_en(scan_en),
     .scan_in(scan_in[15:12]),
@@ -714,237 +720,113 @@ module tinamou_nvc
     .unconfirmed_event(unconfirmed_event)
   );
 
-  // walk each die's good blocks in its map
-  block_allocator u_allocator0 (
+  // keep each channel's maps and allocators in a group of its own
+  map_group u_map_group0 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .start(alloc_start[0]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[0]),
-    .limit_write(alloc_limit_write[0]),
-    .limit_value(alloc_limit_value[13:0]),
-    .erase_limit(alloc_erase_limit[13:0]),
-    .ready(alloc_ready[0]),
-    .block(alloc_block[12:0]),
-    .block_valid(alloc_block_valid[0]),
-    .block_bad(alloc_block_bad[0]),
-    .map_request(alloc_map_request[0]),
-    .map_address(alloc_map_address[7:0]),
-    .map_grant(alloc_map_grant[0]),
-    .map_rdata(map_rdata[31:0])
+    .alloc_start(alloc_start[1:0]),
+    .alloc_use_limit(alloc_use_limit),
+    .alloc_visit_bad(alloc_visit_bad),
+    .alloc_advance(alloc_advance[1:0]),
+    .alloc_limit_write(alloc_limit_write[1:0]),
+    .alloc_limit_value(alloc_limit_value[27:0]),
+    .alloc_erase_limit(alloc_erase_limit[27:0]),
+    .alloc_ready(alloc_ready[1:0]),
+    .alloc_block(alloc_block[25:0]),
+    .alloc_block_valid(alloc_block_valid[1:0]),
+    .alloc_block_bad(alloc_block_bad[1:0]),
+    .alloc_map_request(alloc_map_request[1:0]),
+    .map_read(map_read[1:0]),
+    .map_write(map_write[1:0]),
+    .map_merge(map_merge[1:0]),
+    .map_word(map_word),
+    .map_bit(map_bit),
+    .map_value(map_value),
+    .map_take_host(map_take_host),
+    .map_report(map_report),
+    .host_wdata(host_map_wdata),
+    .map_old(map_old[31:0])
   );
 
-  sram_1p_256x32 u_map0 (
-    .clk(clk),
-    .en(map_en[0]),
-    .we(map_we[0]),
-    .addr(map_addr[7:0]),
-    .wdata(map_wdata[31:0]),
-    .rdata(map_rdata[31:0])
-  );
-
-  block_allocator u_allocator1 (
+  map_group u_map_group1 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .start(alloc_start[1]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[1]),
-    .limit_write(alloc_limit_write[1]),
-    .limit_value(alloc_limit_value[27:14]),
-    .erase_limit(alloc_erase_limit[27:14]),
-    .ready(alloc_ready[1]),
-    .block(alloc_block[25:13]),
-    .block_valid(alloc_block_valid[1]),
-    .block_bad(alloc_block_bad[1]),
-    .map_request(alloc_map_request[1]),
-    .map_address(alloc_map_address[15:8]),
-    .map_grant(alloc_map_grant[1]),
-    .map_rdata(map_rdata[63:32])
+    .alloc_start(alloc_start[3:2]),
+    .alloc_use_limit(alloc_use_limit),
+    .alloc_visit_bad(alloc_visit_bad),
+    .alloc_advance(alloc_advance[3:2]),
+    .alloc_limit_write(alloc_limit_write[3:2]),
+    .alloc_limit_value(alloc_limit_value[55:28]),
+    .alloc_erase_limit(alloc_erase_limit[55:28]),
+    .alloc_ready(alloc_ready[3:2]),
+    .alloc_block(alloc_block[51:26]),
+    .alloc_block_valid(alloc_block_valid[3:2]),
+    .alloc_block_bad(alloc_block_bad[3:2]),
+    .alloc_map_request(alloc_map_request[3:2]),
+    .map_read(map_read[3:2]),
+    .map_write(map_write[3:2]),
+    .map_merge(map_merge[3:2]),
+    .map_word(map_word),
+    .map_bit(map_bit),
+    .map_value(map_value),
+    .map_take_host(map_take_host),
+    .map_report(map_report),
+    .host_wdata(host_map_wdata),
+    .map_old(map_old[63:32])
   );
 
-  sram_1p_256x32 u_map1 (
-    .clk(clk),
-    .en(map_en[1]),
-    .we(map_we[1]),
-    .addr(map_addr[15:8]),
-    .wdata(map_wdata[63:32]),
-    .rdata(map_rdata[63:32])
-  );
-
-  block_allocator u_allocator2 (
+  map_group u_map_group2 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .start(alloc_start[2]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[2]),
-    .limit_write(alloc_limit_write[2]),
-    .limit_value(alloc_limit_value[41:28]),
-    .erase_limit(alloc_erase_limit[41:28]),
-    .ready(alloc_ready[2]),
-    .block(alloc_block[38:26]),
-    .block_valid(alloc_block_valid[2]),
-    .block_bad(alloc_block_bad[2]),
-    .map_request(alloc_map_request[2]),
-    .map_address(alloc_map_address[23:16]),
-    .map_grant(alloc_map_grant[2]),
-    .map_rdata(map_rdata[95:64])
+    .alloc_start(alloc_start[5:4]),
+    .alloc_use_limit(alloc_use_limit),
+    .alloc_visit_bad(alloc_visit_bad),
+    .alloc_advance(alloc_advance[5:4]),
+    .alloc_limit_write(alloc_limit_write[5:4]),
+    .alloc_limit_value(alloc_limit_value[83:56]),
+    .alloc_erase_limit(alloc_erase_limit[83:56]),
+    .alloc_ready(alloc_ready[5:4]),
+    .alloc_block(alloc_block[77:52]),
+    .alloc_block_valid(alloc_block_valid[5:4]),
+    .alloc_block_bad(alloc_block_bad[5:4]),
+    .alloc_map_request(alloc_map_request[5:4]),
+    .map_read(map_read[5:4]),
+    .map_write(map_write[5:4]),
+    .map_merge(map_merge[5:4]),
+    .map_word(map_word),
+    .map_bit(map_bit),
+    .map_value(map_value),
+    .map_take_host(map_take_host),
+    .map_report(map_report),
+    .host_wdata(host_map_wdata),
+    .map_old(map_old[95:64])
   );
 
-  sram_1p_256x32 u_map2 (
-    .clk(clk),
-    .en(map_en[2]),
-    .we(map_we[2]),
-    .addr(map_addr[23:16]),
-    .wdata(map_wdata[95:64]),
-    .rdata(map_rdata[95:64])
-  );
-
-  block_allocator u_allocator3 (
+  map_group u_map_group3 (
     .clk(clk),
     .rst_n(core_rst_n),
-    .start(alloc_start[3]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[3]),
-    .limit_write(alloc_limit_write[3]),
-    .limit_value(alloc_limit_value[55:42]),
-    .erase_limit(alloc_erase_limit[55:42]),
-    .ready(alloc_ready[3]),
-    .block(alloc_block[51:39]),
-    .block_valid(alloc_block_valid[3]),
-    .block_bad(alloc_block_bad[3]),
-    .map_request(alloc_map_request[3]),
-    .map_address(alloc_map_address[31:24]),
-    .map_grant(alloc_map_grant[3]),
-    .map_rdata(map_rdata[127:96])
-  );
-
-  sram_1p_256x32 u_map3 (
-    .clk(clk),
-    .en(map_en[3]),
-    .we(map_we[3]),
-    .addr(map_addr[31:24]),
-    .wdata(map_wdata[127:96]),
-    .rdata(map_rdata[127:96])
-  );
-
-  block_allocator u_allocator4 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .start(alloc_start[4]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[4]),
-    .limit_write(alloc_limit_write[4]),
-    .limit_value(alloc_limit_value[69:56]),
-    .erase_limit(alloc_erase_limit[69:56]),
-    .ready(alloc_ready[4]),
-    .block(alloc_block[64:52]),
-    .block_valid(alloc_block_valid[4]),
-    .block_bad(alloc_block_bad[4]),
-    .map_request(alloc_map_request[4]),
-    .map_address(alloc_map_address[39:32]),
-    .map_grant(alloc_map_grant[4]),
-    .map_rdata(map_rdata[159:128])
-  );
-
-  sram_1p_256x32 u_map4 (
-    .clk(clk),
-    .en(map_en[4]),
-    .we(map_we[4]),
-    .addr(map_addr[39:32]),
-    .wdata(map_wdata[159:128]),
-    .rdata(map_rdata[159:128])
-  );
-
-  block_allocator u_allocator5 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .start(alloc_start[5]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[5]),
-    .limit_write(alloc_limit_write[5]),
-    .limit_value(alloc_limit_value[83:70]),
-    .erase_limit(alloc_erase_limit[83:70]),
-    .ready(alloc_ready[5]),
-    .block(alloc_block[77:65]),
-    .block_valid(alloc_block_valid[5]),
-    .block_bad(alloc_block_bad[5]),
-    .map_request(alloc_map_request[5]),
-    .map_address(alloc_map_address[47:40]),
-    .map_grant(alloc_map_grant[5]),
-    .map_rdata(map_rdata[191:160])
-  );
-
-  sram_1p_256x32 u_map5 (
-    .clk(clk),
-    .en(map_en[5]),
-    .we(map_we[5]),
-    .addr(map_addr[47:40]),
-    .wdata(map_wdata[191:160]),
-    .rdata(map_rdata[191:160])
-  );
-
-  block_allocator u_allocator6 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .start(alloc_start[6]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[6]),
-    .limit_write(alloc_limit_write[6]),
-    .limit_value(alloc_limit_value[97:84]),
-    .erase_limit(alloc_erase_limit[97:84]),
-    .ready(alloc_ready[6]),
-    .block(alloc_block[90:78]),
-    .block_valid(alloc_block_valid[6]),
-    .block_bad(alloc_block_bad[6]),
-    .map_request(alloc_map_request[6]),
-    .map_address(alloc_map_address[55:48]),
-    .map_grant(alloc_map_grant[6]),
-    .map_rdata(map_rdata[223:192])
-  );
-
-  sram_1p_256x32 u_map6 (
-    .clk(clk),
-    .en(map_en[6]),
-    .we(map_we[6]),
-    .addr(map_addr[55:48]),
-    .wdata(map_wdata[223:192]),
-    .rdata(map_rdata[223:192])
-  );
-
-  block_allocator u_allocator7 (
-    .clk(clk),
-    .rst_n(core_rst_n),
-    .start(alloc_start[7]),
-    .use_limit(alloc_use_limit),
-    .visit_bad(alloc_visit_bad),
-    .advance(alloc_advance[7]),
-    .limit_write(alloc_limit_write[7]),
-    .limit_value(alloc_limit_value[111:98]),
-    .erase_limit(alloc_erase_limit[111:98]),
-    .ready(alloc_ready[7]),
-    .block(alloc_block[103:91]),
-    .block_valid(alloc_block_valid[7]),
-    .block_bad(alloc_block_bad[7]),
-    .map_request(alloc_map_request[7]),
-    .map_address(alloc_map_address[63:56]),
-    .map_grant(alloc_map_grant[7]),
-    .map_rdata(map_rdata[255:224])
-  );
-
-  sram_1p_256x32 u_map7 (
-    .clk(clk),
-    .en(map_en[7]),
-    .we(map_we[7]),
-    .addr(map_addr[63:56]),
-    .wdata(map_wdata[255:224]),
-    .rdata(map_rdata[255:224])
+    .alloc_start(alloc_start[7:6]),
+    .alloc_use_limit(alloc_use_limit),
+    .alloc_visit_bad(alloc_visit_bad),
+    .alloc_advance(alloc_advance[7:6]),
+    .alloc_limit_write(alloc_limit_write[7:6]),
+    .alloc_limit_value(alloc_limit_value[111:84]),
+    .alloc_erase_limit(alloc_erase_limit[111:84]),
+    .alloc_ready(alloc_ready[7:6]),
+    .alloc_block(alloc_block[103:78]),
+    .alloc_block_valid(alloc_block_valid[7:6]),
+    .alloc_block_bad(alloc_block_bad[7:6]),
+    .alloc_map_request(alloc_map_request[7:6]),
+    .map_read(map_read[7:6]),
+    .map_write(map_write[7:6]),
+    .map_merge(map_merge[7:6]),
+    .map_word(map_word),
+    .map_bit(map_bit),
+    .map_value(map_value),
+    .map_take_host(map_take_host),
+    .map_report(map_report),
+    .host_wdata(host_map_wdata),
+    .map_old(map_old[127:96])
   );
 
   // sequence the vault
@@ -956,7 +838,6 @@ module tinamou_nvc
     .host_command(host_command),
     .host_map_die(host_map_die),
     .host_map_word(host_map_word),
-    .host_map_wdata(host_map_wdata),
     .host_done(host_done),
     .host_error(host_error),
     .host_rdata(host_rdata),
@@ -1006,13 +887,15 @@ module tinamou_nvc
     .alloc_block_valid(alloc_block_valid),
     .alloc_block_bad(alloc_block_bad),
     .alloc_map_request(alloc_map_request),
-    .alloc_map_address(alloc_map_address),
-    .alloc_map_grant(alloc_map_grant),
-    .map_en(map_en),
-    .map_we(map_we),
-    .map_addr(map_addr),
-    .map_wdata(map_wdata),
-    .map_rdata(map_rdata),
+    .map_read(map_read),
+    .map_write(map_write),
+    .map_merge(map_merge),
+    .map_word(map_word),
+    .map_bit(map_bit),
+    .map_value(map_value),
+    .map_take_host(map_take_host),
+    .map_report(map_report),
+    .map_old(map_old),
     .dump_start(dump_start),
     .stripe_request(stripe_request),
     .stripe_grant(stripe_grant),

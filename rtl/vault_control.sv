@@ -10,7 +10,6 @@ module vault_control
   input  logic [3:0]   host_command,
   input  logic [2:0]   host_map_die,
   input  logic [7:0]   host_map_word,
-  input  logic [31:0]  host_map_wdata,
   output logic         host_done,
   output logic         host_error,
   output logic [31:0]  host_rdata,
@@ -65,14 +64,16 @@ module vault_control
   input  logic [7:0]   alloc_block_valid,
   input  logic [7:0]   alloc_block_bad,
   input  logic [7:0]   alloc_map_request,
-  input  logic [63:0]  alloc_map_address,
-  output logic [7:0]   alloc_map_grant,
 
-  output logic [7:0]   map_en,
-  output logic [7:0]   map_we,
-  output logic [63:0]  map_addr,
-  output logic [255:0] map_wdata,
-  input  logic [255:0] map_rdata,
+  output logic [7:0]   map_read,
+  output logic [7:0]   map_write,
+  output logic [7:0]   map_merge,
+  output logic [7:0]   map_word,
+  output logic [4:0]   map_bit,
+  output logic         map_value,
+  output logic         map_take_host,
+  output logic         map_report,
+  input  logic [127:0] map_old,
 
   output logic         dump_start,
   input  logic         stripe_request,
@@ -291,10 +292,6 @@ module vault_control
   logic [7:0]  engine_word;
   logic [4:0]  engine_bit;
   logic        engine_value;
-  logic [31:0] engine_old;
-  logic [31:0] engine_wdata;
-  logic [31:0] engine_merged;
-  logic [31:0] engine_mask;
   logic        engine_idle;
   logic        maps_settled;
   logic [7:0]  engine_reads;
@@ -995,11 +992,9 @@ module vault_control
     assign engine_reads[d] = engine_state == MAP_READ && engine_die == 3'(d);
     assign engine_writes[d] = engine_state == MAP_WRITE && engine_die == 3'(d) && engine_op != MAP_OP_HOST_READ;
     assign set_done[d] = engine_writes[d] && engine_op == MAP_OP_BIT;
-    assign alloc_map_grant[d] = alloc_map_request[d] && !engine_writes[d];
-    assign map_en[d] = alloc_map_request[d] || engine_reads[d] || engine_writes[d];
-    assign map_we[d] = engine_writes[d];
-    assign map_addr[8*d +: 8] = alloc_map_grant[d] ? alloc_map_address[8*d +: 8] : engine_word;
-    assign map_wdata[32*d +: 32] = engine_merged;
+    assign map_read[d] = engine_reads[d];
+    assign map_write[d] = engine_writes[d];
+    assign map_merge[d] = engine_state == MAP_MERGE && engine_die == 3'(d);
   end
 
   // pick the lowest die with a map update waiting
@@ -1066,22 +1061,12 @@ module vault_control
     end
   end
 
-  // merge the bit into the word read, or take the host word whole
-  assign engine_old = map_rdata[32*engine_die +: 32];
-  assign engine_mask = 32'd1 << engine_bit;
-  assign engine_wdata = (engine_op == MAP_OP_BIT) ? (engine_value ? (engine_old | engine_mask) : (engine_old & ~engine_mask))
-                                                  : host_map_wdata;
-
-  // Register the merged word a clock before the write. The read data of any
-  // map may reach the write port of every other one, and across the die that
-  // path does not fit in one clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      engine_merged <= '0;
-    end else if (engine_state == MAP_MERGE) begin
-      engine_merged <= engine_wdata;
-    end
-  end
+  // The merge itself is done in each channel's map group, beside its maps.
+  assign map_word = engine_word;
+  assign map_bit = engine_bit;
+  assign map_value = engine_value;
+  assign map_take_host = engine_op != MAP_OP_BIT;
+  assign map_report = host_map_busy;
 
   // answer host requests
   always_ff @(posedge clk or negedge rst_n) begin
@@ -1111,8 +1096,8 @@ module vault_control
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_rdata <= '0;
-    end else if (host_map_busy && engine_state == MAP_MERGE) begin
-      host_rdata <= engine_old;
+    end else if (host_map_busy && engine_state == MAP_WRITE) begin
+      host_rdata <= map_old[31:0] | map_old[63:32] | map_old[95:64] | map_old[127:96];
     end
   end
 

@@ -63,13 +63,13 @@ reason = "ready/busy pins of the two dies are asynchronous"
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n"]
+from = ["rst_n", "rst_clear_n"]
 modes = ["func"]
-reason = "asynchronous reset pin, asserted and released on the clock through the partition's own two-stage reset synchronizer"
+reason = "asynchronous reset pin, asserted and released on the clock through the partition's own two-stage reset synchronizer, which the power-up clear resets at once while both of the top's reset pins are low"
 
 [[crossing]]
 scheme = "other"
-from = ["rst_n"]
+from = ["rst_n", "rst_clear_n"]
 modes = ["shift", "capture"]
 reason = "test modes drive every reset from the pin through the synchronizer bypass"
 

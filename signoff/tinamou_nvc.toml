@@ -35,9 +35,9 @@ lib = { slow = "build/nvc_channel/views/nvc_channel_slow.lib", typical = "build/
 
 [[crossing]]
 scheme = "other"
-from = ["ch0_rb_n", "ch1_rb_n", "ch2_rb_n", "ch3_rb_n", "rst_n"]
+from = ["ch0_rb_n", "ch1_rb_n", "ch2_rb_n", "ch3_rb_n", "rst_n", "axil_rst_n"]
 to = ["u_channel0.*", "u_channel1.*", "u_channel2.*", "u_channel3.*"]
-reason = "each partition synchronizes its dies' ready/busy pins and its reset itself, and its own sign-off run checks those synchronizers"
+reason = "each partition synchronizes its dies' ready/busy pins and its reset itself, and its own sign-off run checks those synchronizers; both reset pins reach it only as the power-up clear of its reset synchronizer, low while both are low"
 
 [[crossing]]
 scheme = "synchroniser"
