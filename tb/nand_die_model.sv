@@ -110,9 +110,7 @@ module nand_die_model #(
   int program_log [$];
   longint program_log_at [$];
   int mark_log [$];
-  bit stale_rows [int];
   int resets_seen = 0;
-  int features_seen = 0;
   int flips_data = 0;
   int sector_data_flips [int];
   int protocol_errors = 0;
@@ -295,7 +293,6 @@ module nand_die_model #(
   // leave a page of an earlier dump that arming did not erase
   function automatic void leave_stale_page(int row, page_t page);
     write_page(row, page);
-    stale_rows[row] = 1'b1;
   endfunction
 
   function automatic logic [7:0] marker_of(int block);
@@ -393,7 +390,6 @@ module nand_die_model #(
           for (int page = 0; page < 256; page++) begin
             store.delete((block << 8) | page);
             programmed.delete((block << 8) | page);
-            stale_rows.delete((block << 8) | page);
           end
         end
       end
@@ -689,7 +685,6 @@ module nand_die_model #(
       complain($sformatf("Set Features timing mode with reserved bytes %02h %02h %02h", feature_bytes[1],
                          feature_bytes[2], feature_bytes[3]));
     end
-    features_seen++;
     array_op = ARRAY_FEATURE;
     array_done_at = now + t_feat;
     setup = SETUP_NONE;

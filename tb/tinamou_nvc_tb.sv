@@ -348,6 +348,14 @@ module tinamou_nvc_tb;
     end
   end
 
+  // lower both reset pins at power-up
+  // They are declared high and fall in zero time, so that the simulator sees the edge that the top's
+  // asynchronous clear acts on.
+  initial begin
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+  end
+
   // wait part of a clock period
   task automatic wait_fraction(input real fraction);
     #(period_ns * fraction);
@@ -578,16 +586,9 @@ module tinamou_nvc_tb;
     end
   endtask
 
-  // reset both domains and bring the core up
+  // hold both domains in reset from power-up and bring the core up
   task automatic power_on();
-    // Lower the reset pins after time zero, so that the simulator sees the
-    // falling edge that clears the reset synchronizers before the first clock.
-    #1;
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
     power_fail = 1'b0;
-    // A partition's reset acts on its second clock edge, and its NAND outputs
-    // are free until then.
     wait_clocks(4);
     bus_check = 1'b1;
     wait_clocks(20);
@@ -1046,7 +1047,7 @@ module tinamou_nvc_tb;
     longint restore_worst;
     stripes = 5;
     ppb_log2 = 2;
-    t_bers_us = 20.0;
+    t_bers_us = 2.0;
     set_nand_times();
     set_codeword_flips(12, 1'b0);
     power_on();
@@ -1054,12 +1055,24 @@ module tinamou_nvc_tb;
     load_map();
     reg_read(REG_CAPABILITY, capability);
 
-    $display("arming 2 blocks a die");
-    arm(2);
+    // walk the first 28 blocks, so that the search steps on from most positions of a map word
+    $display("arming 28 blocks a die");
+    clear_logs();
+    arm(28);
     foreach (limits[d]) begin
-      limits[d] = 2;
+      limits[d] = 28;
     end
     check_erase_limits(limits);
+    for (int d = 0; d < DIES; d++) begin
+      int erased [$];
+      `DIE_GET(d, erased, erase_log)
+      foreach (erased[i]) begin
+        if (erased[i] != i) begin
+          fail($sformatf("erase %0d of die %0d went to block %0d", i, d, erased[i]));
+        end
+      end
+      check_equal($sformatf("erases on die %0d", d), erased.size(), 28);
+    end
 
     $display("dumping %0d stripes at full rate", stripes);
     clear_logs();
@@ -1213,8 +1226,7 @@ module tinamou_nvc_tb;
     int limits [DIES];
     int bad_list [5][2];
     int flip_list [10][3];
-    int host_die;
-    int host_block;
+    int host_blocks [DIES];
     int marks;
     scan_blocks = 8;
     ppb_log2 = 2;
@@ -1253,18 +1265,17 @@ module tinamou_nvc_tb;
     wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
     check_map(scan_blocks, 1'b1, "first scan");
 
-    // set a good block bad from the host, in the range that the dump uses
-    // Both markers of die 4 block 0 read with bit errors and still count as good.
-    host_die = 4;
-    host_block = 0;
-    bad_block[host_die][host_block] = 1'b1;
-    begin
+    // set one good block of every die bad from the host, in the range that the dump uses
+    // Both markers of die 4 block 0, and the first of die 0 block 1, read with bit errors and still count as good.
+    host_blocks = '{1, 0, 0, 0, 0, 0, 1, 0};
+    for (int d = 0; d < DIES; d++) begin
       logic [31:0] value;
-      read_map_word(host_die, 0, value);
-      value[host_block] = 1'b1;
+      bad_block[d][host_blocks[d]] = 1'b1;
+      read_map_word(d, 0, value);
+      value[host_blocks[d]] = 1'b1;
       reg_write(REG_MAP_DATA, value);
     end
-    $display("host marks die %0d block %0d bad", host_die, host_block);
+    $display("host marks blocks %p bad, one on each die", host_blocks);
 
     $display("arming and dumping an all-zero image of 9 stripes, the last in the second block of die 0");
     clear_logs();
@@ -1274,22 +1285,17 @@ module tinamou_nvc_tb;
     end
     check_erase_limits(limits);
     for (int d = 0; d < DIES; d++) begin
-      int expected;
-      expected = d == host_die ? 1 : 0;
-      `DIE_GET(d, marks, mark_log.size())
-      if (marks != expected) begin
-        flag($sformatf("arming programmed %0d markers on die %0d, expected %0d", marks, d, expected));
-      end
-    end
-    begin
       logic [7:0] marker;
-      `DIE_GET(host_die, marker, marker_of(host_block))
+      `DIE_GET(d, marks, mark_log.size())
+      if (marks != 1) begin
+        flag($sformatf("arming programmed %0d markers on die %0d, expected 1", marks, d));
+      end
+      `DIE_GET(d, marker, marker_of(host_blocks[d]))
       if (marker != 8'h00) begin
-        flag($sformatf("die %0d block %0d marker reads %02h after arming, expected 00", host_die, host_block,
-                       marker));
+        flag($sformatf("die %0d block %0d marker reads %02h after arming, expected 00", d, host_blocks[d], marker));
       end
     end
-    $display("arming marked die %0d block %0d on the NAND", host_die, host_block);
+    $display("arming marked the host's blocks on the NAND");
     clear_logs();
     dump(9 * STRIPE_BEATS, 1'b1, 0);
     check_nand_images();
@@ -1311,7 +1317,7 @@ module tinamou_nvc_tb;
     wait_irq(IRQ_SCAN_DONE, 64'd2_000_000, "scan");
     check_map(scan_blocks, 1'b1, "scan after the power cycle");
 
-    // restore the first sector of stripe 0, which die 4 now holds in block 1
+    // restore the first sector of stripe 0, which die 0 of each channel holds past its host-marked block
     $display("restoring 256 beats");
     restore(256);
     wait_clocks(300);
@@ -1368,21 +1374,21 @@ module tinamou_nvc_tb;
     clear_logs();
 
     // fail stripe 0 on channel 2, which the cache program of stripe 2 reports
-    // Stripe 1 on channel 1 is the page before the final one on die 1, and its row is even, so a
+    // Stripe 1 on channel 0 is the page before the final one on die 1, and its row is even, so a
     // report with a wrong low row bit would name the final page itself.
     cache_row = stripe_row(0, 2, cache_die);
-    before_row = stripe_row(1, 1, before_die);
+    before_row = stripe_row(1, 0, before_die);
     `DIE_DO(cache_die, program_fail_rows[cache_row] = 1'b1)
     `DIE_DO(before_die, program_fail_rows[before_row] = 1'b1)
-    $display("dumping 4 stripes, failing ch2 row %06h and ch1 row %06h", cache_row, before_row);
+    $display("dumping 4 stripes, failing ch2 row %06h and ch0 row %06h", cache_row, before_row);
     start_dump(4 * STRIPE_BEATS, 1'b0, 0);
     lost_page[0 * 4 + 2] = 1'b1;
-    lost_page[1 * 4 + 1] = 1'b1;
+    lost_page[1 * 4 + 0] = 1'b1;
     finish_dump();
     check_nand_images();
     check_program_count(-1, 0);
     reg_expect(REG_PROGRAM_FAILS, 2, "PROGRAM_FAILS");
-    reg_expect(REG_LAST_FAIL, {2'd1, 1'b1, 21'(before_row), 8'h00}, "LAST_FAIL after the final program's report");
+    reg_expect(REG_LAST_FAIL, {2'd0, 1'b1, 21'(before_row), 8'h00}, "LAST_FAIL after the final program's report");
     expect_irq(IRQ_PROGRAM_FAIL, 1'b1, "program failure");
 
     // the lost pages read back erased
@@ -1398,33 +1404,33 @@ module tinamou_nvc_tb;
     model_decode_sectors(0 * 4 + 2, cache_die, cache_row, 1'b1, unc, fixed);
     total_unc = unc;
     total_fixed = fixed;
-    model_decode_sectors(1 * 4 + 1, before_die, before_row, 1'b1, unc, fixed);
+    model_decode_sectors(1 * 4 + 0, before_die, before_row, 1'b1, unc, fixed);
     total_unc += unc;
     total_fixed += fixed;
     check_restore(2 * STRIPE_BEATS);
     check_counter_range(sent_data_flips(expected_restore_beats(2 * STRIPE_BEATS)) + total_fixed, 12 * total_unc,
                         total_unc, 2);
 
-    // fail the final page on channel 3, and on channel 0 the last cache page of the other die
-    // Channel 0 reports its page while it polls, before channel 3 closes the dump with its own failure.
+    // fail the final page on channel 0, and on channel 3 the last cache page of the other die
+    // Channel 3 reports its page while it polls, before channel 0 closes the dump with its own failure.
     for (int d = 0; d < DIES; d++) begin
       `DIE_DO(d, program_fail_rows.delete())
     end
     arm(1);
     clear_logs();
-    other_row = stripe_row(0, 0, other_die);
-    final_row = stripe_row(1, 3, final_die);
+    other_row = stripe_row(0, 3, other_die);
+    final_row = stripe_row(1, 0, final_die);
     `DIE_DO(other_die, program_fail_rows[other_row] = 1'b1)
     `DIE_DO(final_die, program_fail_rows[final_row] = 1'b1)
-    $display("dumping 2 stripes, failing ch0 row %06h and the final page, ch3 row %06h", other_row, final_row);
+    $display("dumping 2 stripes, failing ch3 row %06h and the final page, ch0 row %06h", other_row, final_row);
     start_dump(2 * STRIPE_BEATS, 1'b0, 0);
-    lost_page[0 * 4 + 0] = 1'b1;
-    lost_page[1 * 4 + 3] = 1'b1;
+    lost_page[0 * 4 + 3] = 1'b1;
+    lost_page[1 * 4 + 0] = 1'b1;
     finish_dump();
     check_nand_images();
     check_program_count(-1, 0);
     reg_expect(REG_PROGRAM_FAILS, 2, "PROGRAM_FAILS of the final program");
-    reg_expect(REG_LAST_FAIL, {2'd3, 1'b1, 21'(final_row), 8'h00}, "LAST_FAIL after a failed final page");
+    reg_expect(REG_LAST_FAIL, {2'd0, 1'b1, 21'(final_row), 8'h00}, "LAST_FAIL after a failed final page");
   endtask
 
   // fill blocks with an older image
@@ -1772,6 +1778,17 @@ module tinamou_nvc_tb;
       check_restore(lengths[i]);
       check_counters(sent_data_flips(expected_restore_beats(lengths[i])), 0, 0);
     end
+
+    // set every block of channel 0 die 1 bad, so that the restore ends with stripe 0
+    $display("restoring with no good block left for stripe 1");
+    for (int word = 0; word < 256; word++) begin
+      reg_write(REG_MAP_ADDR, (1 << 8) | word);
+      reg_write(REG_MAP_DATA, 32'hFFFF_FFFF);
+    end
+    clear_probes();
+    restore(0);
+    wait_clocks(500);
+    check_restore(STRIPE_BEATS);
   endtask
 
   // four channels asking the solver in the same clock
@@ -1927,6 +1944,69 @@ module tinamou_nvc_tb;
     end
   end
 
+  // NAND control outputs idle from power-up until each channel's first command cycle
+  bit [3:0] first_command_seen = 4'b0000;
+  int release_edges = 0;
+
+  // name the outputs of a channel that are not at their idle level, unknown included
+  function automatic string power_up_fault(input int c, input bit check_wp);
+    logic [8:0] seen;
+    logic [8:0] idle;
+    logic [8:0] mask;
+    seen = {ch_ce_n[c], ch_cle[c], ch_ale[c], ch_we_n[c], ch_re_n[c], ch_dq_oe[c], ch_dqs_oe[c], ch_wp_n[c]};
+    idle = 9'b11_0_0_1_1_0_0_0;
+    mask = {8'hFF, check_wp};
+    if (((seen ^ idle) & mask) === 9'b0) begin
+      return "";
+    end
+    return $sformatf("ce_n %b, cle %b, ale %b, we_n %b, re_n %b, dq_oe %b, dqs_oe %b, wp_n %b", ch_ce_n[c], ch_cle[c],
+                     ch_ale[c], ch_we_n[c], ch_re_n[c], ch_dq_oe[c], ch_dqs_oe[c], ch_wp_n[c]);
+  endfunction
+
+  // The first command cycle after the release ends the watch of its channel. wp_n may rise once the
+  // partition's synchronizer has passed the release, no earlier than its second clock edge.
+  task automatic check_power_up(input string when);
+    for (int c = 0; c < 4; c++) begin
+      string fault;
+      if (first_command_seen[c]) begin
+        continue;
+      end
+      if (rst_n === 1'b1 && release_edges > 0 && ch_cle[c] === 1'b1) begin
+        first_command_seen[c] = 1'b1;
+        $display("power-up: channel %0d sends its first command %0d clocks after the release", c, release_edges);
+        continue;
+      end
+      fault = power_up_fault(c, rst_n !== 1'b1 || release_edges < 2);
+      if (fault != "") begin
+        fail($sformatf("channel %0d NAND outputs active %s, before the first command: %s", c, when, fault));
+      end
+    end
+  endtask
+
+  // sample just after power-up and just after every clk edge
+  // From a known start, a reset net that already sits at its asserted level has no edge, and the
+  // simulators leave its flip-flops at their start values until the first clock edge, which the hardware
+  // would not. The sample before that edge is therefore judged only from an unknown start, which
+  // m_axis_tdata shows because it has no reset.
+  initial begin
+    #0.1;
+    if ($isunknown(m_axis_tdata)) begin
+      check_power_up("at power-up");
+    end else begin
+      $display("power-up: the design starts from known values, so the outputs are judged from the first clk edge");
+    end
+    while (first_command_seen != 4'b1111) begin
+      @(posedge clk);
+      if (rst_n !== 1'b1) begin
+        release_edges = 0;
+      end else begin
+        release_edges++;
+      end
+      #0.1;
+      check_power_up($sformatf("after clk edge %0d", cycle));
+    end
+  end
+
   function automatic int die_resets();
     int total;
     int value;
@@ -1947,6 +2027,29 @@ module tinamou_nvc_tb;
     if (aborted || response != expected) begin
       fail($sformatf("%s: response %b, expected %b", what, response, expected));
     end
+  endtask
+
+  // both reset pins low from power-up for a few clocks, then the boot reset of the dies
+  task automatic test_power_up();
+    set_nand_times();
+    wait_clocks(4);
+    bus_check = 1'b1;
+    wait_clocks(6);
+    $display("power-up: releasing both resets at clock %0d", cycle);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_core_ready(20_000);
+    if (first_command_seen != 4'b1111) begin
+      fail($sformatf("the core is ready but channels %b never sent a command", ~first_command_seen));
+    end
+    check_equal("boot resets of the dies", die_resets(), DIES);
+    for (int c = 0; c < 4; c++) begin
+      if (ch_wp_n[c] !== 1'b1) begin
+        fail($sformatf("channel %0d wp_n is %b after the boot reset", c, ch_wp_n[c]));
+      end
+    end
+    reg_expect(REG_STATUS, 0, "STATUS after the boot reset");
   endtask
 
   // rst_n alone in a dump, axil_rst_n alone in a restore
@@ -2141,9 +2244,6 @@ module tinamou_nvc_tb;
     u_axil.set_ready_policy(1'b0, 0);
 
     // reset values
-    #1;
-    rst_n = 1'b0;
-    axil_rst_n = 1'b0;
     wait_clocks(4);
     bus_check = 1'b1;
     wait_clocks(20);
@@ -2424,6 +2524,7 @@ module tinamou_nvc_tb;
       "resets": test_resets();
       "backpressure": test_backpressure();
       "control": test_control();
+      "power_up": test_power_up();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report_interface_timing();
