@@ -349,9 +349,11 @@ module tinamou_nvc_tb;
   end
 
   // lower both reset pins at power-up
-  // They are declared high and fall in zero time, so that the simulator sees the edge that the top's
-  // asynchronous clear acts on.
+  // They are declared high and fall 1 ns in, before the first clock edge, because a simulator acts on an
+  // asynchronous clear only at its edge. Falling at time zero, the edge was lost in Verilator from a
+  // random start, and the top's flops kept their start values until the first clock edge.
   initial begin
+    #1;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
   end
@@ -1983,13 +1985,13 @@ module tinamou_nvc_tb;
     end
   endtask
 
-  // sample just after power-up and just after every clk edge
-  // From a known start, a reset net that already sits at its asserted level has no edge, and the
-  // simulators leave its flip-flops at their start values until the first clock edge, which the hardware
-  // would not. The sample before that edge is therefore judged only from an unknown start, which
-  // m_axis_tdata shows because it has no reset.
+  // sample just after the reset pins fall and just after every clk edge
+  // From a known start, a reset net inside the design can already sit at its asserted level and so see no
+  // edge, and the simulators leave its flip-flops at their start values until the first clock edge, which
+  // the hardware would not. The sample before that edge is therefore judged only from an unknown start,
+  // which m_axis_tdata shows because it has no reset.
   initial begin
-    #0.1;
+    #2;
     if ($isunknown(m_axis_tdata)) begin
       check_power_up("at power-up");
     end else begin
