@@ -111,3 +111,17 @@ endef
 
 # Four-state simulation of the RTL after reset
 export SIM = poppy sim --top four_state_tb --seed $(or $(SEED),1) -f
+
+# Count the cells of each of the top's units in a synthesis that keeps them
+# apart. The units' boundaries stop some optimization, so the sum is a little
+# over the flat count that the flow places.
+unit-sizes: $(call CHANNEL_LIB,slow) $(CHANNEL_LEF)
+	@mkdir -p $(BUILD)/synth/units
+	cd $(CURDIR) && DESIGN_NAME=tinamou_nvc SYNTH_OUT=$(BUILD)/synth/units SYNTH_THREADS=$(SYNTH_THREADS) \
+	  SYNTH_EFFORT=$(SYNTH_EFFORT) TECH_LEF=$(TECH_LEF) \
+	  SYNTH_LIBS="$(SYNTH_LIBS_tinamou_nvc)" SYNTH_LEFS="$(SYNTH_LEFS_tinamou_nvc)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SYNTH_RTL_tinamou_nvc)" \
+	  SYNTH_KEEP_UNITS="$(TOP_UNITS)" SYNTH_SDC=$(SDC_tinamou_nvc) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	  $(SYNTH_EXE) $(SYNTH_SCRIPT) > $(BUILD)/synth/units/synth.log 2>&1 \
+	  || { tail -30 $(BUILD)/synth/units/synth.log; exit 1; }
+	python3 scripts/unit_sizes.py $(BUILD)/synth/units/cells.rpt

@@ -31,7 +31,13 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
   lappend rtl_options -blackbox $module
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
+
+# Keep the named units apart, only for a count of each unit's cells
+if { [info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne "" } {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
+}
 link_design $top
+
 
 # The constraints source the sign-off helper and read the kit's Liberty
 set sdc_dirs {}
