@@ -25,7 +25,7 @@ CORNERS := slow typ fast
 	synth-top place-top cts-top route-top eco-top signoff-build signoff ci-flow ci \
 	model-test unit-test bench early-channel early-top \
 	equiv-channel check-channel check-top check-clock-trunks check-flat-timing check-ir-drop \
-	check-bad-inputs four-state scan-shift lint-rtl clean FORCE
+	check-bad-inputs four-state scan-shift lint-rtl strip-crossings rc-correlation clean FORCE
 all: place-top
 
 # Sources
@@ -292,8 +292,8 @@ define flat_timing
 	@mkdir -p $(BUILD)/flat_timing/$(1)
 	@echo "flat timing: $(1) corner, log in $(BUILD)/flat_timing/$(1)"
 	@CORNER=$(1) CORNER_LIBS="$(call FLAT_LIBS,$(1))" LEVEL_LEFS="$(FLAT_LEFS)" \
-	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final.spef \
-	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final.spef \
+	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final_$(1).spef \
+	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final_$(1).spef \
 	  TOP_SDC=constraints/tinamou_nvc.func.sdc REPORT_DIR=$(BUILD)/flat_timing/$(1) \
 	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$(1)/flat_timing.log 2>&1; \
 	  status=$$?; \
@@ -316,16 +316,54 @@ check-ir-drop:
 	python3 scripts/ir_drop_sum.py --partition $(BUILD)/signoff/nvc_channel/report.json \
 	  --top $(BUILD)/signoff/tinamou_nvc/report.json
 
+# Nets that cross each quarter line of the top's strip on the routed top
+strip-crossings: $(BUILD)/tinamou_nvc/final.odb
+	DESIGN_DB=$< $(LAYOUT_CMD) scripts/strip_crossings.tcl
+
+# Measure the flow's extraction and placement estimates against sign-off's
+# extraction on both levels' final databases, and write the factors into
+# flow/rc_correlation.tcl. The file is committed, so this runs only when the
+# extraction rules or the kit change.
+CORRELATION := $(BUILD)/rc_correlation
+rc-correlation: $(BUILD)/nvc_channel/final.odb $(BUILD)/tinamou_nvc/final.odb
+	@mkdir -p $(CORRELATION)
+	$(foreach level,nvc_channel tinamou_nvc, \
+	  signoff run signoff/$(level).toml --only parasitics --out $(BUILD)/signoff/parasitics_$(level) && \
+	  $(foreach case,vias estimate, \
+	    CASE=$(case) OUT_DIR=$(CORRELATION)/$(level) DESIGN_DB=$(BUILD)/$(level)/final.odb \
+	      LEVEL_LIBS_SLOW="$(call LIBS_$(level),slow)" LEVEL_LIBS_FAST="$(call LIBS_$(level),fast)" \
+	      LEVEL_SDC=constraints/$(level).func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      VIA_RESISTANCE=flow/via_resistance.tcl $(if $(filter estimate,$(case)),ESTIMATE=1) \
+	      $(LAYOUT_CMD) scripts/rc_timing.tcl > $(CORRELATION)/$(level).$(case).log 2>&1 &&) true;)
+	python3 scripts/rc_correlation.py \
+	  $(foreach corner,slow_1p08V_125C:slow fast_1p32V_m40C:fast,$(foreach level,nvc_channel tinamou_nvc, \
+	    --pair $(lastword $(subst :, ,$(corner))) $(CORRELATION)/$(level)/vias.spef \
+	    $(BUILD)/signoff/parasitics_$(level)/parasitics/$(firstword $(subst :, ,$(corner))).spef \
+	    --estimate-pair $(lastword $(subst :, ,$(corner))) \
+	    $(CORRELATION)/$(level)/estimate_$(lastword $(subst :, ,$(corner))).spef \
+	    $(BUILD)/signoff/parasitics_$(level)/parasitics/$(firstword $(subst :, ,$(corner))).spef)) \
+	  --clock-nets '^clknet_' --setrc $(PLATFORM_DIR)/setRC.tcl --tcl flow/rc_correlation.tcl
+
 # Each of these checks on its bad input; the run fails if a check passes there
 BAD := $(BUILD)/bad_inputs
 check-bad-inputs:
 	@mkdir -p $(BAD)
+	! python3 scripts/rc_correlation.py --pair slow tests/cases/rc_reference.spef \
+	  tests/cases/rc_unparsable.spef > $(BAD)/rc_unparsable.log
+	grep -q "FAIL .*unparsable line" $(BAD)/rc_unparsable.log
+	! python3 scripts/rc_correlation.py --pair slow tests/cases/rc_reference.spef \
+	  tests/cases/rc_unmatched.spef > $(BAD)/rc_unmatched.log
+	grep -q "FAIL .*no net of the flow's file" $(BAD)/rc_unmatched.log
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb BAD_DB=$(BAD)/unrouted.odb \
+	  $(LAYOUT_CMD) tests/cases/strip_unrouted_db.tcl > $(BAD)/doctor_unrouted.log 2>&1
+	! DESIGN_DB=$(BAD)/unrouted.odb $(LAYOUT_CMD) scripts/strip_crossings.tcl > $(BAD)/strip.log 2>&1
+	grep -q "STRIP CROSSINGS FAIL" $(BAD)/strip.log
 	! python3 scripts/ir_drop_sum.py --partition tests/cases/ir_drop_partition.json \
 	  --top tests/cases/ir_drop_top_over.json > $(BAD)/ir_drop.log
 	grep -q "FAIL  sum on VDD" $(BAD)/ir_drop.log
 	! env CORNER=fast CORNER_LIBS="$(call FLAT_LIBS,fast)" LEVEL_LEFS="$(FLAT_LEFS)" \
-	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final.spef \
-	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final.spef \
+	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final_fast.spef \
+	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final_fast.spef \
 	  TOP_SDC=tests/cases/flat_timing_one_clock.sdc \
 	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(BAD)/flat_timing.log 2>&1
 	grep -q "FAIL  clock axil_clk is not defined" $(BAD)/flat_timing.log

@@ -7,11 +7,19 @@ read_db $::env(DESIGN_DB)
 read_sdc $::env(DESIGN_SDC)
 set_propagated_clock [all_clocks]
 
-# Time the partition on its extracted wires
+# Time the partition on its extracted wires, scaled to sign-off's at the
+# slow and fast corners. The typical corner has no factors of its own, and
+# its measured slope (1.003) is left out.
+source [file join [file dirname [info script]] parasitics.tcl]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $::env(VIEW_DIR)/nvc_channel_$::env(CORNER).spef
-read_spef $::env(VIEW_DIR)/nvc_channel_$::env(CORNER).spef
+set spef $::env(VIEW_DIR)/nvc_channel_$::env(CORNER).spef
+if { [dict exists $::rc_correlation $::env(CORNER)] } {
+  read_correlated_spef $spef $::env(CORNER)
+} else {
+  write_spef $spef
+  read_spef $spef
+}
 
 # Take out the source latency, so that the model carries the partition's own
 set_clock_latency -source 0 [all_clocks]

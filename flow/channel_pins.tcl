@@ -13,7 +13,7 @@ foreach inst [$block getInsts] {
     set strip_x2 [expr {max($strip_x2, double([[$inst getBBox] xMax]) / $dbu + $::env(SRAM_PIN_HALO))}]
   }
 }
-set column_x1 [expr {$strip_x2 + $::env(PIN_EDGE_CLEARANCE)}]
+set column_x1 [expr {$strip_x2 + $::env(PIN_COLUMN_GAP)}]
 set column_x2 [expr {$die_x2 - $::env(PIN_EDGE_CLEARANCE)}]
 
 # Sort the signal pins by edge

@@ -1,13 +1,13 @@
 # Closing ECO on the routed design
 
 set block [ord::get_db_block]
+source [file join [file dirname [info script]] parasitics.tcl]
 
-# Time the routed design on extracted parasitics, with port delays from the
-# mean clock arrival of this layout
+# Time the routed design on extracted parasitics scaled to sign-off's, with
+# port delays from the mean clock arrival of this layout
 proc extract_and_read { name } {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $::env(RESULTS_DIR)/$name.spef
-  read_spef $::env(RESULTS_DIR)/$name.spef
+  read_correlated_spef $::env(RESULTS_DIR)/$name.spef
 }
 
 proc slew_violators { } {
@@ -92,25 +92,33 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $lifted_nets] clock trunks above Metal5"
 if { [sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= 0 && !$limits_fail
-     && [llength $open_ports] == 0 && [llength $lifted_nets] == 0 && ![info exists ::env(PARTITION_DIODES)] } {
+     && [llength $open_ports] == 0 && [llength $lifted_nets] == 0 } {
   puts "ECO: nothing to repair"
   return
 }
 
 # Remember every cell's master and place, so that the nets of changed cells
 # can be found afterwards
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+proc cell_places { } {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $places
 }
 
-# Set the routing layers and the router's own holds on the clock trunks again,
-# which the routed database does not keep
-remove_fillers
-if { [info exists ::env(ECO_ROUTE_TCL)] } {
-  source $::env(ECO_ROUTE_TCL)
+# Take the fill out and set the routing layers and the router's own holds on
+# the clock trunks again, which the routed database does not keep
+proc start_round { } {
+  remove_fillers
+  if { [info exists ::env(ECO_ROUTE_TCL)] } {
+    source $::env(ECO_ROUTE_TCL)
+  }
+  global_route -start_incremental
 }
-global_route -start_incremental
+
+set before [cell_places]
+start_round
 
 # Put a buffer back on every input port that repairs left without one, ahead
 # of the slew repair, which then also buffers the long wire from it
@@ -121,35 +129,6 @@ foreach bterm $open_ports {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name $name -net_name $name
-}
-
-# Put an antenna diode beside each input pin of the hardened partitions. Their
-# views count the wire inside each pin (ANTENNAMAXAREACAR up to 195 against a
-# limit of 200 on dump_data[0]), so the top's own wire to such a pin broke the
-# antenna rule at sign-off (ratios 252 and 346) where the router saw none.
-if { [info exists ::env(PARTITION_DIODES)] } {
-  set dbu [$block getDbUnitsPerMicron]
-  set diode [[ord::get_db] findMaster $::env(PARTITION_DIODES)]
-  set added 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] || ![string match u_channel* [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
-        continue
-      }
-      set box [$iterm getBBox]
-      set name antenna_[$inst getName]_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]
-      set cell [odb::dbInst_create $block $diode $name]
-      [$cell findITerm A] connect $net
-      $cell setLocation [$box xMin] [expr {[$box yMax] + round(2 * $dbu)}]
-      $cell setPlacementStatus PLACED
-      incr added
-    }
-  }
-  puts "ECO: $added antenna diodes beside the partitions' input pins"
 }
 
 # Repair the nets of the ports that case analysis holds constant, such as
@@ -163,8 +142,9 @@ if { [llength $case_ports] > 0 } {
 }
 
 # Give clock buffers that break the slew limit the strongest cell of their
-# kind. repair_design leaves clock nets alone.
-if { $limits_fail || [llength $open_ports] > 0 } {
+# kind, since repair_design leaves clock nets alone, and repair the rest
+proc repair_limits { } {
+  set block [ord::get_db_block]
   set upsized 0
   foreach {line pin_name} [slew_violators] {
     set pin [get_pins -quiet $pin_name]
@@ -187,66 +167,95 @@ if { $limits_fail || [llength $open_ports] > 0 } {
   }
 }
 
+if { $limits_fail || [llength $open_ports] > 0 } {
+  repair_limits
+}
+
 # Repair setup and hold where they fail, also where the edits above made
 # them fail. Only the nets of changed cells lack extracted parasitics.
-if { [sta::worst_slack -max] < $setup_margin } {
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-}
-if { [sta::worst_slack -min] < 0 } {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+proc repair_slack { setup_margin } {
+  if { [sta::worst_slack -max] < $setup_margin } {
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+  }
+  if { [sta::worst_slack -min] < $::env(ECO_HOLD_MARGIN) } {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
 }
 
 # Legalize with every unchanged cell held in place, so that only new and
-# resized cells move and the clock trunks keep their wires
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
-       && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-
-# Take the wires off every net that touches a new, resized or moved cell,
-# so that the router connects it afresh
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-  if { [dict exists $before $name] && [dict get $before $name] eq $now } {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
-      dict set touched [$net getName] $net
+# resized cells move and the clock trunks keep their wires. Then take the
+# wires off every net that touches a new, resized or moved cell, route them
+# afresh, fill and write the stage's database. Without metal fill the flow
+# has already copied the routed database in its place.
+proc route_changes { before extra_nets } {
+  set block [ord::get_db_block]
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if { [$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+         && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]] } {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net $lifted_nets {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  if { [$net getWire] ne "NULL" } {
-    odb::dbWire_destroy [$net getWire]
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net ne "NULL" && [$net getSigType] ni {POWER GROUND} } {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $extra_nets {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    if { [$net getWire] ne "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "ECO: [dict size $touched] nets to route again"
+
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
+  filler_placement $::env(ECO_FILL_CELLS)
+  global_connect
+  check_placement
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
-puts "ECO: [dict size $touched] nets to route again"
 
-global_route -end_incremental
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -verbose 1
-filler_placement $::env(ECO_FILL_CELLS)
-global_connect
-check_placement
-
-# Write the stage's database here. Without metal fill the flow has already
-# copied the routed database in its place.
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-
+repair_slack $setup_margin
+route_changes $before $lifted_nets
 extract_and_read 6_eco_after
 puts "ECO: after repair: [eco_figures]"
+
+# Repair again what the rerouted nets broke, up to ECO_ROUNDS rounds in all.
+# On the crowded top the first round's new wires detoured and left 70 slew
+# violations (run 12). These rounds repair only what fails: with the first
+# round's setup margin, a second round touched so many nets that detailed
+# routing still had 9,900 violations after ten iterations.
+for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
+  if { [limit_violations] == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+    break
+  }
+  set before [cell_places]
+  start_round
+  if { [limit_violations] > 0 } {
+    repair_limits
+  }
+  repair_slack 0.0
+  route_changes $before {}
+  extract_and_read 6_eco_round$round
+  puts "ECO: after round $round: [eco_figures]"
+}

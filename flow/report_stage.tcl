@@ -10,6 +10,7 @@ foreach corner {slow fast} {
 }
 read_db $::env(DESIGN_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+source [file join [file dirname [info script]] parasitics.tcl]
 
 # Write the DEF first, since extraction drops the router's patches
 write_def $report_dir/$stage.def
@@ -17,12 +18,12 @@ write_def $report_dir/$stage.def
 # Take parasitics from the placement up to the tree, from the routed metal
 # after routing
 if { $stage in {placed cts} } {
+  set_correlated_wire_rc
   estimate_parasitics -placement
 } else {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-  write_spef $report_dir/$stage.spef
-  read_spef $report_dir/$stage.spef
+  read_correlated_spef $report_dir/$stage.spef
 }
 
 # Read the flow's constraints before the tree. Once it is built, source the

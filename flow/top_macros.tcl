@@ -38,45 +38,51 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   }
 }
 
-# Find the map SRAMs
-set maps {}
+# Find each channel's two map SRAMs
+set maps [dict create]
 foreach inst [$block getInsts] {
-  if { [[$inst getMaster] isBlock] && [string match u_map* [$inst getName]] } {
-    lappend maps [list [$inst getName] $inst]
+  if { [[$inst getMaster] isBlock] && [regexp {^u_map_group([0-3])\.u_map([01])\.} [$inst getName] -> channel die] } {
+    dict set maps $channel $die $inst
   }
 }
-set maps [lsort -dictionary -index 0 $maps]
-if { [llength $maps] != 8 } {
-  utl::error FLW 922 "Expected 8 map SRAMs, found [llength $maps]"
+if { [dict size $maps] != 4 } {
+  utl::error FLW 922 "Expected the maps of 4 channels, found [dict size $maps]"
 }
-# Line the maps up along the north edge with their pins facing south, u_map0
-# to u_map3 (channels 0 and 1) from the west end and u_map4 to u_map7
-# (channels 2 and 3) to the east end
-lassign [macro_size [lindex $maps 0 1]] map_width map_height
+
+# Put each channel's maps side by side on the north edge of its own quarter,
+# pins facing south: channels 0 and 1 at the west end of the quarter,
+# channels 2 and 3 at the east end, which leaves the centre to the solver,
+# the stream pins and the units behind them
+lassign [macro_size [dict get $maps 0 0]] map_width map_height
 set map_y [expr {floor(($core_y2 - $map_height - $core_y1) / $row_height) * $row_height + $core_y1}]
-set gap $::env(MAP_GAP)
-set group_width [expr {4 * $map_width + 3 * $gap}]
-foreach entry $maps {
-  lassign $entry name inst
-  regexp {^u_map([0-9]+)} $name -> index
-  if { $index < 4 } {
-    set x [expr {$core_x1 + $index * ($map_width + $gap)}]
-  } else {
-    set x [expr {$core_x2 - $group_width + ($index - 4) * ($map_width + $gap)}]
-  }
-  set x [expr {round($x / 0.48) * 0.48}]
-  place_macro -macro_name [$inst getName] -location [list $x $map_y] -orientation R0 -exact
-  $inst setPlacementStatus FIRM
-}
-
-# Keep cells out of each group and its pin halo
 set halo_y [expr {$map_y - $::env(SRAM_PIN_HALO)}]
-create_blockage -region [list $core_x1 $halo_y [expr {$core_x1 + $group_width}] $core_y2]
-create_blockage -region [list [expr {$core_x2 - $group_width}] $halo_y $core_x2 $core_y2]
-puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f $map_y], centre [format %.2f [expr {$core_x2 - $core_x1 - 2 * $group_width}]] um wide"
+set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set map_boxes {}
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  if { $channel < 2 } {
+    set group_x [expr {ceil(max($core_x1, $channel * $die_width / 4) / 0.48) * 0.48}]
+  } else {
+    set group_x [expr {floor((min($core_x2, ($channel + 1) * $die_width / 4) - 2 * $map_width) / 0.48) * 0.48}]
+  }
+  for { set die_index 0 } { $die_index < 2 } { incr die_index } {
+    set inst [dict get $maps $channel $die_index]
+    set x [expr {$group_x + $die_index * $map_width}]
+    place_macro -macro_name [$inst getName] -location [list $x $map_y] -orientation R0 -exact
+    $inst setPlacementStatus FIRM
+  }
 
-# Fence the solver in the centre of the north strip, between the two groups
-# of maps, where it is equally far from every partition. The fence holds the
+  # Keep cells out of the pair and its pin halo
+  set box [list $group_x $halo_y [expr {$group_x + 2 * $map_width}] $core_y2]
+  create_blockage -region $box
+  lappend map_boxes $box
+  puts "Channel $channel maps: x [format %.2f $group_x] to [format %.2f [lindex $box 2]]"
+}
+set gap_x1 [lindex $map_boxes 1 2]
+set gap_x2 [lindex $map_boxes 2 0]
+puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f $map_y], gap between channels 1 and 2 from x [format %.2f $gap_x1] to [format %.2f $gap_x2]"
+
+# Fence the solver in the centre of the north strip, between the maps of
+# channels 1 and 2, where it is equally far from every partition. The fence holds the
 # solver's registers and the logic that feeds them, since only registers keep
 # their unit's name after synthesis.
 proc feeds_stop { inst } {
@@ -121,9 +127,30 @@ dict for {name inst} $members {
   set master [$inst getMaster]
   set solver_area [expr {$solver_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
+# Start the fence at the east edge of channel 1's maps and widen it until its
+# area outside the maps and their halos holds the solver at its density. The
+# rest of the gap, up to channel 2's maps, is left to the stream pins and the
+# striper and gatherer behind them, whose wires would otherwise cross the
+# solver.
+proc free_area { x1 x2 y1 y2 boxes } {
+  set area [expr {($x2 - $x1) * ($y2 - $y1)}]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    set dx [expr {min($x2, $bx2) - max($x1, $bx1)}]
+    set dy [expr {min($y2, $by2) - max($y1, $by1)}]
+    if { $dx > 0 && $dy > 0 } {
+      set area [expr {$area - $dx * $dy}]
+    }
+  }
+  return $area
+}
 set fence_height [expr {$core_y2 - $partition_top}]
+set fence_x1 [expr {ceil($gap_x1 / 0.48) * 0.48}]
 set fence_width [expr {round($solver_area / $::env(SOLVER_DENSITY) / $fence_height / 0.48) * 0.48}]
-set fence_x1 [expr {round(($core_x1 + $core_x2 - $fence_width) / 2 / 0.48) * 0.48}]
+while { [free_area $fence_x1 [expr {$fence_x1 + $fence_width}] $partition_top $core_y2 $map_boxes] \
+    < $solver_area / $::env(SOLVER_DENSITY) } {
+  set fence_width [expr {$fence_width + 9.6}]
+}
 set fence [odb::dbRegion_create $block solver]
 # Let other cells into the region. Repair buffers join no region, and an
 # exclusive fence pushed those of the solver's own nets to its edges, where

@@ -35,9 +35,26 @@ foreach {name offset} {clk 0.0 axil_clk 20.16} {
     -pin_size {4.0 0.4} -force_to_die_boundary
 }
 
-# Put the DRAM streams in the centre of the north edge, between the two
-# groups of map SRAMs, and the rest but the NAND channels on the west edge
-set centre [expr {($die_x1 + $die_x2) / 2}]
+# Put the DRAM streams on the north edge between the solver's fence and the
+# maps of channel 2, and the rest but the NAND channels on the west edge
+set gap_x1 $die_x1
+set gap_x2 $die_x2
+foreach inst [$block getInsts] {
+  if { [[$inst getMaster] isBlock] && [regexp {^u_map_group([12])\.} [$inst getName] -> channel] } {
+    if { $channel == 1 } {
+      set gap_x1 [expr {max($gap_x1, double([[$inst getBBox] xMax]) / $dbu)}]
+    } else {
+      set gap_x2 [expr {min($gap_x2, double([[$inst getBBox] xMin]) / $dbu)}]
+    }
+  }
+}
+set solver [$block findRegion solver]
+if { $solver ne "NULL" } {
+  foreach box [$solver getBoundaries] {
+    set gap_x1 [expr {max($gap_x1, double([$box xMax]) / $dbu)}]
+  }
+}
+set centre [expr {($gap_x1 + $gap_x2) / 2}]
 set half_span [expr {$::env(STREAM_PIN_SPAN) / 2.0}]
 set_io_pin_constraint -pin_names $stream_pins \
   -region top:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
@@ -45,7 +62,8 @@ set_io_pin_constraint -pin_names $west_pins -region left:*
 
 # Put each NAND channel under its partition's east column, where the
 # partition has its own channel pins: from its westmost signal pin to its
-# east edge
+# east edge, within the channel's quarter of the die
+set die_width [expr {$die_x2 - $die_x1}]
 for { set channel 0 } { $channel < 4 } { incr channel } {
   set partition [$block findInst u_channel$channel]
   set column_x1 1e9
@@ -55,6 +73,8 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
     }
   }
   set column_x2 [expr {double([[$partition getBBox] xMax]) / $dbu}]
+  set column_x1 [expr {max($column_x1, $die_x1 + $channel * $die_width / 4)}]
+  set column_x2 [expr {min($column_x2, $die_x1 + ($channel + 1) * $die_width / 4)}]
   set_io_pin_constraint -pin_names $channel_pins($channel) -region bottom:$column_x1-$column_x2
   puts "Channel $channel pins: [llength $channel_pins($channel)] in x [format %.1f $column_x1] to [format %.1f $column_x2]"
 }

@@ -327,7 +327,7 @@ if { $level eq "nvc_channel" } {
     set column_x1 [expr {max($column_x1, [um [[$inst getBBox] xMax]] + $halo)}]
   }
   check_pins nand_* south $column_x1 $die_x2
-  foreach pattern {clk rst_n test_mode scan_* cmd_* rsp_* dump_* rd_* syn_* loc_* fill_peak* peak_clear ppb_log2*} {
+  foreach pattern {clk rst_n rst_clear_n test_mode scan_* cmd_* rsp_* dump_* rd_* syn_* loc_* fill_peak* peak_clear ppb_log2*} {
     check_pins $pattern north $column_x1 $die_x2
   }
   check_pins * north $column_x1 $die_x2 {nand_*}

@@ -4,6 +4,11 @@ include = "signoff/tinamou_nvc.limits.toml"
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 
+# The kit's DRC deck with its extra rules took over 48 minutes on the 7.18 mm2
+# top without ending, so every tool of a top-level run gets three times its
+# time-out
+patience = 3
+
 [files]
 synth = "build/synth/tinamou_nvc/netlist.v"
 def = "build/tinamou_nvc/final.def"

@@ -20,9 +20,10 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
 
-# Floorplan: 2,398 sites by 193 rows, one row and ten sites of margin
-export DIE_AREA = 0 0 1151.04 729.54
-export CORE_AREA = 4.8 3.78 1146.24 725.76
+# Floorplan: 2,561 sites by 181 rows, one row and ten sites of margin. The
+# outline is wide and shallow, so that four partitions span the top's die.
+export DIE_AREA = 0 0 1229.28 684.18
+export CORE_AREA = 4.8 3.78 1224.48 680.4
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 export LAYER_ADJUSTMENTS = Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15
@@ -33,7 +34,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 
 # SRAM strip
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/channel_macros.tcl
-export STRIP_SOUTH_BAND = 210
+export STRIP_SOUTH_BAND = 190
 export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export STRIP_GAP = 10
@@ -51,6 +52,9 @@ export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/channel_pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
 export PIN_EDGE_CLEARANCE = 10
+# The column starts 100 um east of the SRAM strip's halo, so that the top's
+# two map SRAMs above the partition's west part leave every pin free.
+export PIN_COLUMN_GAP = 100
 
 # Placement
 export PLACE_DENSITY = 0.62
@@ -88,3 +92,4 @@ export ECO_SETUP_MARGIN = 0.2
 export ECO_SLEW_GUARD = 15
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SLEW_MARGIN = 0
+export ECO_ROUNDS = 3

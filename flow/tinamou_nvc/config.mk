@@ -22,13 +22,14 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHAN
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/nvc_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/nvc_channel_typ.lib
 
-# Floorplan: 12,450 sites by 315 rows, a 5:1 outline. About 1,500 nets cross
-# the middle of the north strip between the partitions' row and the die's
-# north edge, and the strip must be near 430 um tall to carry them. Each
-# NAND channel's pins stay within its quarter of the die only up to a width
-# of about 6,200 um.
-export DIE_AREA = 0 0 5991.36 1198.26
-export CORE_AREA = 7.68 3.78 5983.68 1194.48
+# Floorplan: 12,052 sites by 305 rows, a 5:1 outline of 6.73 mm2. Each
+# channel's maps and allocators stand in the strip above its own partition,
+# so the strip carries only narrow, registered signals between the quarters.
+# Global routing overflowed the strip on the 5:1 outline of 5.38 mm2 in four
+# floorplans, by 95,000 to 167,000 tracks. At 6.27 mm2 it routed, but the
+# closing ECO's reroutes did not close (run 11).
+export DIE_AREA = 0 0 5800.32 1160.46
+export CORE_AREA = 7.68 3.78 5792.64 1156.68
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 # Keep more of Metal3 than in the partition, since the strip's wires run
@@ -39,18 +40,18 @@ export MAX_ROUTING_LAYER = TopMetal1
 export REMOVE_ABC_BUFFERS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 
-# Partitions in a row along the south edge, map SRAMs along the north edge.
-# The partition pitch is 15 strap pitches and 2,440 sites.
+# Partitions in a row along the south edge, each channel's map SRAMs on the
+# north edge of its quarter. The partition pitch is 16 strap pitches and
+# 2,602 sites, which leaves channels of 20 um.
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
-export PARTITION_ORIGIN_X = 292.8
-export PARTITION_PITCH = 1171.2
+export PARTITION_ORIGIN_X = 411.36
+export PARTITION_PITCH = 1249.28
 export PARTITION_SOUTH_BAND = 30.24
-export MAP_GAP = 0
 export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
 export SOLVER_UNIT = u_solver
-export SOLVER_DENSITY = 0.45
+export SOLVER_DENSITY = 0.55
 export SYNC_COLUMN_WIDTH = 60
 export WEST_SYNCHRONIZERS = ^u_(axil_reset|power_sync)\.
 export CENTRE_SYNCHRONIZERS = ^u_core_reset\.
@@ -60,7 +61,7 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/partition_power.tcl
 export PDN_STRAP_PITCH = 78.08
 export PDN_STRAP_WIDTH = 2.2
-export PDN_STRAP_ORIGIN = 312.32
+export PDN_STRAP_ORIGIN = 430.88
 export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
@@ -68,7 +69,7 @@ export PDN_SRAM_PITCH = 20
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/top_pins.tcl
 export IO_PLACER_V = Metal4
 export IO_PLACER_H = Metal3
-export STREAM_PIN_SPAN = 1270
+export STREAM_PIN_SPAN = 360
 
 # Placement
 export PLACE_DENSITY = 0.55
@@ -114,10 +115,20 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/clock_slew.tcl
 export CLOCK_SLEW_GUARD = 0.2
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
-export ECO_HOLD_MARGIN = 0.1
-# Sign-off read the top's long map read paths 0.5 ns slower than this
-# extraction, so the top's ECO repairs setup to 0.5 ns.
-export ECO_SETUP_MARGIN = 0.5
-export ECO_SLEW_GUARD = 15
+# The ECO repairs hold to 0.04 ns, over the 31 ps by which the flow's fast
+# corner read hold better than sign-off on the top (run 12).
+export ECO_HOLD_MARGIN = 0.04
+# The ECO times on extracted parasitics scaled to sign-off's
+# (flow/rc_correlation.tcl), which read setup within 18 ps of it. Each
+# endpoint it repairs reroutes nets through the crowded strip, and at a
+# margin of 0.2 ns the first round touched 2,873 nets and left 70 slew
+# violations, so the top repairs setup to 0.05 ns.
+export ECO_SETUP_MARGIN = 0.05
+# The ECO's slews are scaled to sign-off's, so it keeps only 3% under the
+# limit. At 15%, and with repair_design at the placement's 25% margin, it
+# buffered 700 nets, and their reroutes through the strip broke more slews
+# than they mended (run 12).
+export ECO_SLEW_GUARD = 3
 export ECO_FILL_CELLS = $(FILL_CELLS)
-export ECO_SLEW_MARGIN = $(SLEW_MARGIN)
+export ECO_SLEW_MARGIN = 3
+export ECO_ROUNDS = 3
