@@ -177,7 +177,7 @@ def write_bench(args):
 
     # Connect the ports: clocks, resets and test pins by name, all other inputs low
     clocks = [name for name in ("clk", "axil_clk") if name in widths]
-    held_high = [name for name in ("rst_n", "axil_rst_n", "test_mode", "scan_en") if name in widths]
+    held_high = [name for name in ("rst_n", "rst_clear_n", "axil_rst_n", "test_mode", "scan_en") if name in widths]
     connections = []
     for direction, name, width in ports:
         if name in clocks or name in held_high or name in ("scan_in", "scan_out"):

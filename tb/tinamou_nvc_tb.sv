@@ -68,6 +68,7 @@ module tinamou_nvc_tb;
   logic axil_clk = 1'b0;
   logic rst_n = 1'b1;
   logic axil_rst_n = 1'b1;
+  logic test_mode = 1'b1;
   logic power_fail = 1'b0;
   longint cycle = 0;
 
@@ -122,7 +123,7 @@ module tinamou_nvc_tb;
     .rst_n(rst_n),
     .axil_rst_n(axil_rst_n),
     .power_fail(power_fail),
-    .test_mode(1'b0),
+    .test_mode(test_mode),
     .scan_en(1'b0),
     .scan_in(24'h0),
     .scan_out(),
@@ -349,13 +350,17 @@ module tinamou_nvc_tb;
   end
 
   // lower both reset pins at power-up
-  // They are declared high and fall 1 ns in, before the first clock edge, because a simulator acts on an
-  // asynchronous clear only at its edge. Falling at time zero, the edge was lost in Verilator from a
-  // random start, and the top's flops kept their start values until the first clock edge.
+  // A simulator acts on an asynchronous reset only at its edge, and from a random start the synchronizers'
+  // outputs may already sit low. The bench therefore starts with test_mode high, which passes both pins
+  // straight to every internal reset, and lowers the pins 1 ns in, before the first clock edge, so that
+  // every reset net falls. Without it, blocks behind a clock gate that is closed during reset kept their
+  // start values (the encoder's remainder gave a wrong first parity byte).
   initial begin
     #1;
     rst_n = 1'b0;
     axil_rst_n = 1'b0;
+    #0.5;
+    test_mode = 1'b0;
   end
 
   // wait part of a clock period
