@@ -26,11 +26,35 @@ channel that it serves.
 =========  ===============  =======================  =================
 Level      Module           Instances                Planned cells
 =========  ===============  =======================  =================
-top        ``tinamou_nvc``  1                        18,000 of its own
+top        ``tinamou_nvc``  1                        34,000 of its own
 partition  ``nvc_channel``  4 (``u_channel0`` to 3)  14,000 each
 =========  ===============  =======================  =================
 
-The whole block holds about 74,000 placed cells and 16 SRAMs. Partition
+The whole block holds about 90,000 cells and 16 SRAMs. The first plan gave the
+top 18,000 cells and the block about 74,000. The first synthesis of the top
+gave 33,848, because the solver's GF(2^13) multipliers map to about 13,600 small
+cells in this kit, and the gatherer's lane buffers and record vote, the vault's
+sequences and the map groups are built of flip-flops. The top's planned size
+is therefore 34,000, and its limit twice that. A synthesis that keeps the top's
+units apart (``make unit-sizes``) gives:
+
+=================================  =========  ======
+Unit                               Instances  Cells
+=================================  =========  ======
+``bm_solver``                      1          13,619
+``solver_arbiter``                 1          2,827
+``vault_control``                  1          5,310
+``map_group``                      4          5,230
+``gatherer``                       1          5,047
+``reg_file``                       1          1,709
+``striper``                        1          1,514
+boundary registers and glue                   654
+partitions, counted as cells       4          4
+total                                         35,914
+=================================  =========  ======
+
+The flat synthesis that the flow places gives 35,452 cells of the top's own and
+14,348 in each partition, 92,844 in all. Partition
 ``u_channel0`` serves channel 0, and so on up to ``u_channel3``. Where the top
 needs a single number for one of its eight dies, it uses the die index
 ``channel * 2 + die`` (0 to 7).
@@ -51,13 +75,16 @@ Instance               Module               Job
 ``u_arbiter``          ``solver_arbiter``   a syndrome holding register per channel, round-robin grant
 ``u_striper``          ``striper``          lane striping, records, padding after ``tlast``
 ``u_gatherer``         ``gatherer``         per-channel FIFOs, record vote, lane assembly
-``u_allocator0`` to 7  ``block_allocator``  next good block of one die, erase limit
-``u_map0`` to 7        ``sram_1p_256x32``   bad-block map of one die
+``u_map_group0`` to 3  ``map_group``        one channel's two maps and allocators, map word merge and read-back
+``u_allocator0``, 1    ``block_allocator``  next good block of one die, erase limit (in each map group)
+``u_map0``, 1          ``sram_1p_256x32``   bad-block map of one die (in each map group)
 ``u_vault``            ``vault_control``    scan, arm, dump and restore sequences, ``power_fail``, host map port
 ``u_regs``             ``reg_file``         AXI4-Lite slave, registers, ``irq``
 =====================  ===================  =======================================================================================================
 
 The first nine rows are inside every partition and the rest are at the top.
+Map group c holds the maps and allocators of dies 2c (``u_map0``) and 2c + 1
+(``u_map1``).
 SRAMs, clock gates and synchronizers are used only through the wrappers
 ``sram_2p_256x32``, ``sram_1p_256x32``, ``clock_gate``, ``sync_2ff`` and
 ``reset_sync``. Every SRAM output is registered in its wrapper, so read data is
@@ -95,15 +122,16 @@ tree at the register file.
 active low and pass through a ``reset_sync`` in each domain of each level, which
 both asserts and releases the internal reset on a rising edge of the domain's
 clock, two to three clocks after the pin. Every partition takes the raw ``rst_n``
-and has its own synchronizer. A reset of one domain alone therefore changes the
+and has its own synchronizer, and the top's power-up clear on ``rst_clear_n``. A reset of one domain alone therefore changes the
 other domain's inputs only on a clock edge, as a timed synchronous path, and never
 through an unclocked reset-to-output change. You must hold each reset pin low for
 at least four clocks of its domain with the clock running. While both pins are
-low, no domain runs, so the top's two synchronizers are cleared at once without
-a clock, and the top's ports are idle from the moment both pins fall, power-up
-included. A partition's synchronizer has no such clear, so for up to two clocks
-after power-up, before its reset has been sampled, a partition's NAND outputs
-can change. The top ignores the partitions' outputs while it is in reset. Control flip-flops have an asynchronous reset, and only wide
+low, no domain runs, so every synchronizer of both levels is cleared at once
+without a clock: the top's two by the OR of the two pins, and each partition's
+by the same signal on its ``rst_clear_n`` port. The block's ports, the NAND
+channels included, are therefore idle from the moment both pins fall, power-up
+included, before the first clock edge. A partition's NAND control outputs stay
+inactive until its sequencer drives the first command. Control flip-flops have an asynchronous reset, and only wide
 data registers and SRAM-side data paths may go without one.
 
 ``power_fail`` and the two ready/busy inputs of each channel are asynchronous and
@@ -693,11 +721,10 @@ The 5.5 ns outside the partition belong to the top. About 0.5 ns of it goes to t
 clock-to-output or setup time of the top's flip-flop, which leaves about 5 ns
 for buffered wire, or about 2.5 mm. The top's boundary register for a partition
 can therefore sit anywhere within 2.5 mm of that partition's pins, and the path
-on from it is a full clock inside the top. The partitions' signal pins are at
-about 960, 2,130, 3,300 and 4,470 um from the west edge. The pins of partition 3
-are therefore about 2.1 mm east of the solver at the die's centre, or about
-2.4 mm of wire with the climb into the top strip, and that partition may need the
-extra register stage.
+on from it is a full clock inside the top. The partitions' signal pins span
+about 1,260 to 1,630, 2,510 to 2,880, 3,760 to 4,130 and 5,010 to 5,380 um from
+the west edge. The pins of partition 3 are therefore about 2.3 mm east of the
+solver's fence, within the 2.5 mm that the budget allows a boundary register.
 
 The channel ports keep the top's 3.4 ns budget at the die edge and add 0.4 ns for
 the short wire from the partition's south edge to the die edge. The top keeps
@@ -722,51 +749,51 @@ Floorplan
 
 The die is a 5:1 rectangle wedged between the DRAM controller and the PHY row.
 The four partitions stand in a row along the south edge, channel 0 at the west
-end, and the top's logic is a strip along the north edge. The sizes below assume
-an average cell area of 16 um2, an estimate for this kit that the first synthesis
-replaces.
+end, and the top's logic is a strip along the north edge. The plan follows the
+data: each channel's maps and allocators stand in the strip above its own
+partition, and everything that serves all four channels stands at the centre.
 
-=========================  ===============================================  ===========
+Outline
+~~~~~~~
+
+The die's area is a limit of its own: at most 5,400,000 um2 for the top and
+880,000 um2 for the partition. The partition's limit is its area at 52% start
+utilization at the RTL freeze (839,730 um2) with about 5% for closure changes.
+The top's is four such partitions in a row with channels of at most 30 um and
+the top's strip, in a 5:1 rectangle.
+
+=========================  ===============================================  ====================
 Quantity                   Arithmetic                                       Result
-=========================  ===============================================  ===========
-partition cell area        14,000 x 16 um2                                  224,000 um2
-open core at 52%           224,000 / 0.52                                   430,800 um2
-SRAM strip width           702.83 + 40 (east halo)                          743 um
-SRAM strip height          2 x 136.97 + 10 (gap) + 2 x 40 (pin-edge halos)  364 um
-SRAM strip area            743 x 364                                        270,500 um2
-partition area             430,800 + 270,500                                701,300 um2
-partition pitch            15 TopMetal1 strap pitches of 78 um              1,170 um
-partition width            1,170 - 20 (channel)                             1,150 um
-partition height           701,300 / 1,150 = 610, rounded up                615 um
-die width                  4 x 1,150 + 3 x 20 + 2 x 15 (edge margins)       4,690 um
-die height                 4,690 / 5                                        938 um
-top strip height           938 - 15 - 615 - 20 (channel above partitions)   288 um
-map row, each end          4 x 416.64 + 3 x 10                              1,697 um
-top centre                 4,660 - 2 x 1,697                                1,266 um
-logic band under the maps  288 - 118.78 - 20 (pin-edge halo)                149 um
-=========================  ===============================================  ===========
+=========================  ===============================================  ====================
+partition                  2,561 sites by 181 rows                          1,229.28 x 684.18 um
+partition area             1,229.28 x 684.18, limit 880,000                 841,049 um2
+partition pitch            16 TopMetal1 strap pitches of 78.08 um           1,249.28 um
+channel                    1,249.28 - 1,229.28                              20 um
+partition row              3 x 1,249.28 + 1,229.28                          4,977.12 um
+die width at the limit     4,977.12 + 2 x 109.44 (edge columns)             5,196.00 um
+die height at the limit    5,196 / 5 = 1,039.2, rounded down to 274 rows    1,035.72 um
+die area at the limit      5,196.00 x 1,035.72, limit 5,400,000             5,381,601 um2
+top strip at the limit     1,031.94 (core top) - 34.02 - 684.18             313.74 um
+=========================  ===============================================  ====================
 
-The first synthesis replaced these estimates (run records "Trial placement of
-both levels" and "First full pass of the top"). The partition is 1,151.04 x
-729.54 um, because scan flip-flops and the real cell sizes raised its area. The
-top's own logic came to about 34,000 cells against the 18,000 planned, and
-global routing overflowed the first 5,103.36 x 1,020.60 um outline in the north
-strip, where about 1,500 nets must cross its middle. The die is therefore
-5,991.36 x 1,198.26 um, still 5:1. The partition pitch is 1,171.2 um, 15 strap
-pitches of 78.08 um, so that every partition's pins fall on the 0.48 um track
-grid.
+The top does not fit that outline. Its own cells take 627,000 um2 before
+repair, 49% of the core outside the macros, and the strip has only Metal3 and
+Metal5 for its east-west wires. Global routing overflowed it by 95,000 to
+167,000 tracks in four floorplans, and a fifth did not place. A die of
+5,600.16 x 1,118.88 um (6.27 mm2) routed, but the closing ECO's reroutes did
+not close there (run record "Floorplan by data flow"). The die is therefore
+5,800.32 x 1,160.46 um (6,731,039 um2), still 5:1, with a strip of 438.48 um.
+It misses the top's limit by 25%, and the miss is listed as open.
 
-At 615 um the partition starts at 51.3% instead of 52%, which leaves about 1% for
-the cell area to grow. The first synthesis sets the height that gives 52%. Each
-1 um2 of average cell area adds about 23 um of height (14,000 / 0.52 / 1,150),
-which comes out of the top strip. If the strip then gets too shallow for the top's
-logic, the die grows in width and keeps its 5:1 shape. The
-top's 18,000 cells (288,000 um2) use about 33% of the strip once the maps and
-their halos are taken out. The solver needs about 175,000 um2 of cells (26
-GF(2^13) multipliers and about 700 flip-flops), 48% of the centre, and it may
-spill into the bands under the nearest maps. Plain channels between the
-partitions are 20 um wide, within the 30 um allowed. Utilization is measured as
-cell area over the core less the macros and their halos.
+The first outline put the eight maps at the two ends of the strip. Their 32-bit
+read data then crossed the die to the map merge at the centre, and 1,154 nets
+crossed the strip's middle (run 10), which set a die of 5,991.36 x 1,198.26 um
+with an almost empty east end. Each channel's map group now merges and writes
+back its own words, and only registered, narrow signals cross the strip
+between the quarters.
+
+Utilization is measured as cell area over the core less the macros and their
+halos.
 
 Partition
 ~~~~~~~~~
@@ -774,23 +801,28 @@ Partition
 The two SRAMs form a strip against the partition's west edge. The restore buffer
 is placed in R0 with its pins facing south, and the staging buffer above it in MX
 with its pins facing north, 10 um apart. Each has a 40 um halo on its pin edge,
-and the strip has a 40 um halo on its east side. The strip sits in the middle of
-the partition's height, with a band of about 125 um above and below it. The east
-column (407 um wide) and the two bands hold the logic. The datapath, syndrome,
-Chien search and correction go south of the strip, next to the restore buffer's
-pins and the channel pins, and the Chien search takes the widest open region. The
-encoder and staging control go north of it. The channel pins are on the south
-edge, and every other signal pin, the clock pin among them, is on the north edge
-within the east column.
+and the strip has a 40 um halo on its east side. The strip's south edge is
+190 um above the core's, which leaves a band of about 150 um below the strip and
+120 um above it. The east column (about 470 um wide) and the two bands hold the
+logic. The datapath, syndrome, Chien search and correction go south of the
+strip, next to the restore buffer's pins and the channel pins, and the Chien
+search takes the widest open region. The encoder and staging control go north of
+it. The channel pins are on the south edge, and every other signal pin, the
+clock pin among them, is on the north edge within the east column.
 
 Top
 ~~~
 
-The eight map SRAMs stand along the north edge with their pins facing south,
-four at each end (channels 0 and 1 west, channels 2 and 3 east), 10 um apart.
-The AXI4-Stream pins, the striper, the gatherer and the solver take the centre.
-The register file sits at the west end, next to the AXI4-Lite pins, and each
-partition's boundary registers sit in the logic band above its pins.
+The partitions stand 411.36 um from the die's west edge, one pitch apart. Each
+channel's two maps stand side by side on the north edge of that channel's
+quarter of the die with their pins facing south: channels 0 and 1 at the west
+end of their quarters, channels 2 and 3 at the east end. The map group's
+allocators and merge registers are placed in the band under its maps. The
+solver is fenced at the centre, from the east edge of channel 1's maps, at 55%
+density. The AXI4-Stream pins, the striper and the gatherer take the rest of
+the gap up to channel 2's maps, so that no stream wire crosses the solver. The
+register file and the synchronizers of the west edge's asynchronous inputs sit
+at the west end, next to the AXI4-Lite pins.
 
 Pins
 ~~~~
@@ -798,13 +830,13 @@ Pins
 =====  ================================================================================================================
 Edge   Pins
 =====  ================================================================================================================
-north  AXI4-Stream ports (134 pins), within the centre
-south  the four NAND channels (28 pins each), each under its partition's east column and so within its quarter
+north  AXI4-Stream ports (134 pins), between the solver's fence and channel 2's maps
+south  the four NAND channels (28 pins each), each under its partition's east column and within its quarter
 west   AXI4-Lite and ``irq`` (99 pins), ``power_fail``, clocks, resets, ``test_mode``, ``scan_en`` and the 48 scan pins
 east   none
 =====  ================================================================================================================
 
-A partition has 28 pins on its south edge and 170 on its north edge.
+A partition has 28 pins on its south edge and 171 on its north edge.
 
 Power grid
 ~~~~~~~~~~
@@ -812,12 +844,12 @@ Power grid
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
 TopMetal1. The Metal5 straps run horizontally and reach the SRAMs' Metal4 supply
 pins. The TopMetal1 straps run vertically, are the partition's supply pins, and
-are placed as VDD and VSS pairs on a 78 um pitch, the first pair 39 um in from
-the partition's west edge. The partition pitch of 1,170 um is 15 strap pitches,
-so the top's TopMetal1 straps, on the same pitch at 54 um from the die's west
-edge, continue into every partition's straps. The top routes up to TopMetal1,
-and TopMetal2 is left to the chip. A partition 615 um tall is crossed by 8
-TopMetal2 straps at 75.6 um.
+are placed as VDD and VSS pairs on a 78.08 um pitch from 19.52 um in from the
+partition's west edge. The partition pitch of 1,249.28 um is 16 strap pitches,
+so the top's TopMetal1 straps, on the same pitch from 430.88 um, continue into
+every partition's straps. The top routes up to TopMetal1, and TopMetal2 is left
+to the chip. A partition 684 um tall is crossed by 9 TopMetal2 straps at
+75.6 um.
 
 
 Clock tree
@@ -832,8 +864,8 @@ balanced by delay rather than by length.
 
 The tree is balanced at the flip-flops, not at the pins. Each partition's pin is
 reached earlier than a top leaf by the partition's own insertion delay, which is
-taken from the partition's timing view (about 1.2 ns, against about 0.25 ns for
-the top's leaves). Skew is measured flat across both levels. Every clock net that
+taken from the partition's timing view (about 2.0 ns at the slow corner,
+against about 0.25 ns for the top's leaves). Skew is measured flat across both levels. Every clock net that
 drives clock buffers runs on Metal4 and Metal5 at double width and double
 spacing, and a script report shows that no such wiring, pin access aside, is off
 those layers or off the double-width rule.

@@ -7,12 +7,15 @@ uncertainty. Hold is the worst of the slow and fast corners once the clock tree
 exists. Cell area leaves macros out unless the row says otherwise. "n/a" marks a
 figure that the stage does not have yet.
 
-The RTL is frozen at commit ``249b168``, after the fixes of the plan's second
+The RTL was frozen at commit ``249b168``, after the fixes of the plan's second
 review and the register that the sign-off timing of run 06 asked for in the
-map update. The freeze gives a die of 5,991.36 x 1,198.26 um (7.18 mm2) and a
-partition of 1,151.04 x 729.54 um, whose utilization is 53.0% at placement and
-54.6% after the ECO (run 07). Later RTL changes need a reason from a report, a
-review or a failing test.
+map update. Two changes followed with reasons from reports (``d59d8e7``): the
+map groups, for the map read paths that missed setup in runs 09 and 10, and
+the partitions' power-up clear, for the gate-level runs from random starts of
+run 09. Runs 11 and 12 build that RTL: a partition of 1,229.28 x 684.18 um,
+whose utilization is 55.1% after the ECO, and a top of 5,800.32 x 1,160.46 um
+(6.73 mm2). Later RTL changes need a reason from a report, a review or a
+failing test.
 
 .. csv-table::
    :file: runs.csv

@@ -11,3 +11,6 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 08,08_partition_signoff_pass.rst,2ae0034,nvc_channel,sign-off (whole run),+0.270,0,+0.038 (fast),n/a,0 (DRC and router),"302,655"
 09,09_top_signoff.rst,15dbcf3,tinamou_nvc,sign-off (whole run),-0.299,-0.324,+0.077 (fast),n/a,"not judged (DRC unfinished); router 0","745,720"
 10,10_top_antenna_and_crossings.rst,e3d09e9,tinamou_nvc,"final, sign-off slack and antenna",-0.290,-0.444,+0.136 (fast; flow),"278 gcell edges over adjusted capacity, all with free tracks",0 (router),"747,399"
+11,11_floorplan_by_data_flow.rst,92bf616,tinamou_nvc,global route (5.38 mm2 outline),n/a,n/a,n/a,"95,350 to 166,957 tracks over in four floorplans",n/a,"754,701 (placed, try 1)"
+12,12_closure_by_correlation.rst,92bf616,nvc_channel,final (flow),+0.274,0,+0.094 (fast),"1 gcell edge over adjusted capacity, with free tracks",0 (router),"305,964"
+12,12_closure_by_correlation.rst,92bf616,tinamou_nvc,final (flow),+0.314,0,+0.057 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"778,485"

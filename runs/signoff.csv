@@ -7,16 +7,16 @@ nvc_channel,bench_nand_t_prog_us,100
 nvc_channel,bench_nand_t_r_us,25
 nvc_channel,bench_restore_cycles_per_codeword,709
 nvc_channel,bench_restore_rate_mbps,100.5
-nvc_channel,cell_area_um2,302655
-nvc_channel,core_area_um2,824097
-nvc_channel,die_area_um2,839730
-nvc_channel,excepted_endpoints,8
+nvc_channel,cell_area_um2,305964
+nvc_channel,core_area_um2,825260
+nvc_channel,die_area_um2,841049
+nvc_channel,excepted_endpoints,12
 nvc_channel,exceptions,8
-nvc_channel,hold_slack_ns,0.038197
+nvc_channel,hold_slack_ns,0.091552
 nvc_channel,max_delays_ns,7.5
 nvc_channel,period_ns,7.5
-nvc_channel,power_mw,17.2224
-nvc_channel,setup_slack_ns,0.270371
-nvc_channel,synth_cells,14314
-nvc_channel,timed_endpoints,17704
-nvc_channel,wire_length_um,900681
+nvc_channel,power_mw,17.0286
+nvc_channel,setup_slack_ns,0.287939
+nvc_channel,synth_cells,14348
+nvc_channel,timed_endpoints,17710
+nvc_channel,wire_length_um,882762
