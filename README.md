@@ -37,7 +37,7 @@ mm2 against 5.40 mm2, because the top did not route in the locked outline, run
 11) and the antenna rule on one net into a partition (ratio 203 against 200).
 Its gate-level runs from random starts failed on a bench fault that is mended
 in `ba2c197`; on the same layout a later run of that check passes all 24
-runs. Its DRC and LVS had not ended when this was written: the kit's deck with its extra rules had run for more than 30 minutes on the 6.73 mm2 top. Skew across both levels reads 0.636 ns at the slow corner
+runs. Its DRC and LVS had not ended when this was written: the kit's deck with its extra rules had run for more than 50 minutes on the 6.73 mm2 top. Skew across both levels reads 0.636 ns at the slow corner
 against 0.6 ns.
 
 `signoff/pending` lists every open item with its figure and cause.
@@ -94,8 +94,8 @@ roots, the four-state reset simulation, the testbench with its mutants and its
 coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, and the early constraint check of both
-levels. On a clean checkout of `54a9a80` it took 16 minutes 3 seconds and
-passed, with the top's mutants open as listed.
+levels. On a clean checkout of `7d23974` it took 18 minutes 6 seconds, on a
+machine that was running the top's DRC, and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
