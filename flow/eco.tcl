@@ -92,7 +92,7 @@ foreach net [$block getNets] {
 }
 puts "ECO: [llength $lifted_nets] clock trunks above Metal5"
 if { [sta::worst_slack -max] >= $setup_margin && [sta::worst_slack -min] >= 0 && !$limits_fail
-     && [llength $open_ports] == 0 && [llength $lifted_nets] == 0 } {
+     && [llength $open_ports] == 0 && [llength $lifted_nets] == 0 && ![info exists ::env(PARTITION_DIODES)] } {
   puts "ECO: nothing to repair"
   return
 }
@@ -129,6 +129,37 @@ foreach bterm $open_ports {
   insert_buffer -buffer_cell sg13g2_buf_2 -net [[$bterm getNet] getName] \
     -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
     -buffer_name $name -net_name $name
+}
+
+# Put an antenna diode beside each input pin of the hardened partitions. Their
+# views count the wire inside each pin (ANTENNAMAXAREACAR up to 195 against a
+# limit of 200 on dump_data[0]), so the top's own wire to such a pin broke the
+# antenna rule at sign-off (ratios 252 and 346) where the router saw none.
+# They go in here and not before routing: placed before routing, they left
+# one net at a ratio of 203.35 (run 12).
+if { [info exists ::env(PARTITION_DIODES)] } {
+  set dbu [$block getDbUnitsPerMicron]
+  set diode [[ord::get_db] findMaster $::env(PARTITION_DIODES)]
+  set added 0
+  foreach inst [$block getInsts] {
+    if { ![[$inst getMaster] isBlock] || ![string match u_channel* [$inst getName]] } {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { ![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
+        continue
+      }
+      set box [$iterm getBBox]
+      set name antenna_[$inst getName]_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]
+      set cell [odb::dbInst_create $block $diode $name]
+      [$cell findITerm A] connect $net
+      $cell setLocation [$box xMin] [expr {[$box yMax] + round(2 * $dbu)}]
+      $cell setPlacementStatus PLACED
+      incr added
+    }
+  }
+  puts "ECO: $added antenna diodes beside the partitions' input pins"
 }
 
 # Repair the nets of the ports that case analysis holds constant, such as

@@ -208,39 +208,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# Put an antenna diode beside each input pin of the hardened partitions. Their
-# views count the wire inside each pin (ANTENNAMAXAREACAR up to 195 against a
-# limit of 200 on dump_data[0]), so the top's own wire to such a pin broke the
-# antenna rule at sign-off (ratios 252 and 346) where the router saw none. The
-# diodes go in ahead of routing: added by the closing ECO, they sent all 348
-# of those nets through the crowded strip again, and their detours cost slew
-# and setup (run 12).
-if { [info exists ::env(PARTITION_DIODES)] } {
-  set dbu [$block getDbUnitsPerMicron]
-  set diode [[ord::get_db] findMaster $::env(PARTITION_DIODES)]
-  set added 0
-  foreach inst [$block getInsts] {
-    if { ![[$inst getMaster] isBlock] || ![string match u_channel* [$inst getName]] } {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if { ![$iterm isInputSignal] || $net eq "NULL" || [[$iterm getMTerm] getName] eq "clk" } {
-        continue
-      }
-      set box [$iterm getBBox]
-      set name antenna_[$inst getName]_[regsub -all {[^A-Za-z0-9]} [[$iterm getMTerm] getName] _]
-      set cell [odb::dbInst_create $block $diode $name]
-      [$cell findITerm A] connect $net
-      $cell setLocation [$box xMin] [expr {[$box yMax] + round(2 * $dbu)}]
-      $cell setPlacementStatus PLACED
-      incr added
-    }
-  }
-  global_connect
-  puts "Partition diodes: $added beside the partitions' input pins"
-}
-
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement
