@@ -20,6 +20,19 @@ proc limit_violations { } {
   return [regexp -all {VIOLATED} $text]
 }
 
+# Count the limit violations with the ports that case analysis holds, such as
+# test_mode, free as well
+proc all_limit_violations { } {
+  set case_ports [get_ports -quiet test_mode]
+  if { [llength $case_ports] == 0 } {
+    return [limit_violations]
+  }
+  unset_case_analysis $case_ports
+  set count [limit_violations]
+  set_case_analysis 0 $case_ports
+  return $count
+}
+
 # Find the input ports other than clocks that meet logic other than buffers,
 # antenna diodes and the pins of hardened blocks
 proc unbuffered_inputs { } {
@@ -49,7 +62,7 @@ proc unbuffered_inputs { } {
 
 proc eco_figures { } {
   return [format "setup %.3f ns, hold %.3f ns, %d limit violations" \
-    [sta::worst_slack -max] [sta::worst_slack -min] [limit_violations]]
+    [sta::worst_slack -max] [sta::worst_slack -min] [all_limit_violations]]
 }
 
 define_process_corner -ext_model_index 0 X
@@ -68,7 +81,7 @@ set_max_transition $data_slew [current_design]
 puts "ECO: setup margin $setup_margin ns, data slew limit [format %.3f $data_slew] ns"
 puts "ECO: routed design: [eco_figures]"
 
-set limits_fail [expr {[limit_violations] > 0}]
+set limits_fail [expr {[all_limit_violations] > 0}]
 set open_ports [unbuffered_inputs]
 puts "ECO: [llength $open_ports] input ports without a buffer"
 
@@ -165,12 +178,16 @@ if { [info exists ::env(PARTITION_DIODES)] } {
 # Repair the nets of the ports that case analysis holds constant, such as
 # test_mode, which repair_design otherwise leaves unbuffered. Sign-off read
 # 0.837 ns of slew on the partition's test_mode net at clock gates.
-set case_ports [get_ports -quiet test_mode]
-if { [llength $case_ports] > 0 } {
-  unset_case_analysis $case_ports
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
-  set_case_analysis 0 $case_ports
+proc repair_case_ports { } {
+  set case_ports [get_ports -quiet test_mode]
+  if { [llength $case_ports] > 0 } {
+    unset_case_analysis $case_ports
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
+    set_case_analysis 0 $case_ports
+  }
 }
+
+repair_case_ports
 
 # Give clock buffers that break the slew limit the strongest cell of their
 # kind, since repair_design leaves clock nets alone, and repair the rest
@@ -277,7 +294,7 @@ puts "ECO: after repair: [eco_figures]"
 # round's setup margin, a second round touched so many nets that detailed
 # routing still had 9,900 violations after ten iterations.
 for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
-  if { [limit_violations] == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
+  if { [all_limit_violations] == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
     break
   }
   set before [cell_places]
@@ -285,6 +302,7 @@ for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   if { [limit_violations] > 0 } {
     repair_limits
   }
+  repair_case_ports
   repair_slack 0.0
   route_changes $before {}
   extract_and_read 6_eco_round$round

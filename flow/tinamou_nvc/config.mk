@@ -96,6 +96,7 @@ export SCAN_END_EXCLUDE = \.stage1\y
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.15 -no_tree_balance
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
+export CLOCK_BUFFER_REGIONS = solver
 export CLOCK_MATCH = axil_clk clk u_regs.*
 export PARTITION_MATCH = u_channel* $(CHANNEL_VIEWS)/nvc_channel_slow.lib
 export HOLD_SLACK_MARGIN = 0.1
