@@ -189,3 +189,6 @@ layout that was signed.
 
 Not run: the IR-drop sum (``make check-ir-drop``), which reads the top's
 report, not yet written.
+
+Run 13 rebuilt the top twice more, for the antenna net and the flat skew; its
+layout 14 is the final one.

@@ -10,9 +10,9 @@ copies of one channel partition (`nvc_channel`) and a top (`tinamou_nvc`) that
 holds the shared locator solver, the striper and gatherer, the bad-block maps and
 the register file.
 
-![Routed top level](runs/images/12_tinamou_nvc_final.png)
+![Routed top level](runs/images/13_tinamou_nvc_final.png)
 
-The picture shows the top as routed in run 12: the four partitions along the
+The picture shows the top as routed in run 13: the four partitions along the
 south edge, each channel's two map SRAMs on the north edge of its quarter, and
 the solver, striper and gatherer at the centre of the strip.
 
@@ -28,38 +28,41 @@ RTL with the scripts of `92bf616` (runs 11 and 12). The flow's parasitics are
 scaled to sign-off's extraction, and the flow's setup, hold and slew figures
 now agree with sign-off's.
 
-The partition signs off on its own, and the top does not. The partition's whole run 12 ends in SIGNOFF PASS (29 checks, DRC and LVS included, 18 minutes 52 seconds).
-The top's whole run 12 (scripts of `92bf616`) passes timing in every mode at
-every corner (setup and hold met, with the flow now within 18 ps of
-sign-off), electrical limits, clocks, crossings, equivalence, placement, grid,
-routing, power, IR drop, bench and coverage. It fails the outline goal (6.73
-mm2 against 5.40 mm2, because the top did not route in the locked outline, run
-11) and the antenna rule on one net into a partition (ratio 203 against 200).
-Its gate-level runs from random starts failed on a bench fault that is mended
-in `ba2c197`; on the same layout a later run of that check passes all 24
-runs. Its DRC and LVS had not ended when this was written: the kit's deck with its extra rules had run for more than 50 minutes on the 6.73 mm2 top. Skew across both levels reads 0.636 ns at the slow corner
-against 0.6 ns.
+The partition signs off on its own, and the top does not. The partition's whole
+run 12 ends in SIGNOFF PASS (29 checks, DRC and LVS included, 18 minutes 52
+seconds). The top's final layout is layout 14 of run 13 (scripts of
+`b96e108`): every sign-off check that was run on it passes (slack in every
+mode at every corner, electrical limits, antenna, clocks, crossings,
+equivalence, placement, grid, routing, power, IR drop and gate-level runs
+from random starts), and flat skew reads 0.574 ns at the slow corner against
+0.6 ns. It misses the outline goal (6.73 mm2 against 5.40 mm2), because the top
+did not route in the locked outline (run 11). Its LVS passes 11 of 12 items;
+the twelfth asks for the partition's own clean run on the same GDS file, which
+had been streamed again after run 12. Its DRC was not judged: the whole run 12,
+on the nearly equal layout 12, was still running the kit's DRC deck with its
+extra rules, more than 2 hours in, when this was written, and two of its six
+extra decks had ended with no marker. Bench, coverage and mutants judge the RTL, unchanged since run 12.
 
 `signoff/pending` lists every open item with its figure and cause.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, `ba2c197` |
-| Top sign-off | SIGNOFF PASS | not passed: outline goal, antenna on one net; DRC and LVS not judged (unfinished) | run 12, `92bf616` |
-| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.3 ns (flow +0.314 ns) | run 12 |
-| Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top met (flow +0.057 ns fast) | run 12 |
-| Skew across both levels, flat | 0.6 ns | 0.636 ns slow, 0.343 ns fast | `make check-flat-timing`, run 12 |
+| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC not judged; LVS 11 of 12 items | run 13, `b96e108` (every other check); run 12 |
+| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.256 ns | runs 12 and 13 |
+| Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top +0.029 ns | runs 12 and 13 |
+| Skew across both levels, flat | 0.6 ns | 0.574 ns slow, 0.304 ns fast | `make check-flat-timing`, run 13 |
 | Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels | `make check-clock-trunks`, run 12 |
-| Transition | 0.8 ns data, 0.4 ns clock | met at both levels | run 12 |
-| Static IR drop, both levels added | 3% (1.5% each) | top 0.12% (VDD) and 0.10% (VSS) from run 12's IR logs; partition 0.087% | run 12 |
+| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (top 0.751 ns) | runs 12 and 13 |
+| Static IR drop, both levels added | 3% (1.5% each) | partition 0.087%; top 0.10% (VDD) and 0.07% (VSS) from run 13's IR logs; the sum not run | runs 12 and 13 |
 | Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, `ba2c197` |
 | Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75) | bench `test=workload`, `ba2c197` |
 | Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, `ba2c197` |
 | Chien roots per clock | 4 to 8, nearest 14,000 partition cells | 6 | run 01, `6fa01d1` |
 | Partition cells (planned 14,000) | 28,000 | 14,348 synthesized, 18,111 placed | run 12 |
-| Top cells of its own (planned 34,000) | 68,000 | 35,541 synthesized, 49,449 placed | run 12 |
+| Top cells of its own (planned 34,000) | 68,000 | 35,541 synthesized, 49,964 placed | run 13 |
 | Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 12 |
-| Die area, 5:1 | 5,400,000 um2 | 6,731,039 um2 (5,800.32 x 1,160.46 um), open | runs 11 and 12 |
+| Die area, 5:1 | 5,400,000 um2 | 6,731,039 um2 (5,800.32 x 1,160.46 um), open | runs 11 to 13 |
 | Partition utilization at start | 52% | 55.1% after the ECO | floorplan check, run 12 |
 | Channels between partitions | 30 um | 20.00 um | floorplan check, run 12 |
 | Restore-buffer peak | 1,024 bytes | 642 | bench `test=contention`, `ba2c197` |
@@ -94,8 +97,8 @@ roots, the four-state reset simulation, the testbench with its mutants and its
 coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, and the early constraint check of both
-levels. On a clean checkout of `7d23974` it took 18 minutes 6 seconds, on a
-machine that was running the top's DRC, and passed.
+levels. On a clean checkout of `b96e108` it took 20 minutes 57 seconds, on a
+machine that was also running the top's DRC and a sign-off run, and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
