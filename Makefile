@@ -88,12 +88,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 HOOKS_nvc_channel := channel
 HOOKS_tinamou_nvc := top
 PDN_HOOKS_tinamou_nvc := flow/partition_power.tcl
+TAPCELL_HOOKS_tinamou_nvc := flow/cut_short_rows.tcl
 
 # Steps of the flow and the project files that each one reads
 STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) $(LEVEL_VIEWS_$(1))
 STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.tcl \
 	flow/scan_swap.tcl tools/flow.mk
-STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl
+STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl $(TAPCELL_HOOKS_$(1))
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
 STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl

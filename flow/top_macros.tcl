@@ -49,7 +49,7 @@ if { [dict size $maps] != 4 } {
   utl::error FLW 922 "Expected the maps of 4 channels, found [dict size $maps]"
 }
 
-# Put each channel's maps side by side on the north edge of its own quarter,
+# Put each channel's maps 10 um apart on the north edge of its own quarter,
 # pins facing south: channels 0 and 1 at the west end of the quarter,
 # channels 2 and 3 at the east end, which leaves the centre to the solver,
 # the stream pins and the units behind them
@@ -57,22 +57,24 @@ lassign [macro_size [dict get $maps 0 0]] map_width map_height
 set map_y [expr {floor(($core_y2 - $map_height - $core_y1) / $row_height) * $row_height + $core_y1}]
 set halo_y [expr {$map_y - $::env(SRAM_PIN_HALO)}]
 set die_width [expr {double([[$block getDieArea] dx]) / $dbu}]
+set gap $::env(MAP_GAP)
+set group_width [expr {2 * $map_width + $gap}]
 set map_boxes {}
 for { set channel 0 } { $channel < 4 } { incr channel } {
   if { $channel < 2 } {
     set group_x [expr {ceil(max($core_x1, $channel * $die_width / 4) / 0.48) * 0.48}]
   } else {
-    set group_x [expr {floor((min($core_x2, ($channel + 1) * $die_width / 4) - 2 * $map_width) / 0.48) * 0.48}]
+    set group_x [expr {floor((min($core_x2, ($channel + 1) * $die_width / 4) - $group_width) / 0.48) * 0.48}]
   }
   for { set die_index 0 } { $die_index < 2 } { incr die_index } {
     set inst [dict get $maps $channel $die_index]
-    set x [expr {$group_x + $die_index * $map_width}]
+    set x [expr {$group_x + $die_index * ($map_width + $gap)}]
     place_macro -macro_name [$inst getName] -location [list $x $map_y] -orientation R0 -exact
     $inst setPlacementStatus FIRM
   }
 
   # Keep cells out of the pair and its pin halo
-  set box [list $group_x $halo_y [expr {$group_x + 2 * $map_width}] $core_y2]
+  set box [list $group_x $halo_y [expr {$group_x + $group_width}] $core_y2]
   create_blockage -region $box
   lappend map_boxes $box
   puts "Channel $channel maps: x [format %.2f $group_x] to [format %.2f [lindex $box 2]]"

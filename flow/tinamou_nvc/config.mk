@@ -47,6 +47,12 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
 export PARTITION_ORIGIN_X = 411.36
 export PARTITION_PITCH = 1249.28
 export PARTITION_SOUTH_BAND = 30.24
+# The two maps of a channel stand 10.08 um apart. Abutted, the NWells at their
+# facing edges left less than the 1.8 um of PWell that rule NW.b1 asks for
+# (8 markers on run 13's layout).
+export MAP_GAP = 10.08
+export POST_TAPCELL_TCL = $(PROJECT)/flow/cut_short_rows.tcl
+export MIN_ROW_LENGTH = 15
 export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
