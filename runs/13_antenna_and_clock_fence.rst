@@ -52,8 +52,6 @@ layout to layout. The latest flops are still the solver's (4.184 ns) and the
 earliest partition 0's (3.609 ns). Nets crossing the strip's quarter lines:
 859, 1,123 and 467.
 
-.. image:: images/13_tinamou_nvc_final.png
-
 LVS on layout 14 passes 11 of 12 items (no open, short, port or device
 fault in the top's own layout); the twelfth asks for a clean run of the
 partition on the same GDS file, and the partition's GDS had been streamed
@@ -63,3 +61,43 @@ on layout 12, which differs from layout 14 in the ECO's diodes and buffers and
 in the solver's clock buffers; two of its six extra decks ended with no marker
 (after 1 h 14 min and 1 h 44 min), and the rest were still running when this
 was written.
+
+Layout 15
+---------
+
+A run of the kit's main DRC rules alone on layout 14 (a scratch
+configuration with ``extra_rules = false``, 52 minutes) passed 3 of 3 items,
+but its reports held 8 NW.b1 and 404 M1.b markers, all at the edges where
+the two map SRAMs of a channel abut, which the sign-off command counts as
+inside the kit's macros. Layout 15 (``8e02121``) stands the two maps 10.08 um
+apart so that no marker stands there at all, and removes the row pieces
+shorter than 15 um that the gap left between the macros, whose rails no
+strap reached (the first build stopped on them in the IR-drop check).
+
+The ECO ended its three rounds at setup -0.013 ns on one endpoint with the
+flow's scaled parasitics; sign-off reads +0.055 ns on the same layout.
+
+===================================  ==========
+Figure (layout 15)                   Value
+===================================  ==========
+sign-off setup, slow (ns)            +0.055
+sign-off hold, fast (ns)             +0.085
+sign-off worst data slew (ns)        0.747
+flow setup, slow (ns)                -0.013
+flat skew, slow / fast (ns)          0.520 / 0.268
+top flops, slow (ns)                 3.22-3.69
+partition flops, slow (ns)           3.35-3.74
+IR drop, VDD / VSS                   0.077% / 0.075%
+IR drop of both levels, VDD / VSS    0.132% / 0.162%
+power on the workload                37.2 mW
+strip crossings W/4, W/2, 3W/4       816, 1,187, 490
+===================================  ==========
+
+``signoff run signoff/tinamou_nvc.toml --only`` every check but DRC, LVS,
+bench, coverage and mutants passes on layout 15: 22 of 22. The IR-drop sum
+(``scripts/ir_drop_sum.py``) reads the partition's whole run 12 and this run's
+report. LVS passes 11 of 11 items (``--only lvs``, 12 minutes), once the
+partition's DRC and LVS had been run again on its GDS, which every build
+streams anew. A run of the main DRC rules alone on layout 15 was still running when this was written. The flat timing check fails on the flow's -0.013 ns.
+
+.. image:: images/13_tinamou_nvc_final.png

@@ -14,4 +14,5 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 11,11_floorplan_by_data_flow.rst,92bf616,tinamou_nvc,global route (5.38 mm2 outline),n/a,n/a,n/a,"95,350 to 166,957 tracks over in four floorplans",n/a,"754,701 (placed, try 1)"
 12,12_closure_by_correlation.rst,92bf616,nvc_channel,final (flow),+0.274,0,+0.094 (fast),"1 gcell edge over adjusted capacity, with free tracks",0 (router),"305,964"
 12,12_closure_by_correlation.rst,92bf616,tinamou_nvc,final (flow),+0.314,0,+0.057 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"778,485"
-13,13_antenna_and_clock_fence.rst,b96e108,tinamou_nvc,"final, sign-off without DRC and LVS",+0.256,0,+0.029 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"776,126"
+13,13_antenna_and_clock_fence.rst,b96e108,tinamou_nvc,"final (layout 14), sign-off without DRC and LVS",+0.256,0,+0.029 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"776,126"
+13,13_antenna_and_clock_fence.rst,8e02121,tinamou_nvc,"final (layout 15), sign-off without DRC extra rules",+0.055,0,+0.085 (fast),"172 gcell edges over adjusted capacity, all with free tracks",0 (router),"770,919"

@@ -12,8 +12,9 @@ the register file.
 
 ![Routed top level](runs/images/13_tinamou_nvc_final.png)
 
-The picture shows the top as routed in run 13: the four partitions along the
-south edge, each channel's two map SRAMs on the north edge of its quarter, and
+The picture shows the top as routed in run 13 (layout 15): the four partitions
+along the south edge, each channel's two map SRAMs on the north edge of its
+quarter, and
 the solver, striper and gatherer at the centre of the strip.
 
 ## State
@@ -30,37 +31,38 @@ now agree with sign-off's.
 
 The partition signs off on its own, and the top does not. The partition's whole
 run 12 ends in SIGNOFF PASS (29 checks, DRC and LVS included, 18 minutes 52
-seconds). The top's final layout is layout 14 of run 13 (scripts of
-`b96e108`): every sign-off check that was run on it passes (slack in every
-mode at every corner, electrical limits, antenna, clocks, crossings,
-equivalence, placement, grid, routing, power, IR drop and gate-level runs
-from random starts), and flat skew reads 0.574 ns at the slow corner against
-0.6 ns. It misses the outline goal (6.73 mm2 against 5.40 mm2), because the top
-did not route in the locked outline (run 11). Its LVS passes 11 of 12 items;
-the twelfth asks for the partition's own clean run on the same GDS file, which
-had been streamed again after run 12. Its DRC was not judged: the whole run 12,
-on the nearly equal layout 12, was still running the kit's DRC deck with its
-extra rules, more than 2 hours in, when this was written, and two of its six
-extra decks had ended with no marker. Bench, coverage and mutants judge the RTL, unchanged since run 12.
+seconds). The top's final layout is layout 15 of run 13 (scripts of
+`8e02121`): every sign-off check run on it passes (slack in every mode at
+every corner, electrical limits, antenna, clocks, crossings, equivalence,
+placement, grid, routing, power, IR drop, gate-level runs from random starts
+ and LVS, for which the partition's DRC and LVS were run again on its freshly streamed GDS), and flat skew reads 0.520 ns at the slow corner
+against 0.6 ns. It misses the outline goal (6.73 mm2 against 5.40 mm2),
+because the top did not route in the locked outline (run 11). Its DRC with
+the kit's extra rules was not judged: on layout 12, the whole run 12 had
+ended five of its six extra decks with no marker after more than three hours,
+and the sixth was still running when this was written. The project's flat
+timing check fails on the flow's setup of -0.013 ns on one endpoint, where
+sign-off reads +0.055 ns. Bench, coverage and mutants judge the RTL, unchanged
+since run 12.
 
 `signoff/pending` lists every open item with its figure and cause.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, `ba2c197` |
-| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC not judged; LVS 11 of 12 items | run 13, `b96e108` (every other check); run 12 |
-| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.256 ns | runs 12 and 13 |
-| Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top +0.029 ns | runs 12 and 13 |
-| Skew across both levels, flat | 0.6 ns | 0.574 ns slow, 0.304 ns fast | `make check-flat-timing`, run 13 |
+| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC's extra rules not judged | run 13, `8e02121` (every other check) |
+| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.055 ns | runs 12 and 13 |
+| Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top +0.085 ns | runs 12 and 13 |
+| Skew across both levels, flat | 0.6 ns | 0.520 ns slow, 0.268 ns fast | `make check-flat-timing`, run 13 |
 | Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels | `make check-clock-trunks`, run 12 |
-| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (top 0.751 ns) | runs 12 and 13 |
-| Static IR drop, both levels added | 3% (1.5% each) | partition 0.087%; top 0.10% (VDD) and 0.07% (VSS) from run 13's IR logs; the sum not run | runs 12 and 13 |
+| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (top 0.747 ns) | runs 12 and 13 |
+| Static IR drop, both levels added | 3% (1.5% each) | 0.132% (VDD), 0.162% (VSS); top 0.077% and 0.075% | `scripts/ir_drop_sum.py`, runs 12 and 13 |
 | Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, `ba2c197` |
 | Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75) | bench `test=workload`, `ba2c197` |
 | Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, `ba2c197` |
 | Chien roots per clock | 4 to 8, nearest 14,000 partition cells | 6 | run 01, `6fa01d1` |
 | Partition cells (planned 14,000) | 28,000 | 14,348 synthesized, 18,111 placed | run 12 |
-| Top cells of its own (planned 34,000) | 68,000 | 35,541 synthesized, 49,964 placed | run 13 |
+| Top cells of its own (planned 34,000) | 68,000 | 35,541 synthesized, 49,805 placed | run 13 |
 | Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 12 |
 | Die area, 5:1 | 5,400,000 um2 | 6,731,039 um2 (5,800.32 x 1,160.46 um), open | runs 11 to 13 |
 | Partition utilization at start | 52% | 55.1% after the ECO | floorplan check, run 12 |
