@@ -814,7 +814,7 @@ Top
 ~~~
 
 The partitions stand 411.36 um from the die's west edge, one pitch apart. Each
-channel's two maps stand side by side on the north edge of that channel's
+channel's two maps stand 10 um apart on the north edge of that channel's
 quarter of the die with their pins facing south: channels 0 and 1 at the west
 end of their quarters, channels 2 and 3 at the east end. The map group's
 allocators and merge registers are placed in the band under its maps. The
