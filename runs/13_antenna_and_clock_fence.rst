@@ -98,6 +98,6 @@ bench, coverage and mutants passes on layout 15: 22 of 22. The IR-drop sum
 (``scripts/ir_drop_sum.py``) reads the partition's whole run 12 and this run's
 report. LVS passes 11 of 11 items (``--only lvs``, 12 minutes), once the
 partition's DRC and LVS had been run again on its GDS, which every build
-streams anew. A run of the main DRC rules alone on layout 15 was still running when this was written. The flat timing check fails on the flow's -0.013 ns.
+streams anew. The kit's main DRC rules alone (a scratch configuration with ``extra_rules = false``) pass on layout 15 with no marker in any deck, in 44 minutes; the extra rules were not run on it. The flat timing check fails on the flow's -0.013 ns.
 
 .. image:: images/13_tinamou_nvc_final.png

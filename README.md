@@ -35,7 +35,9 @@ seconds). The top's final layout is layout 15 of run 13 (scripts of
 `8e02121`): every sign-off check run on it passes (slack in every mode at
 every corner, electrical limits, antenna, clocks, crossings, equivalence,
 placement, grid, routing, power, IR drop, gate-level runs from random starts
- and LVS, for which the partition's DRC and LVS were run again on its freshly streamed GDS), and flat skew reads 0.520 ns at the slow corner
+and LVS, for which the partition's DRC and LVS were run again on its freshly
+streamed GDS), the kit's main DRC rules pass with no marker, and flat skew
+reads 0.520 ns at the slow corner
 against 0.6 ns. It misses the outline goal (6.73 mm2 against 5.40 mm2),
 because the top did not route in the locked outline (run 11). Its DRC with
 the kit's extra rules was not judged: on layout 12, the whole run 12 had
@@ -50,7 +52,7 @@ since run 12.
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
 | Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, `ba2c197` |
-| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC's extra rules not judged | run 13, `8e02121` (every other check) |
+| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC's extra rules not judged (main rules pass) | run 13, `8e02121` (every other check) |
 | Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.055 ns | runs 12 and 13 |
 | Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top +0.085 ns | runs 12 and 13 |
 | Skew across both levels, flat | 0.6 ns | 0.520 ns slow, 0.268 ns fast | `make check-flat-timing`, run 13 |
