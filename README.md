@@ -101,8 +101,8 @@ roots, the four-state reset simulation, the testbench with its mutants and its
 coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, and the early constraint check of both
-levels. On a clean checkout of `b96e108` it took 20 minutes 57 seconds, on a
-machine that was also running the top's DRC and a sign-off run, and passed.
+levels. On a clean checkout of `9467995` it took 16 minutes 8 seconds and
+passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
