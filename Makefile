@@ -89,6 +89,8 @@ HOOKS_nvc_channel := channel
 HOOKS_tinamou_nvc := top
 PDN_HOOKS_tinamou_nvc := flow/partition_power.tcl
 TAPCELL_HOOKS_tinamou_nvc := flow/cut_short_rows.tcl
+PLACE_HOOKS_tinamou_nvc := flow/top_global_place.tcl flow/fanout_tree.tcl
+CTS_HOOKS_tinamou_nvc := flow/pre_cts.tcl
 
 # Steps of the flow and the project files that each one reads
 STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) $(LEVEL_VIEWS_$(1))
@@ -97,9 +99,9 @@ STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.t
 STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl $(TAPCELL_HOOKS_$(1))
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
-STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl
-STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl
-STEP_INPUTS_4_1_cts = flow/post_cts.tcl
+STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl $(PLACE_HOOKS_$(1))
+STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl flow/region_cells.tcl flow/pre_detail_place.tcl
+STEP_INPUTS_4_1_cts = flow/post_cts.tcl $(CTS_HOOKS_$(1))
 STEP_INPUTS_5_1_grt = flow/fastroute.tcl flow/clock_slew.tcl tools/pre_global_route.tcl
 STEP_INPUTS_6_1_fill = flow/eco.tcl tools/pre_global_route.tcl
 FLOW_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_4_floorplan_pdn 3_2_place_iop \
@@ -316,6 +318,24 @@ flat-timing-%: FORCE
 check-ir-drop:
 	python3 scripts/ir_drop_sum.py --partition $(BUILD)/signoff/nvc_channel/report.json \
 	  --top $(BUILD)/signoff/tinamou_nvc/report.json
+
+# Cells of each final layout by origin: logic, repairs, tree, diodes
+cell-classes: $(BUILD)/nvc_channel/final.odb $(BUILD)/tinamou_nvc/final.odb
+	for level in nvc_channel tinamou_nvc; do \
+	  DESIGN_DB=$(BUILD)/$$level/final.odb $(LAYOUT_CMD) scripts/cell_classes.tcl || exit 1; \
+	done
+
+# Sign-off's supply feed points, where the chip's TopMetal2 straps cross each
+# level's TopMetal1 straps. The files are committed; run this after a change
+# of the power grid or the partitions' place.
+power-sources: $(BUILD)/nvc_channel/final.odb $(BUILD)/tinamou_nvc/final.odb
+	@mkdir -p $(BUILD)/power_sources
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb INSTANCE=u_channel0 OUTPUT=$(BUILD)/power_sources/origin.txt \
+	  $(LAYOUT_CMD) scripts/instance_origin.tcl
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb OUTPUT=signoff/tinamou_nvc.power.toml \
+	  $(LAYOUT_CMD) scripts/power_sources.tcl
+	DESIGN_DB=$(BUILD)/nvc_channel/final.odb OUTPUT=signoff/nvc_channel.power.toml \
+	  ORIGIN_Y=$$(cut -d' ' -f2 $(BUILD)/power_sources/origin.txt) $(LAYOUT_CMD) scripts/power_sources.tcl
 
 # Nets that cross each quarter line of the top's strip on the routed top
 strip-crossings: $(BUILD)/tinamou_nvc/final.odb

@@ -11,5 +11,7 @@ set_correlated_wire_rc
 estimate_parasitics -placement
 repair_design -slew_margin [expr {[info exists ::env(SLEW_MARGIN)] ? $::env(SLEW_MARGIN) : 0}]
 repair_timing -setup -repair_tns $::env(TNS_END_PERCENT)
+source [file join [file dirname [info script]] region_cells.tcl]
+join_regions
 detailed_placement
 estimate_parasitics -placement

@@ -208,54 +208,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew
 
-# Put each clock buffer whose loads lie in a fenced region into that region.
-# The tree builder places them among their loads, but they join no region,
-# so legalizing pushed them to the fence's edges: in the top, a leaf buffer of
-# the solver stood 770 um from its driver, and the solver's flops were the
-# latest of both levels (run 12).
-if { [info exists ::env(CLOCK_BUFFER_REGIONS)] } {
-  set joined 0
-  foreach region_name $::env(CLOCK_BUFFER_REGIONS) {
-    set region [$block findRegion $region_name]
-    if { $region eq "NULL" } {
-      utl::error FLW 931 "No region $region_name for its clock buffers"
-    }
-
-    # Repeat, so that the buffers of each level follow the level below in
-    for { set pass 0 } { $pass < 8 } { incr pass } {
-      set before $joined
-      foreach inst [$block getInsts] {
-        if { ![string match clkbuf_* [$inst getName]] || [$inst getRegion] ne "NULL" } {
-          continue
-        }
-        set inside 0
-        set loads 0
-        foreach iterm [$inst getITerms] {
-          if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
-            continue
-          }
-          foreach load [[$iterm getNet] getITerms] {
-            if { [$load isInputSignal] } {
-              incr loads
-              if { [[$load getInst] getRegion] eq $region } {
-                incr inside
-              }
-            }
-          }
-        }
-        if { $loads > 0 && 2 * $inside > $loads } {
-          $region addInst $inst
-          incr joined
-        }
-      }
-      if { $joined == $before } {
-        break
-      }
-    }
-  }
-  puts "Clock buffers: $joined joined the regions of their loads"
-}
-
 # Repair setup and hold at both corners, then legalize
 repair_timing_helper
 detailed_placement

@@ -1,6 +1,6 @@
 # Channel partition sign-off configuration
 
-include = "signoff/nvc_channel.limits.toml"
+include = ["signoff/nvc_channel.limits.toml", "signoff/nvc_channel.power.toml"]
 design = "designs/nvc_channel.json"
 
 [files]

@@ -1,6 +1,6 @@
 # Top-level sign-off configuration
 
-include = "signoff/tinamou_nvc.limits.toml"
+include = ["signoff/tinamou_nvc.limits.toml", "signoff/tinamou_nvc.power.toml"]
 design = "design.json"
 related_clocks = [["clk", "axil_clk"]]
 

@@ -82,12 +82,20 @@ export PLACE_DENSITY = 0.55
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_DETAIL_PLACE_TCL = $(PROJECT)/flow/place_repair.tcl
+export PRE_DETAIL_PLACE_TCL = $(PROJECT)/flow/pre_detail_place.tcl
+# Repair cells join the fenced region they are placed in, so that the
+# legalizer does not pile them up at the solver fence's edges
+export REGION_REPAIR_CELLS = 1
 export PARTITION_DIODES = sg13g2_antennanp
 
 # Scan chains after the partitions' own, on bits 16 to 23. Seven chains of
 # 700 cannot hold the top's clk flops, so clk fills all eight and the
 # axil_clk flops take the start of bit 23, ahead of a lockup latch.
-export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/top_global_place.tcl
+# The core reset and scan enable get trees of their own (flow/fanout_tree.tcl):
+# with the flow's repairs the reset was 41 buffers deep after the ECO, and
+# its recovery path ended at -0.013 ns in flat timing (run 13).
+export FANOUT_TREE_MIN_SINKS = 1000
 export SCAN_CHAINS = clk:16-23 axil_clk:23
 export SCAN_MAX_LENGTH = 700
 export SCAN_END_EXCLUDE = \.stage1\y
@@ -102,7 +110,7 @@ export SCAN_END_EXCLUDE = \.stage1\y
 export CTS_ARGS = -sink_clustering_size 8 -distance_between_buffers 300 -max_skew 0.15 -no_tree_balance
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/flow/post_cts.tcl
-export CLOCK_BUFFER_REGIONS = solver
+export PRE_CTS_TCL = $(PROJECT)/flow/pre_cts.tcl
 export CLOCK_MATCH = axil_clk clk u_regs.*
 export PARTITION_MATCH = u_channel* $(CHANNEL_VIEWS)/nvc_channel_slow.lib
 export HOLD_SLACK_MARGIN = 0.1
