@@ -28,6 +28,13 @@ foreach inst [$block getInsts] {
       odb::dbSBox_create $swire $layer [$rect xMin] [expr {[$rect yMin] - $reach}] \
         [$rect xMax] [expr {[$rect yMax] + $reach}] STRIPE
       incr joins
+
+      # Make the join a supply pin of the parent too, so that the chip's
+      # TopMetal2 straps can feed the partition from above
+      set pin [odb::dbBPin_create [lindex [$net getBTerms] 0]]
+      odb::dbBox_create $pin $layer [$rect xMin] [expr {[$rect yMin] - $reach}] \
+        [$rect xMax] [expr {[$rect yMax] + $reach}]
+      $pin setPlacementStatus FIRM
     }
   }
 }
