@@ -140,9 +140,22 @@ STAGE_RESULT_placed := 3_place
 STAGE_RESULT_cts := 4_cts
 STAGE_RESULT_routed := 5_route
 STAGE_RESULT_final := 6_final
-STAGE_TARGETS = $(call FLOW_RESULTS,$(1))/$(if $(filter final,$(2)),6_final.gds,$(STAGE_RESULT_$(2)).odb) \
+STAGE_TARGETS = $(call FLOW_RESULTS,$(1))/$(if $(filter final,$(2)),6_final.def,$(STAGE_RESULT_$(2)).odb) \
 	$(call FLOW_RESULTS,$(1))/$(STAGE_RESULT_$(2)).sdc
 STAGES := placed cts routed final
+
+# Stream a level's GDS only when it is missing or older than its DEF or a
+# block's GDS. The flow streams anew on every call, and a GDS streamed again
+# differs in its dates, so a partition's earlier DRC and LVS runs would no
+# longer stand for the file that the top's LVS reads.
+GDS_BLOCKS_tinamou_nvc = $(call FLOW_RESULTS,nvc_channel)/6_final.gds
+define stream_gds
+	@gds=$(call FLOW_RESULTS,$(1))/6_final.gds; fresh=1; \
+	for input in $(call FLOW_RESULTS,$(1))/6_final.def $(GDS_BLOCKS_$(1)); do \
+	  [ -s $$gds ] && [ $$gds -nt $$input ] || fresh=0; \
+	done; \
+	[ $$fresh = 1 ] || $(call FLOW_MAKE,$(1)) $$gds
+endef
 
 # Run the flow to the end of a stage and copy its database out; then time it
 # at both corners, write its DEF and draw it
@@ -150,6 +163,7 @@ define stage_rules
 $(BUILD)/$(1)/$(2).odb: $(BUILD)/synth/$(1)/netlist.v $$(LEVEL_VIEWS_$(1)) FORCE
 	$$(call flow_prepare,$(1))
 	$$(call FLOW_MAKE,$(1)) $$(call STAGE_TARGETS,$(1),$(2))
+	$$(if $$(filter final,$(2)),$$(call stream_gds,$(1)))
 	@mkdir -p $(BUILD)/$(1)
 	@cmp -s $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).odb $$@ \
 	  || cp $$(call FLOW_RESULTS,$(1))/$$(STAGE_RESULT_$(2)).odb $$@
@@ -417,6 +431,9 @@ scan-shift:
 # No control output unknown after reset, in a four-state simulation
 four-state:
 	scripts/four_state_reset.sh
+
+# Hand-off views and the documents' generated tables
+include handoff.mk docs.mk
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/flow $(BUILD)/equiv $(BUILD)/ci \

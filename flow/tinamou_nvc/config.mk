@@ -22,14 +22,17 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHAN
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/nvc_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/nvc_channel_typ.lib
 
-# Floorplan: 12,052 sites by 305 rows, a 5:1 outline of 6.73 mm2. Each
+# Floorplan: 11,635 sites by 294 rows, a 5:1 outline of 6.27 mm2. Each
 # channel's maps and allocators stand in the strip above its own partition,
 # so the strip carries only narrow, registered signals between the quarters.
 # Global routing overflowed the strip on the 5:1 outline of 5.38 mm2 in four
-# floorplans, by 95,000 to 167,000 tracks. At 6.27 mm2 it routed, but the
-# closing ECO's reroutes did not close (run 11).
-export DIE_AREA = 0 0 5800.32 1160.46
-export CORE_AREA = 7.68 3.78 5792.64 1156.68
+# floorplans, by 95,000 to 167,000 tracks, and on 5.82 mm2 by 37,000; at
+# 6.27 mm2 the closing ECO did not close (run 11). With the fanout trees and
+# the fences dropped before the clock tree, 6.27 mm2 closes, and 5.82 and
+# 5.38 mm2 still overflow by 28,887 and 57,830 tracks east of the solver,
+# under channel 2's maps (run 14).
+export DIE_AREA = 0 0 5600.16 1118.88
+export CORE_AREA = 7.68 3.78 5592.48 1115.10
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 # Keep more of Metal3 than in the partition, since the strip's wires run
@@ -44,7 +47,7 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 # north edge of its quarter. The partition pitch is 16 strap pitches and
 # 2,602 sites, which leaves channels of 20 um.
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
-export PARTITION_ORIGIN_X = 411.36
+export PARTITION_ORIGIN_X = 311.52
 export PARTITION_PITCH = 1249.28
 export PARTITION_SOUTH_BAND = 30.24
 # The two maps of a channel stand 10.08 um apart. Abutted, the NWells at their
@@ -67,7 +70,7 @@ export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/partition_power.tcl
 export PDN_STRAP_PITCH = 78.08
 export PDN_STRAP_WIDTH = 2.2
-export PDN_STRAP_ORIGIN = 430.88
+export PDN_STRAP_ORIGIN = 331.04
 export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
