@@ -2,141 +2,395 @@ Tinamou-NVC integration notes
 =============================
 
 Tinamou-NVC is delivered as one hard block, ``tinamou_nvc``, with its four
-channel partitions merged in. It sits between the DRAM controller on its north
-side and the NAND PHY row on its south side, and it is planned at
-5,991.36 x 1,198.26 um. The specification gives its function, floorplan and clocking,
-and the interface description gives its ports and registers.
+channel partitions (``nvc_channel``) merged in. It sits between the DRAM
+controller on its north side and the NAND PHY row on its south side. The final
+layout is layout 15 of run 13 for the top and the layout of run 12 for the
+partition. Function, floorplan and clocking are given in the specification
+("Tinamou-NVC specification"), and ports and registers in the interface
+description ("Tinamou-NVC interface").
+
+.. note::
+
+   Run 14 rebuilds the top from the same RTL and partition. Figures marked
+   (run 14) still hold the value of run 13 and are replaced by those of run 14
+   when its record is written. Figures of the partition come from run 12 and
+   do not change.
 
 
-Views
------
+Outline
+-------
 
-The Makefile builds these views for the top and for the partition.
+The die is 5,800.32 x 1,160.46 um (6,731,039 um2). Every coordinate in these
+notes is in um from the die's south-west corner, which is the origin of the
+block's LEF and GDS, with x to the east and y to the north. The core spans
+7.68 to 5,792.64 in x and 3.78 to 1,156.68 in y.
 
-=======  ==============================================================================
-View     Content
-=======  ==============================================================================
-GDS      layout, with the partitions merged into the top
-LEF      abstract with pins, blockages and the TopMetal1 supply straps
-Liberty  timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
-netlist  Verilog netlist with the scan chains stitched
-SPEF     parasitics of the routed block, one file for each corner
-SDC      constraints for ``func``, ``shift`` and ``capture``
-=======  ==============================================================================
+The four partitions stand in a row along the south edge, unrotated, each
+1,229.28 x 684.18 um. Each channel's two map SRAMs (416.64 x 118.78 um) stand
+on the north edge of its quarter.
 
-The block's setup timing includes 5% OCV, an 8% late aging derate on cell
-delays and 0.25 ns of uncertainty, and its hold timing 50 ps of uncertainty. Data nets are held to 0.8 ns
-of transition and clock nets to 0.4 ns.
+===========  ==========================  ===================================
+Channel      Partition, lower-left (um)  Map SRAMs, lower-left x (um)
+===========  ==========================  ===================================
+0            (411.36, 34.02)             7.68 and 434.40
+1            (1,660.64, 34.02)           1,450.08 and 1,876.80
+2            (2,909.92, 34.02)           3,506.88 and 3,933.60
+3            (4,159.20, 34.02)           4,949.28 and 5,376.00
+===========  ==========================  ===================================
+
+The map SRAMs stand at y = 1,035.72. The top routes signals up to TopMetal1
+and the partitions up to Metal5. TopMetal2 is not used anywhere in the block
+and is left to the chip.
 
 
 Pins
 ----
 
-=====  ====  ==============================================================================================================================================
-Edge   Pins  Content
-=====  ====  ==============================================================================================================================================
-north  134   ``s_axis_*`` and ``m_axis_*``, within the middle 1,270 um
-south  112   ``ch0_*`` to ``ch3_*``, 28 pins each, channel 0 at the west end and each channel within its own quarter
-west   154   ``s_axil_*``, ``irq``, ``power_fail``, ``clk``, ``axil_clk``, ``rst_n``, ``axil_rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-east   0
-=====  ====  ==============================================================================================================================================
+Signal pins lie on the north, south and west edges, and the east edge has
+none. North and south pins are on Metal4, west pins on Metal3, and the two
+clock pins on Metal5. For each group of pins the table gives the lowest and the
+highest pin centre along its edge, x on the north and south edges and y on the
+west edge. A bus whose bits lie more than 50 um apart is split into rows. The
+LEF abstract holds the exact rectangle of every pin. The table is made from
+that abstract by ``make pin-table`` and is that of run 13 (run 14).
 
-The block's own constraints assume that each input is driven by an
-``sg13g2_buf_4`` and that each output drives 20 fF. The chip must meet these
-budgets outside the block, against the mean clock arrival:
+.. include:: generated/tinamou_nvc_pins.rst
 
-.. list-table::
-   :header-rows: 1
-   :widths: 45 25 30
-
-   * - Ports
-     - ``func``
-     - ``shift`` and ``capture``
-   * - ``s_axis_*``, ``m_axis_*``
-     - 3.0 ns each way
-     - 20 ns (40% of 50 ns)
-   * - ``chN_*``, except ``chN_rb_n``
-     - 3.4 ns each way
-     - 20 ns
-   * - ``s_axil_*``, ``irq``
-     - 8.0 ns each way
-     - 20 ns
-   * - ``scan_in``, ``scan_out``
-     - not used
-     - 20 ns
-   * - ``test_mode``, ``scan_en``
-     - held at 0
-     - 20 ns
-   * - ``power_fail``, ``chN_rb_n``, ``rst_n``, ``axil_rst_n``
-     - asynchronous
-     - 20 ns
-
-
-Power
------
-
-The supply pins are the vertical TopMetal1 straps, in VDD and VSS pairs on a
-78 um pitch, the first pair 54 um from the west edge (60 pairs in all). The block
-routes up to TopMetal1 and leaves TopMetal2 to the chip. You must join every
-TopMetal1 strap from horizontal TopMetal2 straps. Sign-off of the block takes
-them on the kit's 75.6 um pitch, so use that pitch or a finer one.
-
-The block's static IR-drop limit of 3% per rail is measured from those TopMetal2
-crossings, 1.5% in the partitions and 1.5% at the top. The drop in the chip's own
-grid comes on top of it.
+Every supply pin is a vertical TopMetal1 strap 2.2 um wide. VDD and VSS
+alternate on a 78.08 um pitch, VSS 39.04 um east of VDD, on the same pitch and
+origin as the partitions' own straps. Over the partitions (y from about 30.8
+to 721.4) the straps are those of the partitions, so the top's pins stop there.
+Each of the three channels between partitions holds one more VDD and VSS
+strap off the pitch, as the table shows.
 
 
 Clocks
 ------
 
-``clk`` runs at 133 MHz (7.5 ns) and ``axil_clk`` at 66.7 MHz (15 ns). You must
-divide ``axil_clk`` from ``clk`` outside the block, with its rising edges aligned
-to those of ``clk`` at the pins. The block times the crossing between them as
-synchronous and builds the ``axil_clk`` tree to the ``clk`` tree's insertion
-delay at the register file. The skew between the two pins therefore belongs to
-the chip's clock budget and must be checked in the chip's own timing. The
-insertion delays are in the Liberty views. In ``shift`` and ``capture`` both
-clocks run at 50 ns (20 MHz) from their pins.
+``clk`` runs at 133 MHz (7.5 ns) and enters at its own pin on the west edge.
+``axil_clk`` runs at 66.7 MHz (15 ns) and must be divided by two from ``clk``
+outside the block, with its rising edges aligned to those of ``clk`` at the two
+pins. Both clocks are defined at their pins, and the block times every path
+between the two domains as synchronous. The ``axil_clk`` tree is delayed at
+its pin so that it meets the ``clk`` tree at the register file.
+
+Phase error between the pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The constraints assume that the rising edges at the two pins coincide, so any
+phase error between them is not in the block's timing. An error takes its full
+size from the hold margin of the crossings in one direction and from the setup
+margin of the crossings in the other. When ``axil_clk`` arrives late, the
+``clk`` to ``axil_clk`` crossings lose hold margin and the crossings back to
+``clk`` lose setup margin, and the other way round when it arrives early. The
+only margin that the constraints reserve on a crossing is the clock
+uncertainty, 0.25 ns for setup and 0.05 ns for hold. The smaller of the two
+sets the limit, so the block tolerates 0.05 ns of phase error between the
+rising edges at its pins, jitter between the two edges included.
+
+The layout has more slack than that, but none of it is reserved. No path of
+the block has less than 0.085 ns of hold slack (fast corner) or 0.055 ns of
+setup slack (slow corner), and the worst crossings that sign-off lists have
+0.216 ns of hold slack and 1.279 ns of setup slack (run 14). You must keep the
+error within 0.05 ns, or time the crossings again with your own figure as
+extra uncertainty.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The block's clock trees are balanced at the flip-flops of both levels. The
+table gives the clock arrival at the registers of each group, from each clock
+pin, measured flat across both levels with the partitions' netlists and
+parasitics in place (``make check-flat-timing``, midway between early and
+late).
+
+============  =====================  ======  ==============  ==============
+Clock pin     Registers              Count   Slow (ns)       Fast (ns)
+============  =====================  ======  ==============  ==============
+``clk``       top flip-flops         5,254   3.223 to 3.692  1.428 to 1.639
+``clk``       partition flip-flops   9,644   3.347 to 3.744  1.522 to 1.697
+``clk``       SRAM clock pins        24      3.351 to 3.634  1.489 to 1.632
+``axil_clk``  top flip-flops         239     3.498 to 3.535  1.479 to 1.498
+============  =====================  ======  ==============  ==============
+
+The table is that of run 13 (run 14). The flat skew of ``clk`` over all of
+them is 0.520 ns at the slow corner and 0.268 ns at the fast corner (run 14),
+against a limit of 0.6 ns. Slow is ``slow_1p08V_125C`` and fast is
+``fast_1p32V_m40C``.
+
+Of that delay, the partition's own tree from its ``clk`` pin to its
+flip-flops takes 1.59 to 1.89 ns at the slow corner and 0.66 to 0.81 ns at the
+fast corner, at 0.1 ns of slew on its clock pin. These are the minimum and
+maximum clock tree paths of the partition's timing views (run 12).
+
+The port budgets below count from the mean arrival at the registers. Sign-off
+measures it as follows (run 14). The registers behind the ports lie within
+0.192 ns (``clk``) and 0.030 ns (``axil_clk``) of the mean at the slow corner.
+
+============  ==========  =============  ==========
+Clock         Slow (ns)   Typical (ns)   Fast (ns)
+============  ==========  =============  ==========
+``clk``       3.497       2.277          1.601
+``axil_clk``  3.467       2.166          1.478
+============  ==========  =============  ==========
+
+
+Port timing
+-----------
+
+Each budget is the part of the clock period that belongs to the chip, counted
+from the mean clock arrival at the block's registers. For an input it is the
+latest arrival at the pin after that moment, and for an output it is the time
+that the chip needs after the pin before the same moment one period later. The
+least delay is 0 ns on every port in every mode, so inputs may change no earlier
+than the mean arrival, and outputs hold until it. If your own flip-flops see
+the clock at another moment, the difference comes out of the budget.
+
+=============================================  ============  =================================  =========================
+Ports                                          Clock         ``func``                           ``shift`` and ``capture``
+=============================================  ============  =================================  =========================
+``s_axis_*``, ``m_axis_*``                     ``clk``       3.0 ns                             20 ns
+``chN_*`` except ``chN_rb_n``                  ``clk``       3.4 ns                             20 ns
+``s_axil_*``, ``irq``                          ``axil_clk``  8.0 ns                             20 ns
+``scan_in``, ``scan_out``                      ``clk``       3.0 ns, not used                   20 ns
+``scan_en``, ``test_mode``                     ``clk``       held at 0                          20 ns
+``power_fail``, ``chN_rb_n``, ``rst_n``,       ``clk``       asynchronous, 7.5 ns from the pin  20 ns
+``axil_rst_n``                                               to its synchronizer
+=============================================  ============  =================================  =========================
+
+The test-mode budgets are 40% of the 50 ns period. The block's timing assumes
+that every input is driven by an ``sg13g2_buf_4`` and that every output drives
+20 fF. Another driver or load changes the block's port timing, which must then
+be checked again.
+
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain of both levels and ``axil_rst_n`` the
+``axil_clk`` domain. Both are active low and asynchronous. Each passes through
+a reset synchronizer in its domain, which asserts and releases the internal
+reset on a rising edge of the domain's clock, two to three clocks after the
+pin changes. Each partition has its own synchronizer on ``rst_n``.
+
+Power-up
+~~~~~~~~
+
+1. Hold both pins low while the supply comes up. While both are low, the OR of
+   the two pins clears every reset synchronizer of both levels at once, without
+   a clock. Every port, the NAND channels included, is then idle before the
+   first clock edge (both ``ce_n`` bits, ``we_n`` and ``re_n`` high, ``cle``,
+   ``ale``, ``dq_oe``, ``dqs_oe`` and ``wp_n`` low).
+2. Start both clocks, and keep each pin low for at least four clocks of its
+   domain with its clock running.
+3. Release the pins in either order. Each domain leaves reset two to three of
+   its clocks after its pin rises.
+
+After ``rst_n`` is released, the block resets every die (FFh), switches it to
+NV-DDR2 and shows busy in STATUS until all four channels have answered. A
+CONTROL write or a MAP_DATA access responds SLVERR until the core has left
+reset. The bad-block maps are SRAMs without reset, so you must scan or write
+them before you arm or restore.
+
+Only the clear at power-up acts without a clock. If only ``rst_n`` is low at
+power-up, the synchronizers start in an unknown state, and the NAND outputs can
+change in the first two clocks until the reset has passed its synchronizer.
+While one pin is low, a glitch low on the other clears both domains at once.
+
+One pin alone
+~~~~~~~~~~~~~
+
+``rst_n`` alone resets the core and the four partitions on a ``clk`` edge. The
+NAND outputs go idle, any sequence is abandoned, and the erase limits go to 0,
+so nothing is armed. The AXI4-Lite registers and the map SRAMs keep their
+contents. When ``rst_n`` rises again, the dies get the boot reset.
+
+``axil_rst_n`` alone resets the AXI4-Lite registers and ``irq`` on an
+``axil_clk`` edge. The core goes on with any running sequence, and the
+events that occur during the reset are lost. Accesses are taken again two
+``axil_clk`` clocks after the pin rises.
+
+The interface description, section Resets, gives the effect on every register
+and port. While ``test_mode`` is 1, every synchronizer is bypassed and each
+pin drives its domain's resets directly.
+
+
+Power fail
+----------
+
+``power_fail`` is asynchronous and active high. It passes a two-stage
+synchronizer on ``clk`` and then a second sample, and it counts as high when
+two consecutive synchronized samples are high. The dump starts on the clock
+after the filtered level rises, about four clocks after the pin. The path from
+the pin to the synchronizer is bounded at 7.5 ns inside the block.
+
+================================  =========================
+Pulse on ``power_fail``           Effect
+================================  =========================
+shorter than 7.5 ns               never taken
+7.5 ns to 22.5 ns                 may be taken
+22.5 ns or longer                 always taken
+================================  =========================
+
+Hold ``power_fail`` high for at least 22.5 ns when the supply fails. A glitch
+shorter than one clock is filtered. A longer glitch that is taken starts a
+real dump when any die is armed. The dump cannot be stopped, runs until
+``s_axis_tlast`` has been taken, and disarms the vault at its end, so the DRAM
+controller must then deliver a whole image and the host must arm again. While
+``power_fail`` counts as high, every CONTROL write is ignored and sets
+IRQ_STATUS bit 8. The synchronizer is held in reset with the core, so a level
+that is already high when ``rst_n`` rises starts nothing, and nothing is armed
+after a power cycle in any case.
+
+What the rise finds in flight depends on the running sequence. The block
+issues no new command, lets the commands already sent end, and then starts the
+dump if any die is armed.
+
+=========  ====================================================================  ===============================
+State      In flight when ``power_fail`` rises                                   Dump starts after at most
+=========  ====================================================================  ===============================
+idle       nothing                                                               five clocks
+scan       the marker reads already sent, and the map bits they give are kept    one page read (tR)
+arm        up to one erase on each die, and the marker program of an erase that  one erase and one program
+           fails, which still moves the erase limit                              (tBERS + tPROG)
+restore    the READs of up to two stripes, one on each die of every channel.     two page reads and transfers
+           Their bytes are dropped, the beat on offer on ``m_axis`` is            (2 (tR + 64.8 us))
+           completed, and no beat carries ``m_axis_tlast``
+dump       the dump itself, which goes on unchanged                              no new dump
+=========  ====================================================================  ===============================
+
+Your hold-up time must cover the wait in that table for the slowest die
+times of your part, and then the dump of the image at the rates in the
+specification, section NAND interface. The dump done interrupt (IRQ bit 2)
+marks its end.
+
+
+Power
+-----
+
+The block has one supply, VDD at 1.2 V with VSS, on the TopMetal1 straps
+described under Pins. The top's own cells and SRAMs draw 37.2 mW (run 14) and
+each partition 17.0 mW (run 12) on the testbench's sustained workload at the
+typical corner, about 105 mW in all.
+
+You must feed every TopMetal1 strap from horizontal TopMetal2 straps that
+cross it. The specification asks for the kit's 75.6 um pitch or a finer one,
+and that is the pitch assumed below. The static IR-drop limit is 3% per rail
+from those feeds, shared out as 1.5% in the partitions and 1.5% at the top.
+The drop in your own grid comes on top of it.
+
+Sign-off fed each level over the whole length of its own TopMetal1 pins,
+because neither level's sign-off configuration names feed points. The
+analysis therefore assumes a perfect feed along every strap and does not model
+TopMetal2, its pitch or its vias. Nothing in it depends on the width or the
+position of your TopMetal2 straps.
+
+=============================  =======  =================  =================  ======
+Level                          Run      VDD                VSS                Limit
+=============================  =======  =================  =================  ======
+partition ``nvc_channel``      12       0.056% (0.67 mV)   0.087% (1.04 mV)   1.5%
+top ``tinamou_nvc``            run 14   0.077% (0.92 mV)   0.075% (0.90 mV)   1.5%
+both levels added              run 14   0.132%             0.162%             3%
+=============================  =======  =================  =================  ======
+
+The part of the drop that the analysis leaves out can be bounded from its own
+currents (``make check-supply-em``). A TopMetal1 strap has 0.0095 ohm/um, so
+0.72 ohm over one 75.6 um pitch. The most current that any strap draws within
+one pitch is 0.28 mA at either level (run 12 and run 14), which adds at most
+0.2 mV (0.02%) between two feeds. A feed itself carries at most 0.5 mA, which
+you can use to size your TopVia2 arrays. If your grid can reach a partition's
+straps only beyond the partition, the heaviest of them (1.56 mA over 684 um,
+run 12) adds at most 2.6 mV (0.21%) at its middle. Both bounds leave the sum
+well under 3%. The current limits of the supply grid are covered in
+"Tinamou-NVC reliability", section Supply electromigration.
 
 
 Scan
 ----
 
-The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``. Bits 4c+3 to
-4c run through partition c, bits 22 to 16 through the top's ``clk`` flip-flops,
-and bit 23 through more ``clk`` flip-flops, a lockup latch and the ``axil_clk``
-flip-flops. No chain is longer than 700
-flip-flops.
+The block is tested at 20 MHz. In the ``shift`` and ``capture`` modes
+``test_mode`` is 1, both clocks run at 50 ns from their pins with their rising
+edges aligned, and ``scan_en`` selects shift. Set ``test_mode`` before the
+clocks start. While it is 1, every reset comes straight from ``rst_n`` or
+``axil_rst_n``, and every clock gate is open. Hold ``test_mode`` at 0 in
+mission mode.
 
-=============  =============  ===========  ==================================
-Mode           ``test_mode``  ``scan_en``  Clocks
-=============  =============  ===========  ==================================
-``func``       0              0            ``clk`` 7.5 ns, ``axil_clk`` 15 ns
-``shift``      1              1            both 50 ns
-``capture`` 1                 0            both 50 ns
-=============  =============  ===========  ==================================
+===========  =============  ===========
+Mode         ``test_mode``  ``scan_en``
+===========  =============  ===========
+``func``     0              0
+``shift``    1              1
+``capture``  1              0
+===========  =============  ===========
 
-Hold ``test_mode`` at 0 in mission mode. While it is 1, every flip-flop's reset
-comes straight from ``rst_n`` or ``axil_rst_n``, and every clock gate is open.
+The block has 24 chains on ``scan_in[23:0]`` and ``scan_out[23:0]``, and no
+chain changes clock except chain 23.
+
+==========  ==================================================  ================
+Bits        Content                                             Flip-flops
+==========  ==================================================  ================
+4c+3 to 4c  the chains of partition c                           602 or 603
+16 to 22    the top's ``clk`` flip-flops                        686 or 687
+23          448 ``clk`` flip-flops, the lockup latch            687
+            ``scan_lockup_23``, then 239 ``axil_clk``
+            flip-flops
+==========  ==================================================  ================
+
+Partition chains are those of run 12 and top chains those of run 13 (run 14).
+Every port has 20 ns of budget in both test modes. The block meets them with
+20.6 ns of setup slack at the slow corner and 0.085 ns of hold slack at the fast
+corner (run 14).
 
 
-Asynchronous inputs
--------------------
+NAND dies
+---------
 
-``power_fail`` is taken through a two-stage synchronizer and counts as high when
-two consecutive samples on ``clk`` are high. A pulse shorter than 7.5 ns is
-never taken, and one of 22.5 ns or more always is. A dump, once started, runs to
-``s_axis_tlast`` and cannot be stopped, so you must keep the supply up until the
-dump done interrupt or for the time that your image needs at the rates in the
-specification, section NAND interface.
+Each channel drives two dies through the PHY, each die with its own chip enable
+and ready/busy line. The block talks to a die in SDR timing mode 0 until it
+has reset the die with FFh and set feature address 01h to P1 = 0x22 and P2 to
+P4 = 0. This selects NV-DDR2 in timing mode 2 (66 MHz DQS, 133 MT/s, one byte
+a clock). The block sets no other feature. The die must support these:
 
-``chN_rb_n`` carries each die's ready/busy level from the PHY and is taken
-through a two-stage synchronizer.
+=======================  ===============================================================
+Feature                  Requirement
+=======================  ===============================================================
+data interface           NV-DDR2 timing mode 2, reached by Set Features from SDR mode 0
+commands                 FFh, EFh, 70h, 60h-D0h, 80h-10h, 80h-15h (cache program),
+                         00h-30h, 05h-E0h (change read column)
+status                   RDY (bit 6), ARDY (bit 5), FAILC (bit 1) and FAIL (bit 0)
+array                    8,192 blocks, 4 to 128 pages per block, three row bytes
+                         (``block << 8 | page``)
+page                     at least 8,534 bytes (columns 0 to 8,533 are used)
+bad-block marker         column 8,192 of a block's first and last page
+program time             tPROG at most 129.6 us for one byte a clock
+read time                tR at most 64.8 us for one byte a clock
+=======================  ===============================================================
 
-``rst_n`` and ``axil_rst_n`` are asserted asynchronously and released through a
-synchronizer in each domain. Keep each one low for at least two cycles of its
-clock with the clock running. Each reset may be used alone, and the interface
-description, section Resets, says what each does.
+With slower parts the channel rate falls to ``min(1, 129.6 us / tPROG)`` of one
+byte a clock during a dump and ``min(1, 129.6 us / (tR + 64.8 us))`` during a
+restore. The specification, section NAND interface, tabulates both and gives
+the waits that the block counts between cycles (tADL, tWHR, tCCS and tRR).
+Check those waits against your part's data sheet, because the block does not
+wait longer. The block corrects up to 12 bit errors in every 512-byte sector.
 
-Every path from an asynchronous input to its synchronizer is bounded at 7.5 ns
-inside the block.
+
+Views
+-----
+
+``make handoff`` builds the views of both levels into the build folder. The
+top's views have the partitions merged in.
+
+=======  ==============================================================================
+View     Content
+=======  ==============================================================================
+GDS      layout, with the partitions merged into the top
+LEF      abstract with pins, obstructions and the TopMetal1 supply straps as pins
+Liberty  timing model at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``
+netlist  Verilog netlist with the scan chains stitched, with and without supply pins
+SPEF     parasitics of the routed block, one file for each corner
+SDC      constraints for ``func``, ``shift`` and ``capture``
+scan     each chain's pins, length, clock and lockup latch
+=======  ==============================================================================
+
+The Liberty views carry the block's derates and transition limits, which
+"Tinamou-NVC reliability", section Timing at end of life, describes.
