@@ -289,6 +289,7 @@ signoff: signoff-build
 	$(MAKE) --no-print-directory check-clock-trunks || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
 	$(MAKE) --no-print-directory check-ir-drop || status=1; \
+	$(MAKE) --no-print-directory check-supply-em || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
 	$(MAKE) --no-print-directory scan-shift || status=1; \
 	exit $$status
@@ -422,6 +423,11 @@ check-bad-inputs:
 	  $(LAYOUT_CMD) tests/cases/clock_trunk_bad_db.tcl > $(BAD)/doctor_trunks.log 2>&1
 	! DESIGN_DB=$(BAD)/trunks.odb $(LAYOUT_CMD) scripts/check_clock_trunks.tcl > $(BAD)/trunks.log 2>&1
 	grep -q "CLOCK TRUNKS FAIL" $(BAD)/trunks.log
+	DESIGN_DB=$(BUILD)/nvc_channel/final.odb BAD_DB=$(BAD)/stray_cell.odb \
+	  $(LAYOUT_CMD) tests/cases/cell_classes_bad_db.tcl > $(BAD)/doctor_stray_cell.log 2>&1
+	! DESIGN_DB=$(BAD)/stray_cell.odb $(LAYOUT_CMD) scripts/cell_classes.tcl > $(BAD)/cell_classes.log 2>&1
+	grep -q "FAIL  cells of no known class: stray_cell 1" $(BAD)/cell_classes.log
+	$(MAKE) --no-print-directory check-handoff-bad-inputs pin-table-bad-input check-supply-em-bad-input
 	@echo "bad inputs: every check failed on its bad input"
 
 # Shift a pattern through every scan chain of the final netlists of both levels

@@ -214,3 +214,87 @@ the same.
      - bench run ``test=factory_bad`` with a block set bad by the host, a power
        cycle that loses the map and a restore (passes at ``2ae0034``)
 
+
+
+Findings on the first closure
+-----------------------------
+
+The layouts of runs 09 and 10, the first on which the partition signed off
+and the top ran every check, were reviewed in the same way. Each finding
+gives its case, its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F1
+     - serious
+     - The eight map SRAMs stood at the strip's two ends and their 32-bit read
+       data crossed 2.5 mm to the merge at the centre: setup -0.290 ns,
+       1,154 nets across the strip's middle, and a 5,991 um die with an empty
+       east end.
+     - Each channel's maps, allocators and merge form a map group above its
+       own partition, and only registered, narrow signals cross the strip.
+       The solver, striper and gatherer stand at the centre by the stream
+       pins. The die is 6.27 mm2; the 5.40 mm2 goal overflowed global
+       routing in every floorplan tried and stays open.
+     - runs 11 and 14; nets across the quarter lines 867, 1,091 and 494
+       (``make strip-crossings``, run 14)
+   * - F2
+     - serious
+     - Sign-off's extraction read about 12% more capacitance than the flow's,
+       so the flow closed paths that sign-off failed.
+     - The flow's parasitics are scaled to sign-off's by a net-by-net fit
+       (``make rc-correlation``), and vias carry the LEF's resistance.
+     - run 12: flow against sign-off within 18 ps on setup of both levels
+   * - F3
+     - serious
+     - Flat skew across both levels was 0.605 ns, with no margin for the
+       0.1 ns that it moved between layouts.
+     - Clock drivers are upsized one size at a time, and the placement
+       fences are dropped before the clock tree, whose trunk had run back
+       and forth between the solver fence's edges.
+     - ``make check-flat-timing``, run 14: 0.426 ns slow, 0.168 ns fast
+   * - F4
+     - serious
+     - A partition's reset synchronizer left it unreset for two clocks after
+       power-up, so NAND control outputs could toggle.
+     - The top's power-up clear reaches each partition on ``rst_clear_n``.
+     - every bench run checks the NAND control outputs idle from power-up;
+       the gate-level runs from random starts pass (runs 12 and 14)
+   * - F5
+     - moderate
+     - Mutants at the top: 23 of 30 caught, under the 85% bar.
+     - Better tests for each survivor; the design was not changed.
+     - run 12: 26 of 30 (86.7%), control 17 of 20
+   * - F6
+     - serious
+     - The top's DRC was never judged: the kit's deck ran over 48 minutes
+       without ending.
+     - The top's sign-off runs with a longer time-out, and the GDS is
+       streamed again only when the layout changes.
+     - run 14
+   * - F7
+     - moderate
+     - The IR-drop sum of both levels was taken from logs.
+     - ``make check-ir-drop`` reads both levels' sign-off reports, fed at
+       the TopMetal2 crossings of their straps.
+     - run 14
+   * - F8
+     - moderate
+     - The top grew from 34,575 synthesized cells to 47,419 placed (+37%).
+     - Inserted cells are classified by origin (``make cell-classes``). The
+       reset's and scan enable's deep buffer chains are replaced by trees of
+       their own, and repair cells no longer pile up at the fence's edges.
+     - run 14: 49,617 placed, of which 34,135 synthesized logic
+   * - F9
+     - minor
+     - The top's power figure was missing.
+     - Both levels' power is recorded from their sign-off runs on the
+       workload, with the total of four partitions and the top.
+     - run 14

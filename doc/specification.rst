@@ -779,11 +779,14 @@ top strip at the limit     1,031.94 (core top) - 34.02 - 684.18             313.
 The top does not fit that outline. Its own cells take 627,000 um2 before
 repair, 49% of the core outside the macros, and the strip has only Metal3 and
 Metal5 for its east-west wires. Global routing overflowed it by 95,000 to
-167,000 tracks in four floorplans, and a fifth did not place. A die of
-5,600.16 x 1,118.88 um (6.27 mm2) routed, but the closing ECO's reroutes did
-not close there (run record "Floorplan by data flow"). The die is therefore
-5,800.32 x 1,160.46 um (6,731,039 um2), still 5:1, with a strip of 438.48 um.
-It misses the top's limit by 25%, and the miss is listed as open.
+167,000 tracks in four floorplans, and a fifth did not place (run record
+"Floorplan by data flow"). Once the reset and scan enable got trees of their
+own and repair cells stopped piling up at the solver fence's edges, it still
+overflowed by 57,830 tracks, and a 5.82 mm2 die by 28,887, both east of the
+solver under channel 2's maps (run record "Fanout trees, fences and the 6.27
+mm2 outline"). The die is therefore 5,600.16 x 1,118.88 um (6,265,907 um2),
+still 5:1, with a strip of 396.90 um. It misses the top's limit by 16%, and
+the miss is listed as open.
 
 The first outline put the eight maps at the two ends of the strip. Their 32-bit
 read data then crossed the die to the map merge at the centre, and 1,154 nets
@@ -813,13 +816,14 @@ clock pin among them, is on the north edge within the east column.
 Top
 ~~~
 
-The partitions stand 411.36 um from the die's west edge, one pitch apart. Each
+The partitions stand 311.52 um from the die's west edge, one pitch apart. Each
 channel's two maps stand 10 um apart on the north edge of that channel's
 quarter of the die with their pins facing south: channels 0 and 1 at the west
 end of their quarters, channels 2 and 3 at the east end. The map group's
 allocators and merge registers are placed in the band under its maps. The
 solver is fenced at the centre, from the east edge of channel 1's maps, at 55%
-density. The AXI4-Stream pins, the striper and the gatherer take the rest of
+density. The fences hold only during placement and are dropped before the
+clock tree, so that clock and repair buffers can stand inside them. The AXI4-Stream pins, the striper and the gatherer take the rest of
 the gap up to channel 2's maps, so that no stream wire crosses the solver. The
 register file and the synchronizers of the west edge's asynchronous inputs sit
 at the west end, next to the AXI4-Lite pins.
@@ -846,8 +850,8 @@ TopMetal1. The Metal5 straps run horizontally and reach the SRAMs' Metal4 supply
 pins. The TopMetal1 straps run vertically, are the partition's supply pins, and
 are placed as VDD and VSS pairs on a 78.08 um pitch from 19.52 um in from the
 partition's west edge. The partition pitch of 1,249.28 um is 16 strap pitches,
-so the top's TopMetal1 straps, on the same pitch from 430.88 um, continue into
-every partition's straps. The top routes up to TopMetal1, and TopMetal2 is left
+so the top's TopMetal1 straps, on the same pitch from 331.04 um, continue into
+every partition's straps, where the top makes them its own supply pins too. The top routes up to TopMetal1, and TopMetal2 is left
 to the chip. A partition 684 um tall is crossed by 9 TopMetal2 straps at
 75.6 um.
 
