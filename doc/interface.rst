@@ -265,14 +265,16 @@ Bit  Event            Set when
 Partition ports
 ---------------
 
-All partition ports are synchronous to ``clk``, except the raw reset and the
-ready/busy inputs, and every one is registered inside the partition.
+All partition ports are synchronous to ``clk``, except the raw reset, the
+power-up clear and the ready/busy inputs, and every one is registered inside
+the partition.
 
 ====================  ===  =====  ====================================================================
 Port                  Dir  Width  Description
 ====================  ===  =====  ====================================================================
 ``clk``               in   1      core clock
 ``rst_n``             in   1      raw asynchronous reset, released by the partition's own synchronizer
+``rst_clear_n``       in   1      low while both of the top's reset pins are low; clears the partition at once
 ``test_mode``         in   1      1 in the test modes
 ``scan_en``           in   1      1 selects shift
 ``scan_in``           in   4      chain inputs
@@ -485,10 +487,8 @@ Resets
        ends during it.
    * - both
      - Everything returns to its reset value, and the map SRAMs keep their
-       contents. The top's resets act as soon as both pins are low, without a
-       clock. The partitions' resets act on the second ``clk`` edge after
-       ``rst_n`` falls, so the NAND outputs can change in the first two clocks
-       after power-up.
+       contents. Every reset of both levels acts as soon as both pins are
+       low, without a clock, so the NAND outputs are idle from power-up.
 
 No port accepts a transfer while the logic behind it is in reset. ``cmd_ready``,
 ``dump_ready`` and ``rd_ready`` are low while their receiver is in reset, and
