@@ -30,10 +30,26 @@ if { [info exists ::env(CLOCK_MATCH)] } {
   set step 0.0
   set added 0
   puts "Clock match: $clock [format %.3f $gap] ns ahead of $reference at $pattern"
+  set chain {}
+  set dbu [$block getDbUnitsPerMicron]
   while { $gap > $step / 2 && $added < 64 } {
     insert_buffer -buffer_cell sg13g2_buf_4 -net [[$port getNet] getName] -location $location \
       -buffer_name clock_match_$added -net_name clock_match_$added
     incr added
+
+    # Lay the chain out in one row east of the port, newest buffer first, so
+    # that its links are short and never cross. Placed in one heap by the
+    # port, their trunks jogged on Metal2 past the port's own wire (run 14).
+    foreach iterm [[$port getNet] getITerms] {
+      if { [$iterm isInputSignal] } {
+        set chain [linsert $chain 0 [$iterm getInst]]
+      }
+    }
+    set x [expr {round([lindex $location 0] * $dbu)}]
+    foreach inst $chain {
+      $inst setLocation $x [expr {round([lindex $location 1] * $dbu)}]
+      set x [expr {$x + round(6.0 * $dbu)}]
+    }
     estimate_parasitics -placement
     set now [expr {[mean_latency $reference $pattern] - [mean_latency $clock $pattern]}]
     set step [expr {$gap - $now}]

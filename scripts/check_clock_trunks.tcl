@@ -103,6 +103,55 @@ proc inside_any { x1 y1 x2 y2 boxes } {
   return 0
 }
 
+# Check whether full-width segments on a layer cover a box together: cut the
+# box at their edges and look for each piece's centre inside one of them
+proc covered_by_wide { layer x1 y1 x2 y2 segments } {
+  set wide {}
+  set xs [list $x1 $x2]
+  set ys [list $y1 $y2]
+  foreach segment $segments {
+    lassign $segment other_layer ox1 oy1 ox2 oy2
+    if { $other_layer ne $layer || min($ox2 - $ox1, $oy2 - $oy1) < 2 * [$layer getMinWidth]
+         || $ox2 <= $x1 || $ox1 >= $x2 || $oy2 <= $y1 || $oy1 >= $y2 } {
+      continue
+    }
+    lappend wide [list $ox1 $oy1 $ox2 $oy2]
+    foreach x [list $ox1 $ox2] {
+      if { $x > $x1 && $x < $x2 } {
+        lappend xs $x
+      }
+    }
+    foreach y [list $oy1 $oy2] {
+      if { $y > $y1 && $y < $y2 } {
+        lappend ys $y
+      }
+    }
+  }
+  if { [llength $wide] == 0 } {
+    return 0
+  }
+  set xs [lsort -integer -unique $xs]
+  set ys [lsort -integer -unique $ys]
+  for { set i 1 } { $i < [llength $xs] } { incr i } {
+    set cx [expr {([lindex $xs $i-1] + [lindex $xs $i]) / 2.0}]
+    for { set j 1 } { $j < [llength $ys] } { incr j } {
+      set cy [expr {([lindex $ys $j-1] + [lindex $ys $j]) / 2.0}]
+      set inside 0
+      foreach box $wide {
+        lassign $box bx1 by1 bx2 by2
+        if { $cx > $bx1 && $cx < $bx2 && $cy > $by1 && $cy < $by2 } {
+          set inside 1
+          break
+        }
+      }
+      if { !$inside } {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
 # Check that the net's rule doubles width and spacing on the trunk layers
 proc rule_is_double { net } {
   set rule [$net getNonDefaultRule]
@@ -159,6 +208,14 @@ foreach name $trunks {
     }
     foreach segment $segments {
       lassign $segment layer x1 y1 x2 y2
+
+      # Skip a shape that full-width wires of the net on its layer cover
+      # together: the router leaves such patches at corners and ends, and
+      # they add no wire
+      if { min($x2 - $x1, $y2 - $y1) < 2 * [$layer getMinWidth]
+           && [covered_by_wide $layer $x1 $y1 $x2 $y2 $segments] } {
+        continue
+      }
       set width [expr {min($x2 - $x1, $y2 - $y1)}]
       set length [um [expr {max($x2 - $x1, $y2 - $y1) - $width}]]
       set total [expr {$total + $length}]
