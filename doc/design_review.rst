@@ -243,7 +243,7 @@ gives its case, its severity, the fix and the run that covers it.
        The solver, striper and gatherer stand at the centre by the stream
        pins. The die is 6.27 mm2; the 5.40 mm2 goal overflowed global
        routing in every floorplan tried and stays open.
-     - runs 11 and 14; nets across the quarter lines 867, 1,091 and 494
+     - runs 11 and 14; nets across the quarter lines 868, 1,083 and 494
        (``make strip-crossings``, run 14)
    * - F2
      - serious
@@ -259,7 +259,7 @@ gives its case, its severity, the fix and the run that covers it.
      - Clock drivers are upsized one size at a time, and the placement
        fences are dropped before the clock tree, whose trunk had run back
        and forth between the solver fence's edges.
-     - ``make check-flat-timing``, run 14: 0.426 ns slow, 0.168 ns fast
+     - ``make check-flat-timing``, run 14: 0.432 ns slow, 0.176 ns fast
    * - F4
      - serious
      - A partition's reset synchronizer left it unreset for two clocks after
@@ -291,7 +291,7 @@ gives its case, its severity, the fix and the run that covers it.
      - Inserted cells are classified by origin (``make cell-classes``). The
        reset's and scan enable's deep buffer chains are replaced by trees of
        their own, and repair cells no longer pile up at the fence's edges.
-     - run 14: 49,617 placed, of which 34,135 synthesized logic
+     - run 14: 49,593 placed, of which 34,145 synthesized logic
    * - F9
      - minor
      - The top's power figure was missing.
