@@ -4,26 +4,19 @@ Tinamou-NVC integration notes
 Tinamou-NVC is delivered as one hard block, ``tinamou_nvc``, with its four
 channel partitions (``nvc_channel``) merged in. It sits between the DRAM
 controller on its north side and the NAND PHY row on its south side. The final
-layout is layout 15 of run 13 for the top and the layout of run 12 for the
-partition. Function, floorplan and clocking are given in the specification
-("Tinamou-NVC specification"), and ports and registers in the interface
-description ("Tinamou-NVC interface").
-
-.. note::
-
-   Run 14 rebuilds the top from the same RTL and partition. Figures marked
-   (run 14) still hold the value of run 13 and are replaced by those of run 14
-   when its record is written. Figures of the partition come from run 12 and
-   do not change.
+layout is layout 18 of run 14 for the top and the layout of run 12 for the
+partition, which run 14 signed off again unchanged. Function, floorplan and
+clocking are given in the specification ("Tinamou-NVC specification"), and
+ports and registers in the interface description ("Tinamou-NVC interface").
 
 
 Outline
 -------
 
-The die is 5,800.32 x 1,160.46 um (6,731,039 um2). Every coordinate in these
+The die is 5,600.16 x 1,118.88 um (6,265,907 um2). Every coordinate in these
 notes is in um from the die's south-west corner, which is the origin of the
 block's LEF and GDS, with x to the east and y to the north. The core spans
-7.68 to 5,792.64 in x and 3.78 to 1,156.68 in y.
+7.68 to 5,592.48 in x and 3.78 to 1,115.10 in y.
 
 The four partitions stand in a row along the south edge, unrotated, each
 1,229.28 x 684.18 um. Each channel's two map SRAMs (416.64 x 118.78 um) stand
@@ -32,13 +25,13 @@ on the north edge of its quarter.
 ===========  ==========================  ===================================
 Channel      Partition, lower-left (um)  Map SRAMs, lower-left x (um)
 ===========  ==========================  ===================================
-0            (411.36, 34.02)             7.68 and 434.40
-1            (1,660.64, 34.02)           1,450.08 and 1,876.80
-2            (2,909.92, 34.02)           3,506.88 and 3,933.60
-3            (4,159.20, 34.02)           4,949.28 and 5,376.00
+0            (311.52, 34.02)             7.68 and 434.40
+1            (1,560.80, 34.02)           1,400.16 and 1,826.88
+2            (2,810.08, 34.02)           3,356.64 and 3,783.36
+3            (4,059.36, 34.02)           4,749.12 and 5,175.84
 ===========  ==========================  ===================================
 
-The map SRAMs stand at y = 1,035.72. The top routes signals up to TopMetal1
+The map SRAMs stand at y = 994.14. The top routes signals up to TopMetal1
 and the partitions up to Metal5. TopMetal2 is not used anywhere in the block
 and is left to the chip.
 
@@ -52,16 +45,18 @@ clock pins on Metal5. For each group of pins the table gives the lowest and the
 highest pin centre along its edge, x on the north and south edges and y on the
 west edge. A bus whose bits lie more than 50 um apart is split into rows. The
 LEF abstract holds the exact rectangle of every pin. The table is made from
-that abstract by ``make pin-table`` and is that of run 13 (run 14).
+that abstract by ``make pin-table`` and is that of run 14.
 
 .. include:: generated/tinamou_nvc_pins.rst
 
 Every supply pin is a vertical TopMetal1 strap 2.2 um wide. VDD and VSS
 alternate on a 78.08 um pitch, VSS 39.04 um east of VDD, on the same pitch and
-origin as the partitions' own straps. Over the partitions (y from about 30.8
-to 721.4) the straps are those of the partitions, so the top's pins stop there.
-Each of the three channels between partitions holds one more VDD and VSS
-strap off the pitch, as the table shows.
+origin as the partitions' own straps. Over each partition the top covers the
+partition's strap with its own TopMetal1 and makes that join a pin as well, so
+every strap on the pitch is a pin over the full height of the die, and the chip
+can feed the partitions from TopMetal2. Each of the three channels between
+partitions holds one more VDD and VSS strap off the pitch, which runs only
+along the partitions (y from about 26 to 726), as the table shows.
 
 
 Clocks
@@ -88,12 +83,12 @@ uncertainty, 0.25 ns for setup and 0.05 ns for hold. The smaller of the two
 sets the limit, so the block tolerates 0.05 ns of phase error between the
 rising edges at its pins, jitter between the two edges included.
 
-The layout has more slack than that, but none of it is reserved. No path of
-the block has less than 0.085 ns of hold slack (fast corner) or 0.055 ns of
-setup slack (slow corner), and the worst crossings that sign-off lists have
-0.216 ns of hold slack and 1.279 ns of setup slack (run 14). You must keep the
-error within 0.05 ns, or time the crossings again with your own figure as
-extra uncertainty.
+The crossings have more slack than that, but none of it is reserved. The
+worst crossings that sign-off lists have 0.224 ns of hold slack (fast corner)
+and 0.758 ns of setup slack (slow corner), both from ``axil_clk`` to ``clk``
+(run 14). Over all paths of the block the least slack is 0.043 ns for hold and
+0.139 ns for setup. You must keep the error within 0.05 ns, or time the
+crossings again with your own figure as extra uncertainty.
 
 Insertion delay
 ~~~~~~~~~~~~~~~
@@ -107,16 +102,15 @@ late).
 ============  =====================  ======  ==============  ==============
 Clock pin     Registers              Count   Slow (ns)       Fast (ns)
 ============  =====================  ======  ==============  ==============
-``clk``       top flip-flops         5,254   3.223 to 3.692  1.428 to 1.639
-``clk``       partition flip-flops   9,644   3.347 to 3.744  1.522 to 1.697
-``clk``       SRAM clock pins        24      3.351 to 3.634  1.489 to 1.632
-``axil_clk``  top flip-flops         239     3.498 to 3.535  1.479 to 1.498
+``clk``       top flip-flops         5,254   3.667 to 3.947  1.649 to 1.755
+``clk``       partition flip-flops   9,644   3.521 to 3.953  1.606 to 1.783
+``clk``       SRAM clock pins        24      3.617 to 3.843  1.625 to 1.718
+``axil_clk``  top flip-flops         239     3.709 to 3.726  1.564 to 1.577
 ============  =====================  ======  ==============  ==============
 
-The table is that of run 13 (run 14). The flat skew of ``clk`` over all of
-them is 0.520 ns at the slow corner and 0.268 ns at the fast corner (run 14),
-against a limit of 0.6 ns. Slow is ``slow_1p08V_125C`` and fast is
-``fast_1p32V_m40C``.
+The table is that of run 14. The flat skew of ``clk`` over all of them is
+0.432 ns at the slow corner and 0.176 ns at the fast corner, against a limit
+of 0.6 ns. Slow is ``slow_1p08V_125C`` and fast is ``fast_1p32V_m40C``.
 
 Of that delay, the partition's own tree from its ``clk`` pin to its
 flip-flops takes 1.59 to 1.89 ns at the slow corner and 0.66 to 0.81 ns at the
@@ -125,13 +119,13 @@ maximum clock tree paths of the partition's timing views (run 12).
 
 The port budgets below count from the mean arrival at the registers. Sign-off
 measures it as follows (run 14). The registers behind the ports lie within
-0.192 ns (``clk``) and 0.030 ns (``axil_clk``) of the mean at the slow corner.
+0.105 ns (``clk``) and 0.009 ns (``axil_clk``) of the mean at the slow corner.
 
 ============  ==========  =============  ==========
 Clock         Slow (ns)   Typical (ns)   Fast (ns)
 ============  ==========  =============  ==========
-``clk``       3.497       2.277          1.601
-``axil_clk``  3.467       2.166          1.478
+``clk``       3.755       2.456          1.736
+``axil_clk``  3.660       2.281          1.554
 ============  ==========  =============  ==========
 
 
@@ -269,9 +263,9 @@ Power
 -----
 
 The block has one supply, VDD at 1.2 V with VSS, on the TopMetal1 straps
-described under Pins. The top's own cells and SRAMs draw 37.2 mW (run 14) and
-each partition 17.0 mW (run 12) on the testbench's sustained workload at the
-typical corner, about 105 mW in all.
+described under Pins. On the testbench's sustained workload at the typical
+corner the block draws 105.6 mW, of which the top's own cells and SRAMs take
+37.4 mW and each partition 17.0 mW (run 14).
 
 You must feed every TopMetal1 strap from horizontal TopMetal2 straps that
 cross it. The specification asks for the kit's 75.6 um pitch or a finer one,
@@ -279,30 +273,41 @@ and that is the pitch assumed below. The static IR-drop limit is 3% per rail
 from those feeds, shared out as 1.5% in the partitions and 1.5% at the top.
 The drop in your own grid comes on top of it.
 
-Sign-off fed each level over the whole length of its own TopMetal1 pins,
-because neither level's sign-off configuration names feed points. The
-analysis therefore assumes a perfect feed along every strap and does not model
-TopMetal2, its pitch or its vias. Nothing in it depends on the width or the
-position of your TopMetal2 straps.
+Sign-off feeds each level at the points where the chip's TopMetal2 straps
+cross its TopMetal1 pins (run 14). It takes those straps to be the kit's stock
+grid: horizontal, 75.6 um apart, VDD at 13.6 um from the die's south edge and
+VSS half a pitch above. The partition is fed where that grid crosses it at its
+place in the top. Each feed point is an ideal source, so the analysis includes
+the drop along TopMetal1 between two feeds but does not model TopMetal2 or the
+TopVia2 arrays. The number of feed points on each rail is given below.
 
-=============================  =======  =================  =================  ======
-Level                          Run      VDD                VSS                Limit
-=============================  =======  =================  =================  ======
-partition ``nvc_channel``      12       0.056% (0.67 mV)   0.087% (1.04 mV)   1.5%
-top ``tinamou_nvc``            run 14   0.077% (0.92 mV)   0.075% (0.90 mV)   1.5%
-both levels added              run 14   0.132%             0.162%             3%
-=============================  =======  =================  =================  ======
+=========================  =======  =======
+Level                      VDD      VSS
+=========================  =======  =======
+partition ``nvc_channel``  144      135
+top ``tinamou_nvc``        1,107    1,092
+=========================  =======  =======
 
-The part of the drop that the analysis leaves out can be bounded from its own
-currents (``make check-supply-em``). A TopMetal1 strap has 0.0095 ohm/um, so
-0.72 ohm over one 75.6 um pitch. The most current that any strap draws within
-one pitch is 0.28 mA at either level (run 12 and run 14), which adds at most
-0.2 mV (0.02%) between two feeds. A feed itself carries at most 0.5 mA, which
-you can use to size your TopVia2 arrays. If your grid can reach a partition's
-straps only beyond the partition, the heaviest of them (1.56 mA over 684 um,
-run 12) adds at most 2.6 mV (0.21%) at its middle. Both bounds leave the sum
-well under 3%. The current limits of the supply grid are covered in
-"Tinamou-NVC reliability", section Supply electromigration.
+The static drop from those feeds in run 14 is given below, and
+``make check-ir-drop`` adds the two levels.
+
+=============================  =================  =================  ======
+Level                          VDD                VSS                Limit
+=============================  =================  =================  ======
+partition ``nvc_channel``      0.057% (0.69 mV)   0.088% (1.05 mV)   1.5%
+top ``tinamou_nvc``            0.079% (0.94 mV)   0.058% (0.70 mV)   1.5%
+both levels added              0.136% (1.63 mV)   0.146% (1.75 mV)   3%
+=============================  =================  =================  ======
+
+If your straps cross at other heights on the same pitch, the drop along a
+strap between two feeds changes by no more than the current that the strap
+draws within one pitch times its resistance. A TopMetal1 strap has
+0.0095 ohm/um, so 0.72 ohm over 75.6 um. The most current that any strap draws
+within one pitch is 0.27 mA on the partition and 0.23 mA on the top (run 14,
+``make check-supply-em``), which gives at most 0.2 mV (0.02%). A feed itself
+carries at most 0.5 mA, which you can use to size your TopVia2 arrays. The
+bound leaves the sum well under 3%. The current limits of the supply grid are
+covered in "Tinamou-NVC reliability", section Supply electromigration.
 
 
 Scan
@@ -336,9 +341,9 @@ Bits        Content                                             Flip-flops
             flip-flops
 ==========  ==================================================  ================
 
-Partition chains are those of run 12 and top chains those of run 13 (run 14).
+Partition chains are those of run 12 and top chains those of run 14.
 Every port has 20 ns of budget in both test modes. The block meets them with
-20.6 ns of setup slack at the slow corner and 0.085 ns of hold slack at the fast
+22.0 ns of setup slack at the slow corner and 0.043 ns of hold slack at the fast
 corner (run 14).
 
 

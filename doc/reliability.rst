@@ -6,14 +6,10 @@ rests on timing closed at the kit's hot slow corner with an end-of-life derate,
 on limits to the transition of every net, on a wiring rule for the clock
 trunks, on the static IR drop of both levels, on the current in the supply
 grid and on the kit's antenna rules. This page says what stands behind each of
-them and what is not checked. Figures of the partition come from run 12, and
-figures of the top from layout 15 of run 13.
-
-.. note::
-
-   Run 14 rebuilds the top from the same RTL and partition. Figures marked
-   (run 14) still hold the value of run 13 and are replaced by those of run 14
-   when its record is written.
+them and what is not checked. Figures of the partition come from run 12 and
+from run 14, which signed off the same partition layout again with its supply
+fed at points on its TopMetal1 straps. Figures of the top come from layout 18
+of run 14.
 
 
 Timing at end of life
@@ -49,8 +45,8 @@ hold check whose clock ages more than its data.
 =============================  ===================  =====================
 Worst slack                    ``nvc_channel``      ``tinamou_nvc``
 =============================  ===================  =====================
-setup and recovery, slow       +0.288 ns (run 12)   +0.055 ns (run 14)
-hold, slow and fast            +0.092 ns (run 12)   +0.085 ns (run 14)
+setup and recovery, slow       +0.288 ns (run 14)   +0.139 ns (run 14)
+hold, slow and fast            +0.092 ns (run 14)   +0.043 ns (run 14)
 =============================  ===================  =====================
 
 The 8% figure is the specification's own. The kit on this machine has no aged
@@ -84,9 +80,9 @@ every pin, at every corner and in every mode.
 ================================  ==================  ===================
 Figure                            ``nvc_channel``     ``tinamou_nvc``
 ================================  ==================  ===================
-pins over their limit             0 (run 12)          0 (run 14)
-worst data transition, slow       0.640 ns (run 12)   0.747 ns (run 14)
-worst clock-pin slew, typical     97 ps (run 12)      137 ps (run 14)
+pins over their limit             0 (run 14)          0 (run 14)
+worst data transition, slow       0.640 ns (run 14)   0.721 ns (run 14)
+worst clock-pin slew, typical     97 ps (run 14)      105 ps (run 14)
 ================================  ==================  ===================
 
 
@@ -100,7 +96,8 @@ double spacing cuts their coupling. ``make check-clock-trunks`` reads the
 routed database of each level, walks each clock from its pin through buffers,
 inverters and clock gates, and counts a net as a trunk when it drives a buffer
 or an inverter. It fails on any trunk wire off Metal4 and Metal5 or under
-double width, pin access aside.
+double width. Pin access is exempt, and so are the router's patches that
+full-width wire of the same net covers.
 
 =========================  ========  ===========  =========================
 Layout                     Trunks    Length       Off the rule
@@ -108,11 +105,11 @@ Layout                     Trunks    Length       Off the rule
 partition, run 07          172       21.4 mm      none
 top, run 07                289       57.4 mm      none
 partition, run 12          187       23.9 mm      none (0.8 mm pin access)
-top, run 13 (run 14)       286       56.9 mm      none (1.7 mm pin access)
+top, run 14                326       62.0 mm      none (1.7 mm pin access)
 =========================  ========  ===========  =========================
 
 The run records "Second full pass of both levels" and "Closure on correlated
-parasitics" give the earlier runs. The figures of run 12 and run 13 are those
+parasitics" give the earlier runs. The figures of run 12 and run 14 are those
 of the check on the final databases.
 
 
@@ -120,10 +117,10 @@ Static IR drop
 --------------
 
 The static drop is at most 3% per rail, 1.5% in the partitions and 1.5% at the
-top, and the two levels add. Together they use less than 6% of that limit on
+top, and the two levels add. Together they use less than 5% of that limit on
 either rail (run 14). "Tinamou-NVC integration notes", section Power, gives
-each level's figure, says how sign-off fed the grid and bounds the drop that
-the chip's TopMetal2 feed adds. A dynamic drop is not analysed.
+each level's figure, says where sign-off feeds the grid and bounds what a chip
+grid at other heights changes. A dynamic drop is not analysed.
 
 
 Supply electromigration
@@ -160,31 +157,33 @@ TopVia2             10 mA per cut
 ==================  ===============
 
 The currents are the averages of the testbench's sustained workload at the
-typical corner, which keeps every channel busy. Because the analysis feeds every
-TopMetal1 strap over its whole length, the straps themselves carry no current
-there. The check bounds what a strap carries between two of the chip's feeds
-75.6 um apart by the largest current that the strap draws within any 75.6 um of
-its length.
+typical corner, which keeps every channel busy. The analysis feeds each
+TopMetal1 strap at the points where the kit's stock TopMetal2 grid crosses it,
+75.6 um apart, so the straps carry current between those points. The check also
+bounds what a strap carries between two of the chip's feeds 75.6 um apart,
+wherever they lie, by the largest current that the strap draws within any
+75.6 um of its length.
 
 =====================================  =====================  =====================
 Worst ratio to the limit               ``nvc_channel``        ``tinamou_nvc``
-                                       (run 12)               (run 14)
+                                       (run 14)               (run 14)
 =====================================  =====================  =====================
-Metal1 rails                           0.084                  0.120
-Metal1 cell pin connections            0.170                  0.257
-Via1, Via2, Via3                       0.020                  0.019
+Metal1 rails                           0.084                  0.107
+Metal1 cell pin connections            0.170                  0.265
+Via1, Via2, Via3                       0.020                  0.025
 Metal4 (SRAM pins)                     0.004                  0.003
-Via4                                   0.020                  0.019
-Metal5                                 0.0002                 0.0002
-TopVia1                                0.014                  0.014
-TopMetal1, between feeds               0.008                  0.009
+Via4                                   0.020                  0.025
+Metal5                                 0.0002                 0.0003
+TopVia1                                0.014                  0.018
+TopMetal1, from the feed points        0.005                  0.010
+TopMetal1, between feeds               0.008                  0.007
 =====================================  =====================  =====================
 
-Every layer passes on both rails, and the worst ratio is 0.26 at the 105 C,
+Every layer passes on both rails, and the worst ratio is 0.27 at the 105 C,
 11-year limits. The kit gives no activation energy or current exponent, so
 these limits cannot be carried to 125 C and 15 years from the kit's data. The
-worst supply resistor leaves a factor of 3.9 for that step, and the rails
-themselves a factor of 8.
+worst supply resistor leaves a factor of 3.8 for that step, and the rails
+themselves a factor of 9.
 
 
 Antenna
@@ -192,7 +191,7 @@ Antenna
 
 Sign-off checks every net against the technology LEF's antenna ratios, the
 kit's rule against gate oxide damage during manufacture. Both levels pass with
-no net over (partition run 12, top run 14).
+no net over (run 14).
 
 
 Not checked
