@@ -16,3 +16,8 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 12,12_closure_by_correlation.rst,92bf616,tinamou_nvc,final (flow),+0.314,0,+0.057 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"778,485"
 13,13_antenna_and_clock_fence.rst,b96e108,tinamou_nvc,"final (layout 14), sign-off without DRC and LVS",+0.256,0,+0.029 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"776,126"
 13,13_antenna_and_clock_fence.rst,8e02121,tinamou_nvc,"final (layout 15), sign-off without DRC extra rules",+0.055,0,+0.085 (fast),"172 gcell edges over adjusted capacity, all with free tracks",0 (router),"770,919"
+14,14_fanout_trees_and_outline.rst,f73d00b,tinamou_nvc,"final (layout 16, 6.73 mm2), flow and flat timing",+0.080,0,+0.057 (fast),"117 gcell edges over adjusted capacity, all with free tracks",0 (router),"757,657"
+14,14_fanout_trees_and_outline.rst,f73d00b,tinamou_nvc,global route (5.82 mm2 outline),n/a,n/a,n/a,"28,887 tracks over",n/a,n/a
+14,14_fanout_trees_and_outline.rst,f73d00b,tinamou_nvc,global route (5.38 mm2 outline),n/a,n/a,n/a,"57,830 tracks over",n/a,n/a
+14,14_fanout_trees_and_outline.rst,bc8430b,nvc_channel,"final, sign-off (whole and release)",+0.288,0,+0.092 (fast),"1 gcell edge over adjusted capacity, with free tracks",0 (sign-off),"305,964"
+14,14_fanout_trees_and_outline.rst,0ddd21d,tinamou_nvc,"final (layout 18, 6.27 mm2), sign-off",+0.139,0,+0.043 (fast),"1,048 gcell edges over adjusted capacity, all with free tracks",0 (sign-off main rules),"770,075"

@@ -10,12 +10,11 @@ copies of one channel partition (`nvc_channel`) and a top (`tinamou_nvc`) that
 holds the shared locator solver, the striper and gatherer, the bad-block maps and
 the register file.
 
-![Routed top level](runs/images/13_tinamou_nvc_final.png)
+![Routed top level](runs/images/14_tinamou_nvc_final.png)
 
-The picture shows the top as routed in run 13 (layout 15): the four partitions
+The picture shows the top as routed in run 14 (layout 18): the four partitions
 along the south edge, each channel's two map SRAMs on the north edge of its
-quarter, and
-the solver, striper and gatherer at the centre of the strip.
+quarter, and the solver, striper and gatherer at the centre of the strip.
 
 ## State
 
@@ -24,55 +23,58 @@ channel's maps, allocators and map merge moved into a map group beside its maps
 (`d59d8e7`), because the top's setup misses of runs 09 and 10 ran from the maps
 at the die's ends to the merge at its centre, and each partition takes the
 top's power-up clear, because gate-level runs from random starts found its
-reset synchronizer unreset for two clocks. Both levels were rebuilt from that
-RTL with the scripts of `92bf616` (runs 11 and 12). The flow's parasitics are
-scaled to sign-off's extraction, and the flow's setup, hold and slew figures
-now agree with sign-off's.
+reset synchronizer unreset for two clocks. The flow's parasitics are scaled to
+sign-off's extraction (run 12). In run 14 the top's core reset and scan enable
+got buffer trees of their own, repair cells stopped piling up at the solver
+fence's edges, and the fences are dropped before the clock tree; the top then
+closed on a 6.27 mm2 outline (5,600.16 x 1,118.88 um), down from 6.73 mm2.
 
-The partition signs off on its own, and the top does not. The partition's whole
-run 12 ends in SIGNOFF PASS (29 checks, DRC and LVS included, 18 minutes 52
-seconds). The top's final layout is layout 15 of run 13 (scripts of
-`8e02121`): every sign-off check run on it passes (slack in every mode at
-every corner, electrical limits, antenna, clocks, crossings, equivalence,
-placement, grid, routing, power, IR drop, gate-level runs from random starts
-and LVS, for which the partition's DRC and LVS were run again on its freshly
-streamed GDS), the kit's main DRC rules pass with no marker, and flat skew
-reads 0.520 ns at the slow corner
-against 0.6 ns. It misses the outline goal (6.73 mm2 against 5.40 mm2),
-because the top did not route in the locked outline (run 11). Its DRC with
-the kit's extra rules was not judged: on layout 12, the whole run 12 had
-ended five of its six extra decks with no marker after more than three hours,
-and the sixth was still running when this was written. The project's flat
-timing check fails on the flow's setup of -0.013 ns on one endpoint, where
-sign-off reads +0.055 ns. Bench, coverage and mutants judge the RTL, unchanged
-since run 12.
+The partition signs off: its whole run 14 ends in SIGNOFF PASS.
+The top does not sign off, because it misses its outline goal: its die is
+6,265,907 um2 against 5,400,000 um2 (16% over, from 25% in run 13), after
+global routing overflowed the 5.38 and 5.82 mm2 outlines again in run 14. On
+its final layout 18 (scripts of `0ddd21d`), a recorded sign-off run of every
+check but DRC passes 28 checks with the outline goal open, and the release
+run (`--release`) passes 30 checks, DRC by the kit's main rules among them,
+and fails only on the open outline goal. The project's own checks pass on
+both levels: clock trunks, flat timing (setup +0.135 ns, hold +0.048 ns, skew 0.432 ns at the
+slow corner and 0.176 ns at the fast), IR-drop sum, supply currents, floorplan,
+scan shift of every chain and the four-state reset. The kit's extra DRC
+rules, which a release of this size leaves out, were still running on layout
+18 at landing: two of their six decks had ended with no marker. Because the
+top is not signed off, the release bars fail and the commit is not named 1.0.
 
-`signoff/pending` lists every open item with its figure and cause.
+`signoff/pending` lists every open item with its figure and cause. The
+hand-off views are built by `make handoff` and listed in
+`handoff/MANIFEST.txt`; `doc/release_notes.rst` gives the figures against
+every target, `doc/integration.rst` what the chip must provide, and
+`doc/reliability.rst` what the 15-year grade rests on.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | run 12, `ba2c197` |
-| Top sign-off | SIGNOFF PASS | not passed: outline goal; DRC's extra rules not judged (main rules pass) | run 13, `8e02121` (every other check) |
-| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.055 ns | runs 12 and 13 |
-| Hold at slow and fast corners, every mode | 0 ns | partition +0.092 ns; top +0.085 ns | runs 12 and 13 |
-| Skew across both levels, flat | 0.6 ns | 0.520 ns slow, 0.268 ns fast | `make check-flat-timing`, run 13 |
-| Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels | `make check-clock-trunks`, run 12 |
-| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (top 0.747 ns) | runs 12 and 13 |
-| Static IR drop, both levels added | 3% (1.5% each) | 0.132% (VDD), 0.162% (VSS); top 0.077% and 0.075% | `scripts/ir_drop_sum.py`, runs 12 and 13 |
-| Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, `ba2c197` |
-| Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75) | bench `test=workload`, `ba2c197` |
-| Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, `ba2c197` |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; release bars pass (30 checks) | run 14 |
+| Top sign-off | SIGNOFF PASS | not passed: the outline goal is open; every other check passes (28 recorded, 30 with `--release`, DRC main rules included) | run 14 |
+| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.288 ns; top +0.139 ns; flat +0.135 ns | run 14 |
+| Hold at every corner, every mode | 0 ns | partition +0.092 ns; top +0.043 ns; flat +0.048 ns | run 14 |
+| Skew across both levels, flat | 0.6 ns | 0.432 ns slow, 0.176 ns fast | `make check-flat-timing`, run 14 |
+| Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels | `make check-clock-trunks`, run 14 |
+| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (top 0.721 ns data, 105 ps clock) | run 14 |
+| Static IR drop, fed at the TopMetal2 crossings | 1.5% each, 3% added | partition 0.088%; top 0.079% and 0.058%; added 0.136% (VDD) and 0.146% (VSS) | `make check-ir-drop`, run 14 |
+| Power on the workload | none | partition 17.03 mW; top 37.4 mW of its own; block 105.6 mW | run 14 |
+| Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, run 14 |
+| Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75) | bench `test=workload`, run 14 |
+| Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, run 14 |
 | Chien roots per clock | 4 to 8, nearest 14,000 partition cells | 6 | run 01, `6fa01d1` |
-| Partition cells (planned 14,000) | 28,000 | 14,348 synthesized, 18,111 placed | run 12 |
-| Top cells of its own (planned 34,000) | 68,000 | 35,541 synthesized, 49,805 placed | run 13 |
-| Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 12 |
-| Die area, 5:1 | 5,400,000 um2 | 6,731,039 um2 (5,800.32 x 1,160.46 um), open | runs 11 to 13 |
+| Partition cells (planned 14,000) | 28,000 | 14,348 synthesized, 18,111 placed | run 14 |
+| Top cells of its own (planned 34,000) | 68,000 | 35,226 synthesized, 49,593 placed | run 14 |
+| Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 14 |
+| Die area, 5:1 | 5,400,000 um2 | 6,265,907 um2 (5,600.16 x 1,118.88 um), 16% over, open | runs 11 and 14 |
 | Partition utilization at start | 52% | 55.1% after the ECO | floorplan check, run 12 |
-| Channels between partitions | 30 um | 20.00 um | floorplan check, run 12 |
-| Restore-buffer peak | 1,024 bytes | 642 | bench `test=contention`, `ba2c197` |
-| Coverage of lines and branches | 90% | 97.9% and 97.4% (partition run) | run 12 |
-| Mutants caught | 85% of all, 70% of control | top 86.7% (26 of 30) and 85% (17 of 20); partition 86.7% and 95% | run 12 |
-| Bench runs together | 40 s | 32.6 s | run 12 |
+| Channels between partitions | 30 um | 20.00 um | floorplan check, run 14 |
+| Restore-buffer peak | 1,024 bytes | 642 | bench `test=contention`, run 14 |
+| Coverage of lines and branches | 90% | 97.9% and 97.4% (partition run) | run 14 |
+| Mutants caught | 85% of all, 70% of control | top 86.7% (26 of 30) and 85% (17 of 20); partition 86.7% and 95% | run 14 |
+| Bench runs together | 40 s | 32.4 s | run 14 |
 
 ## Layout of the repository
 
@@ -85,9 +87,10 @@ since run 12.
 | `flow/` | floorplan, macro, pin, power-grid, scan and placement scripts for OpenROAD-flow-scripts |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence programs; see `tools/README.rst` |
 | `signoff/` | sign-off configuration of both levels and the open items |
-| `doc/` | specification, interface, design review, integration notes |
+| `doc/` | specification, interface, design review, integration notes, reliability, release notes |
+| `handoff/` | manifest of the hand-off views, generated by `make handoff` |
 | `runs/` | table of runs and a record of each run that decided something |
-| `scripts/` | the project's own checks: floorplan, clock trunks, flat timing across both levels, IR-drop sum, scan shift and four-state reset simulations, strip crossings and the CI flow checks; the parasitic correlation and the unit cell count |
+| `scripts/` | the project's own checks: floorplan, clock trunks, flat timing across both levels, IR-drop sum, scan shift and four-state reset simulations, strip crossings and the CI flow checks; the parasitic correlation, the unit and origin cell counts, the supply feed points and currents, the pin table, and the hand-off views and their checks (`scripts/handoff/`) |
 | `tests/cases/` | bad inputs on which each of the project's checks is seen to fail (`make check-bad-inputs`) |
 
 ## Building and testing
@@ -101,19 +104,23 @@ roots, the four-state reset simulation, the testbench with its mutants and its
 coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, and the early constraint check of both
-levels. On a clean checkout of `9467995` it took 16 minutes 8 seconds and
-passed.
+levels. On a clean checkout of `210e8ee` it took 24 minutes 4 seconds, beside
+a sign-off run, and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
 levels and the project's own checks: `check-clock-trunks`,
 `check-flat-timing` (one session for each corner), `check-ir-drop`,
-`four-state` and `scan-shift`. `make check-bad-inputs` shows each of these
-checks failing on a bad input from `tests/cases/`. `make strip-crossings` counts
-the nets that cross the quarter lines of the top's strip, `make unit-sizes`
-counts the cells of each of the top's units, and `make rc-correlation`
-measures the flow's parasitics against sign-off's and writes
-`flow/rc_correlation.tcl`. The tools it needs are the
+`check-supply-em`, `four-state` and `scan-shift`. `make handoff` writes the
+hand-off views of both levels into `build/handoff/` and the manifest
+`handoff/MANIFEST.txt`, and `make check-handoff` checks them. `make
+check-bad-inputs` shows each of the project's checks failing on a bad input
+from `tests/cases/`. `make strip-crossings` counts the nets that cross the
+quarter lines of the top's strip, `make unit-sizes` counts the cells of each
+of the top's units, `make cell-classes` counts each layout's cells by origin,
+`make rc-correlation` measures the flow's parasitics against sign-off's and
+writes `flow/rc_correlation.tcl`, `make power-sources` writes sign-off's
+supply feed points, and `make pin-table` the integration notes' pin table. The tools it needs are the
 machine's own: the synthesis, layout and equivalence programs named in
 `tools/README.rst`, OpenROAD-flow-scripts, Verilator, Yosys and the `signoff`
 command, which is the project's sign-off. Only SIGNOFF PASS counts as signed
