@@ -104,8 +104,8 @@ roots, the four-state reset simulation, the testbench with its mutants and its
 coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, and the early constraint check of both
-levels. On a clean checkout of `210e8ee` it took 24 minutes 4 seconds, beside
-a sign-off run, and passed.
+levels. On a clean checkout of `2eb231d` it took 18 minutes 2 seconds, beside
+a DRC run, and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
