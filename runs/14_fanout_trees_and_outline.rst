@@ -231,6 +231,16 @@ six extra decks had ended with no marker (LU.a after 3,715 s and LU.d after
 5,130 s), and the other four and the main deck were still running.
 
 
+Reproduction
+------------
+
+``make signoff-build`` on a clean checkout of ``2eb231d``, in a build folder
+of its own, rebuilt both levels from the RTL in 8 minutes. The final DEF,
+netlist and database of each level are byte for byte those of the layouts
+judged here, and the GDS files differ only in the dates that streaming
+writes into them.
+
+
 Not run or not judged
 ---------------------
 
