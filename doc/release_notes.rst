@@ -179,9 +179,9 @@ Not checked
   from which they are written.
 - The pins of the LEF were not compared with the GDS's labels.
 - The kit's extra DRC rules on the top. A release of over 10,000 cells leaves
-  them out, and the run that holds them on layout 18 had ended two of its six
-  extra decks with no marker (LU.a after 62 minutes, LU.d after 86 minutes)
-  when these notes were written. The partition passes them in its whole run.
+  them out, and the run that holds them on layout 18 had ended five of its six
+  extra decks with no marker when these notes were written; the sixth had run
+  for over three hours. The partition passes them in its whole run.
 
 
 Known limits

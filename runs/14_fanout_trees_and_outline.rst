@@ -226,9 +226,12 @@ was removed:
     SIGNOFF FAIL tinamou_nvc (not signed off): 30 passed; failed: goals; not applicable: frozen, rebuilt, faults
 
 The kit's extra DRC rules run on layout 18 in a run of their own (``signoff
-run ... --only drc``, started at 21:37). When this was written, two of its
-six extra decks had ended with no marker (LU.a after 3,715 s and LU.d after
-5,130 s), and the other four and the main deck were still running.
+run ... --only drc``, started at 21:37, with the partition's contents
+included). When this was written, five of its six extra decks had ended with
+no marker (LU.a after 3,715 s, LU.d after 5,130 s, and the others after
+5,318, 6,481 and 3,228 s), and so had the main rules' front-end and well
+decks (2,417 s and 955 s). The first extra deck and the main back-end deck
+were still running, the first after more than three hours.
 
 
 Reproduction
@@ -245,6 +248,6 @@ Not run or not judged
 ---------------------
 
 The placed stage's picture was not redrawn. The two overflowing outlines
-were judged at global routing only. The top's extra DRC rules are not yet
+were judged at global routing only. The top's extra DRC rules are not wholly
 judged on the final layout (above). The top's recorded run left DRC out, and
 no plain whole run of the top, with the extra rules, has ended on layout 18.
