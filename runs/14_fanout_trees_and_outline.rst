@@ -230,8 +230,8 @@ run ... --only drc``, started at 21:37, with the partition's contents
 included). When this was written, five of its six extra decks had ended with
 no marker (LU.a after 3,715 s, LU.d after 5,130 s, and the others after
 5,318, 6,481 and 3,228 s), and so had the main rules' front-end and well
-decks (2,417 s and 955 s). The first extra deck and the main back-end deck
-were still running, the first after more than three hours.
+decks (2,417 s and 955 s) and its back-end deck (2,188 s). The first extra
+deck was still running, after 3 h 11 min, when the work was recorded.
 
 
 Reproduction

@@ -41,8 +41,8 @@ both levels: clock trunks, flat timing (setup +0.135 ns, hold +0.048 ns, skew 0.
 slow corner and 0.176 ns at the fast), IR-drop sum, supply currents, floorplan,
 scan shift of every chain and the four-state reset. The kit's extra DRC
 rules, which a release of this size leaves out, were still running on layout
-18 at landing: five of their six decks had ended with no marker, and the
-sixth had run for over three hours. Because the
+18 at landing: five of their six decks and all three main decks had ended
+with no marker, and the sixth had run for over three hours. Because the
 top is not signed off, the release bars fail and the commit is not named 1.0.
 
 `signoff/pending` lists every open item with its figure and cause. The
