@@ -40,7 +40,8 @@ $(BUILD)/synth/%/netlist.v: $(BUILD)/synth/%/inputs.sha
 	  SYNTH_EFFORT=$(SYNTH_EFFORT) TECH_LEF=$(TECH_LEF) \
 	  SYNTH_LIBS="$(SYNTH_LIBS_$*)" SYNTH_LEFS="$(SYNTH_LEFS_$*)" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_RTL="$(SYNTH_RTL_$*)" \
-	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
+	  SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES_$*)" SYNTH_KEEP_UNITS="$(SYNTH_KEEP_$*)" \
+	  SYNTH_SDC=$(SDC_$*) SYNTH_SDC_DIRS="$(SYNTH_SDC_DIRS)" \
 	  $(SYNTH_EXE) $(SYNTH_SCRIPT) \
 	  > $(@D)/synth.log 2>&1 || { tail -30 $(@D)/synth.log; exit 1; }
 	@grep -E "^(cells|registers|area|worst slack)" $(@D)/synth.log

@@ -32,7 +32,8 @@ foreach module [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACK
 }
 read_rtl {*}$rtl_options {*}$::env(SYNTH_RTL)
 
-# Keep the named units apart, only for a count of each unit's cells
+# Keep the named units apart, the slices so that placement can find their
+# cells by name, and every unit for a count of its cells
 if { [info exists ::env(SYNTH_KEEP_UNITS)] && $::env(SYNTH_KEEP_UNITS) ne "" } {
   set_keep_hierarchy {*}$::env(SYNTH_KEEP_UNITS)
 }
@@ -51,7 +52,7 @@ set_dont_touch [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
 
 synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
 
-write_netlist $out_dir/netlist.v
+write_netlist -flat -paths $out_dir/netlist.v
 
 # Reports
 report_results
