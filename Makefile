@@ -32,7 +32,7 @@ all: place-top
 COMMON_RTL := rtl/nvc_pkg.sv rtl/clock_gate.sv rtl/sync_2ff.sv rtl/reset_sync.sv
 CHANNEL_UNITS := bch_encoder bch_syndrome bch_chien bch_correct onfi_sequencer \
 	onfi_datapath channel_control
-TOP_UNITS := bm_solver solver_arbiter striper gatherer block_allocator map_group vault_control reg_file
+TOP_UNITS := bm_solver solver_slice solver_arbiter striper gatherer block_allocator map_group vault_control reg_file
 CHANNEL_RTL ?= $(COMMON_RTL) rtl/sram_2p_256x32.sv $(CHANNEL_UNITS:%=rtl/%.sv) rtl/nvc_channel.sv
 TOP_RTL ?= $(COMMON_RTL) rtl/sram_1p_256x32.sv $(TOP_UNITS:%=rtl/%.sv) rtl/tinamou_nvc.sv
 CHANNEL_SDC ?= constraints/nvc_channel.sdc
@@ -50,6 +50,7 @@ SDC_nvc_channel = $(CHANNEL_SDC)
 SYNTH_LIBS_nvc_channel := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_slow).lib
 SYNTH_LEFS_nvc_channel := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_2P).lef
 SYNTH_BLACKBOXES_nvc_channel :=
+SYNTH_KEEP_nvc_channel :=
 
 SYNTH_RTL_tinamou_nvc = $(TOP_RTL)
 SDC_tinamou_nvc = $(TOP_SDC)
@@ -57,6 +58,10 @@ SYNTH_LIBS_tinamou_nvc := $(CELL_LIB_slow) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_COR
 	$(call CHANNEL_LIB,slow)
 SYNTH_LEFS_tinamou_nvc := $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(CHANNEL_LEF)
 SYNTH_BLACKBOXES_tinamou_nvc :=
+
+# Each channel's solver slice keeps its own cells, which placement then keeps
+# beside that channel's partition
+SYNTH_KEEP_tinamou_nvc := solver_slice
 
 # Record the content of a stage's inputs, so that the stage is redone when
 # that content changes and not when a checkout only touches the files.
@@ -70,7 +75,7 @@ $(BUILD)/synth/nvc_channel/inputs.sha: FORCE
 	$(call record_inputs,$(CHANNEL_RTL) $(CHANNEL_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_nvc_channel) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
 
 $(BUILD)/synth/tinamou_nvc/inputs.sha: FORCE $(call CHANNEL_LIB,slow) $(CHANNEL_LEF)
-	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_tinamou_nvc) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS))
+	$(call record_inputs,$(TOP_RTL) $(TOP_SDC) $(SDC_INCLUDES) $(SYNTH_LIBS_tinamou_nvc) $(SYNTH_SCRIPT),$(SYNTH_SETTINGS) $(SYNTH_KEEP_tinamou_nvc))
 
 synth-channel: $(BUILD)/synth/nvc_channel/netlist.v
 synth-top: $(BUILD)/synth/tinamou_nvc/netlist.v

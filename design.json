@@ -16,6 +16,7 @@
     "rtl/channel_control.sv",
     "rtl/nvc_channel.sv",
     "rtl/bm_solver.sv",
+    "rtl/solver_slice.sv",
     "rtl/solver_arbiter.sv",
     "rtl/striper.sv",
     "rtl/gatherer.sv",

@@ -32,6 +32,7 @@
     "top": "tinamou_nvc_tb",
     "files": [
       "rtl/bm_solver.sv",
+      "rtl/solver_slice.sv",
       "rtl/solver_arbiter.sv",
       "rtl/striper.sv",
       "rtl/gatherer.sv",

@@ -72,7 +72,8 @@ Instance               Module               Job
 ``u_restore_buffer``   ``sram_2p_256x32``   restored data bytes waiting for their error locations
 ``u_staging_buffer``   ``sram_2p_256x32``   dump bytes waiting across command and address cycles
 ``u_solver``           ``bm_solver``        inversionless Berlekamp-Massey, shared by the four channels
-``u_arbiter``          ``solver_arbiter``   a syndrome holding register per channel, round-robin grant
+``u_arbiter``          ``solver_arbiter``   round-robin grant, the solver's input beat select, locator beats to their channel
+``u_slice`` (4)        ``solver_slice``     one channel's syndrome holding register, request and beat select (in ``u_arbiter``)
 ``u_striper``          ``striper``          lane striping, records, padding after ``tlast``
 ``u_gatherer``         ``gatherer``         per-channel FIFOs, record vote, lane assembly
 ``u_map_group0`` to 3  ``map_group``        one channel's two maps and allocators, map word merge and read-back
@@ -83,6 +84,11 @@ Instance               Module               Job
 =====================  ===================  =======================================================================================================
 
 The first nine rows are inside every partition and the rest are at the top.
+Solver slice c (``u_arbiter.g_slice[c].u_slice``) holds channel c's syndrome
+set and offers the solver one beat a clock. Its cells keep their slice's name
+through synthesis, so that placement can keep each slice beside its own
+partition, and only the request, the grant and one 26-bit beat of each channel
+cross the die to the solver.
 Map group c holds the maps and allocators of dies 2c (``u_map0``) and 2c + 1
 (``u_map1``).
 SRAMs, clock gates and synchronizers are used only through the wrappers
@@ -671,8 +677,10 @@ top output register, partition input register, Chien load             3
 total without contention                                              37
 ====================================================================  ======
 
-The limit is 44 clocks. A far partition may need one more register stage each
-way, which gives 39 and still leaves 5 clocks. The count starts when the set's
+The limit is 44 clocks. The arbitration row holds the slice's request, the
+grant and the first beat's way from the slice to the solver in one clock, as
+before the slices, so they add no clock. A far partition may need one more
+register stage each way, which gives 39 and still leaves 5 clocks. The count starts when the set's
 last syndrome beat leaves the partition, because the arbiter asks for the
 solver with that beat. From the first of the six beats it is five clocks
 longer, and the testbench's round-trip probes, which count from the first

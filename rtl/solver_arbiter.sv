@@ -22,15 +22,10 @@ module solver_arbiter
   localparam int BEAT_BITS = 2 * GF_M;
   localparam int SYNDROME_BEATS = SYNDROMES / 2;
 
-  // hold one sector a channel
-  logic [BEAT_BITS-1:0] holding [CHANNELS][SYNDROME_BEATS];
-  logic [2:0] fill_beat [CHANNELS];
-  logic [CHANNELS-1:0] full;
-  logic [CHANNELS-1:0] last_beat;
-  logic [CHANNELS-1:0] sector_start;
   logic [CHANNELS-1:0] request;
   logic [CHANNELS-1:0] grant;
-  logic [CHANNELS-1:0] lost;
+  logic [CHANNELS-1:0] waiting;
+  logic [BEAT_BITS-1:0] beat_data [CHANNELS];
 
   // track grants and the beats being fed
   logic [1:0] last_grant;
@@ -38,15 +33,22 @@ module solver_arbiter
   logic [2:0] feed_beat;
   logic [1:0] feed_channel;
 
-  // raise requests
-  // A channel requests with its last beat, one clock before its holding register is full, to save a
-  // clock of the round trip. Beat 0, the first one fed, has been held for five clocks by then.
-  always_comb begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      last_beat[c] = syn_valid[c] && fill_beat[c] == 3'(SYNDROME_BEATS - 1);
-      sector_start[c] = syn_valid[c] && fill_beat[c] == '0;
-      request[c] = full[c] || last_beat[c];
-    end
+  // hold each channel's sector in a slice of its own
+  // A slice stands beside its channel's partition, so that only its request, grant and one beat a
+  // clock cross to the solver.
+  for (genvar c = 0; c < CHANNELS; c++) begin : g_slice
+    solver_slice u_slice (
+      .clk(clk),
+      .rst_n(rst_n),
+      .syn_valid(syn_valid[c]),
+      .syn_data(syn_data[c*BEAT_BITS +: BEAT_BITS]),
+      .grant(grant[c]),
+      .feed_beat(feed_beat),
+      .request(request[c]),
+      .waiting(waiting[c]),
+      .overrun(overrun[c]),
+      .beat_data(beat_data[c])
+    );
   end
 
   // grant round robin, starting after the last channel served
@@ -62,45 +64,6 @@ module solver_arbiter
     end
     if (solve_ready && request != '0) begin
       grant[grant_channel] = 1'b1;
-    end
-  end
-
-  // flag a sector that arrives while the previous one still waits
-  assign lost = sector_start & full & ~grant;
-
-  // fill the holding registers
-  always_ff @(posedge clk) begin
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int b = 0; b < SYNDROME_BEATS; b++) begin
-        if (syn_valid[c] && fill_beat[c] == 3'(b)) begin
-          holding[c][b] <= syn_data[c*BEAT_BITS +: BEAT_BITS];
-        end
-      end
-    end
-  end
-
-  // track fill, waiting sectors and overrun
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        fill_beat[c] <= '0;
-      end
-      full <= '0;
-      overrun <= '0;
-    end else begin
-      for (int c = 0; c < CHANNELS; c++) begin
-        if (syn_valid[c]) begin
-          fill_beat[c] <= last_beat[c] ? 3'd0 : fill_beat[c] + 3'd1;
-        end
-
-        // A new sector replaces a waiting one, so the solver never sees mixed syndromes.
-        if (grant[c] || lost[c]) begin
-          full[c] <= 1'b0;
-        end else if (last_beat[c]) begin
-          full[c] <= 1'b1;
-        end
-      end
-      overrun <= overrun | lost;
     end
   end
 
@@ -124,32 +87,17 @@ module solver_arbiter
   assign solve_valid = grant != '0 || feed_beat != '0;
 
   // select beat 0 of the granted channel, or the next beat being fed
-  always_comb begin
-    solve_data = holding[grant_channel][0];
-    for (int b = 1; b < SYNDROME_BEATS; b++) begin
-      if (feed_beat == 3'(b)) begin
-        solve_data = holding[feed_channel][b];
-      end
-    end
-  end
-
+  assign solve_data = feed_beat == '0 ? beat_data[grant_channel] : beat_data[feed_channel];
   assign solve_channel = grant_channel;
 
   // route locator beats to their channel
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       loc_valid[c] = result_valid && result_channel == 2'(c);
-      solve_busy[c] = fill_beat[c] != '0 || full[c] || (!solve_ready && result_channel == 2'(c));
+      solve_busy[c] = waiting[c] || (!solve_ready && result_channel == 2'(c));
     end
   end
 
   assign loc_data = result_data;
-
-  // check that no sector is lost
-  always @(posedge clk) begin
-    if (rst_n) begin
-      no_overrun: assert (lost == '0);
-    end
-  end
 
 endmodule
