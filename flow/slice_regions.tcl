@@ -25,24 +25,16 @@ set boundary_widths {
   syn_valid 4 syn_data 104 loc_valid 4 fill_peak 40
 }
 
-# Find the channel and unit of a cell that serves one channel alone. The
-# vault numbers its dies 2c and 2c + 1. The striper has no lane state: its
-# lanes are byte slices of one shared FIFO, multiplexed down to the 8-bit
-# dump stream, and moving the slices would double that stream's width.
-proc slice_of { name widths } {
-  if { [regexp {^u_arbiter\.(holding|fill_beat|full|overrun)\[([0-3])\]} $name -> field channel] } {
-    return [list $channel arbiter]
+# Find the channel and unit of a cell that serves one channel alone: every
+# cell of the channel's solver slice, and its boundary registers. The
+# gatherer's lanes and the vault's per-die state are read by shared logic
+# every clock, so they stay with their readers.
+proc slice_of { name master widths } {
+  if { [regexp {^u_arbiter\.g_slice\[([0-3])\]\.u_slice\.} $name -> channel] } {
+    return [list $channel solver]
   }
-  if { [regexp {^u_gatherer\.g_lane\[([0-3])\]\.} $name -> channel]
-       || [regexp {^u_gatherer\.(in_page|slot_full|slot_confirmed|slot_last)\[([0-3])\]} $name -> field channel] } {
-    return [list $channel gatherer]
-  }
-  if { [regexp {^u_vault\.(outstanding|programs_open)\[([0-3])\]} $name -> field channel] } {
-    return [list $channel vault]
-  }
-  if { [regexp {^u_vault\.(die_state|erase_left|pending_block|first_marker_bad|set_pending|set_value|mark_pending|limit_pending|probe_last)\[([0-7])\]} \
-          $name -> field die] } {
-    return [list [expr {$die / 2}] vault]
+  if { ![regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} $master] } {
+    return {}
   }
   if { [regexp {^([a-z_]+)_q\[([0-9]+)\]} $name -> bus bit] && [dict exists $widths $bus] } {
     return [list [expr {$bit / ([dict get $widths $bus] / 4)}] boundary]
@@ -50,16 +42,13 @@ proc slice_of { name widths } {
   return {}
 }
 
-# Collect the registers and clock gates of each channel
+# Collect the cells of each channel
 array set members {0 {} 1 {} 2 {} 3 {}}
 array set member_area {0 0.0 1 0.0 2 0.0 3 0.0}
 set counts [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if { ![regexp {^sg13g2_(s?df|dl|slgcp|lgcp)} [$master getName]] } {
-    continue
-  }
-  set slice [slice_of [string map {\\ {}} [$inst getName]] $boundary_widths]
+  set slice [slice_of [string map {\\ {}} [$inst getName]] [$master getName] $boundary_widths]
   if { $slice eq {} } {
     continue
   }
@@ -70,6 +59,11 @@ foreach inst [$block getInsts] {
   lappend members($channel) $inst
   set member_area($channel) [expr {$member_area($channel) + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   dict incr counts "$channel $unit"
+}
+for { set channel 0 } { $channel < 4 } { incr channel } {
+  if { ![dict exists $counts "$channel solver"] } {
+    utl::error FLW 965 "Slice regions: no cell of channel $channel's solver slice in the netlist"
+  }
 }
 
 # Collect the blockages above the partitions, the maps and their halos
@@ -139,7 +133,7 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   }
 
   set units {}
-  foreach unit {arbiter gatherer vault boundary} {
+  foreach unit {solver boundary} {
     set count [expr {[dict exists $counts "$channel $unit"] ? [dict get $counts "$channel $unit"] : 0}]
     lappend units "$unit $count"
   }

@@ -86,10 +86,12 @@ puts "Partitions up to y [format %.2f $partition_top], maps from y [format %.2f 
 # Fence the solver in the centre of the north strip, between the maps of
 # channels 1 and 2, where it is equally far from every partition. The fence holds the
 # solver's registers and the logic that feeds them, since only registers keep
-# their unit's name after synthesis.
+# their unit's name after synthesis. The walk stops at the channels' slices,
+# whose beat selects stand beside their partitions.
 proc feeds_stop { inst } {
   set master [$inst getMaster]
-  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp|tie)} [$master getName]]}]
+  return [expr {[$master isBlock] || [regexp {^sg13g2_(s?df|dl|slgcp|lgcp|tie)} [$master getName]]
+    || [string match $::env(SLICE_UNITS) [$inst getName]]}]
 }
 set members [dict create]
 set nets {}

@@ -10,6 +10,10 @@ import traceback
 
 UNITS = [
     ("u_solver.", "solver"),
+    ("u_arbiter.g_slice[0].", "solver slice 0"),
+    ("u_arbiter.g_slice[1].", "solver slice 1"),
+    ("u_arbiter.g_slice[2].", "solver slice 2"),
+    ("u_arbiter.g_slice[3].", "solver slice 3"),
     ("u_arbiter.", "arbiter"),
     ("u_vault.", "vault"),
     ("u_striper.", "striper"),
@@ -195,8 +199,9 @@ def classify_cells(design, partition_master):
 
 
 def name_label(name, kinds):
+    plain = name.replace("\\", "")
     for prefix, label in UNITS:
-        if name.startswith(prefix):
+        if plain.startswith(prefix):
             return label
     match = PARTITION.match(name)
     if match and kinds.get(name) == "partition":

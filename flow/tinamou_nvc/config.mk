@@ -60,13 +60,13 @@ export SRAM_PIN_HALO = 40
 export SRAM_REGISTER_BAND = 15
 export MACRO_PLACE_HALO = 0 0
 export SOLVER_UNIT = u_solver
+export SLICE_UNITS = u_arbiter.g_slice*
 export SOLVER_DENSITY = 0.55
 export SYNC_COLUMN_WIDTH = 60
 export WEST_SYNCHRONIZERS = ^u_(axil_reset|power_sync)\.
 export CENTRE_SYNCHRONIZERS = ^u_core_reset\.
-# With SLICE_REGIONS=1 the registers that serve one channel alone are kept in
-# a region above that channel's partition pins, which stands in for
-# per-channel slices without a change to the RTL. Off by default.
+# With SLICE_REGIONS=1 each channel's solver slice and boundary registers are
+# kept in a region above that channel's partition pins. Off by default.
 ifeq ($(SLICE_REGIONS),1)
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/slice_regions.tcl
 endif
