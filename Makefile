@@ -104,7 +104,7 @@ STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) 
 STEP_INPUTS_2_1_floorplan = flow/$(1)/config.mk flow/tracks.tcl flow/fastroute.tcl \
 	flow/scan_swap.tcl tools/flow.mk
 STEP_INPUTS_2_2_floorplan_macro = flow/$(HOOKS_$(1))_macros.tcl flow/sram_registers.tcl $(TAPCELL_HOOKS_$(1)) \
-	$(if $(filter tinamou_nvc,$(1)),$(if $(filter 1,$(SLICE_REGIONS)),flow/slice_regions.tcl))
+	$(if $(filter tinamou_nvc,$(1)),flow/slice_regions.tcl)
 STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
 STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl $(PLACE_HOOKS_$(1))

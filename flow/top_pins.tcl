@@ -48,6 +48,8 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set maps_x1 $gap_x1
+set maps_x2 $gap_x2
 set solver [$block findRegion solver]
 if { $solver ne "NULL" } {
   foreach box [$solver getBoundaries] {
@@ -56,6 +58,11 @@ if { $solver ne "NULL" } {
 }
 set centre [expr {($gap_x1 + $gap_x2) / 2}]
 set half_span [expr {$::env(STREAM_PIN_SPAN) / 2.0}]
+
+# Keep the span off the maps where the solver's fence fills the gap. Pins
+# above an SRAM leave the router only the top layers and the few microns
+# north of the macro, where detailed routing did not converge.
+set centre [expr {min(max($centre, $maps_x1 + $half_span), $maps_x2 - $half_span)}]
 set_io_pin_constraint -pin_names $stream_pins \
   -region top:[expr {$centre - $half_span}]-[expr {$centre + $half_span}]
 set_io_pin_constraint -pin_names $west_pins -region left:*

@@ -48,8 +48,10 @@ export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
 # Band along the north edge (um) where Metal5 is left to the parent, apart
-# from the grid's via stack pads. Zero gives no band.
-export PARTITION_BAND_HEIGHT = 0
+# from the grid's via stack pads. Zero gives no band. The top at 5.38 mm2
+# routes with a band of 150 um; without it, its global routing overflowed by
+# 20,942 tracks, with 289 gcell edges short of free tracks (run 17).
+export PARTITION_BAND_HEIGHT = 150
 export POST_PDN_TCL = $(PROJECT)/flow/partition_band.tcl
 # With a band, the clock tree's cells in it move below it after the tree is
 # built, 30 um clear of it and spread over a fifth of their height in the

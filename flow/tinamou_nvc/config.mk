@@ -22,17 +22,16 @@ export ADDITIONAL_SLOW_LIBS = $(SRAM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib $(CHAN
 export ADDITIONAL_FAST_LIBS = $(SRAM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib $(CHANNEL_VIEWS)/nvc_channel_fast.lib
 export ADDITIONAL_TYP_LIBS = $(SRAM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib $(CHANNEL_VIEWS)/nvc_channel_typ.lib
 
-# Floorplan: 11,635 sites by 294 rows, a 5:1 outline of 6.27 mm2. Each
-# channel's maps and allocators stand in the strip above its own partition,
-# so the strip carries only narrow, registered signals between the quarters.
-# Global routing overflowed the strip on the 5:1 outline of 5.38 mm2 in four
-# floorplans, by 95,000 to 167,000 tracks, and on 5.82 mm2 by 37,000; at
-# 6.27 mm2 the closing ECO did not close (run 11). With the fanout trees and
-# the fences dropped before the clock tree, 6.27 mm2 closes, and 5.82 and
-# 5.38 mm2 still overflow by 28,887 and 57,830 tracks east of the solver,
-# under channel 2's maps (run 14).
-export DIE_AREA = 0 0 5600.16 1118.88
-export CORE_AREA = 7.68 3.78 5592.48 1115.10
+# Floorplan: 10,793 sites by 272 rows, the 5:1 outline of 5.38 mm2 within the
+# goal of 5.40 mm2. Each channel's maps and allocators stand in the strip above
+# its own partition, so the strip carries only narrow, registered signals
+# between the quarters. The strip's global routing overflowed this outline
+# until each channel's solver slice was fenced above its partition's pins and
+# the partitions left a band of Metal5 to the top (run 17); without the band
+# it still overflowed by 20,942 tracks. Layout 18 (runs 14 and 16) stood on
+# 5,600.16 x 1,118.88 um.
+export DIE_AREA = 0 0 5196.00 1035.72
+export CORE_AREA = 7.68 3.78 5188.32 1031.94
 export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 export FASTROUTE_TCL = $(PROJECT)/flow/fastroute.tcl
 # Keep more of Metal3 than in the partition, since the strip's wires run
@@ -45,11 +44,13 @@ export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_swap.tcl
 
 # Partitions in a row along the south edge, each channel's map SRAMs on the
 # north edge of its quarter. The partition pitch is 16 strap pitches and
-# 2,602 sites, which leaves channels of 20 um.
+# 2,602 sites, which leaves channels of 20 um. The band south of the
+# partitions is four rows: at eight, the placer spread 4,408 cells of the
+# strip into it, whose nets then ran round the partitions (run 17).
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/top_macros.tcl
-export PARTITION_ORIGIN_X = 311.52
+export PARTITION_ORIGIN_X = 109.44
 export PARTITION_PITCH = 1249.28
-export PARTITION_SOUTH_BAND = 30.24
+export PARTITION_SOUTH_BAND = 15.12
 # The two maps of a channel stand 10.08 um apart. Abutted, the NWells at their
 # facing edges left less than the 1.8 um of PWell that rule NW.b1 asks for
 # (8 markers on run 13's layout).
@@ -65,18 +66,16 @@ export SOLVER_DENSITY = 0.55
 export SYNC_COLUMN_WIDTH = 60
 export WEST_SYNCHRONIZERS = ^u_(axil_reset|power_sync)\.
 export CENTRE_SYNCHRONIZERS = ^u_core_reset\.
-# With SLICE_REGIONS=1 each channel's solver slice and boundary registers are
-# kept in a region above that channel's partition pins. Off by default.
-ifeq ($(SLICE_REGIONS),1)
+# Each channel's solver slice and boundary registers are kept in a region
+# above that channel's partition pins.
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/slice_regions.tcl
-endif
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 export POST_PDN_TCL = $(PROJECT)/flow/partition_power.tcl
 export PDN_STRAP_PITCH = 78.08
 export PDN_STRAP_WIDTH = 2.2
-export PDN_STRAP_ORIGIN = 331.04
+export PDN_STRAP_ORIGIN = 128.96
 export PDN_SRAM_WIDTH = 2.0
 export PDN_SRAM_PITCH = 20
 
