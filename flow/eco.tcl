@@ -213,6 +213,104 @@ proc repair_limits { } {
   if { [limit_violations] > 0 } {
     repair_design -slew_margin $::env(ECO_SLEW_MARGIN)
   }
+  if { [limit_violations] > 0 } {
+    split_long_wires
+  }
+}
+
+# Find the point of a routed net's wire that is farthest from both of two
+# pins, by Manhattan distance, on the wire's centre lines every 5 um and off
+# the hardened blocks and SRAMs. On a wire that detours round a partition
+# this is about half way along the detour.
+proc wire_split_point { net from to } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set blocked {}
+  foreach inst [$block getInsts] {
+    if { [[$inst getMaster] isBlock] } {
+      lappend blocked [$inst getBBox]
+    }
+  }
+  set fx [expr {([[$from getBBox] xMin] + [[$from getBBox] xMax]) / 2.0}]
+  set fy [expr {([[$from getBBox] yMin] + [[$from getBBox] yMax]) / 2.0}]
+  set tx [expr {([[$to getBBox] xMin] + [[$to getBBox] xMax]) / 2.0}]
+  set ty [expr {([[$to getBBox] yMin] + [[$to getBBox] yMax]) / 2.0}]
+  set best -1
+  set point {}
+  set shape [odb::dbShape]
+  set walker [odb::dbWireShapeItr]
+  $walker begin [$net getWire]
+  set step [expr {5 * $dbu}]
+  while { [$walker next $shape] } {
+    if { [$shape isVia] } {
+      continue
+    }
+    set x1 [$shape xMin]
+    set y1 [$shape yMin]
+    set x2 [$shape xMax]
+    set y2 [$shape yMax]
+    if { $x2 - $x1 >= $y2 - $y1 } {
+      set y1 [set y2 [expr {($y1 + $y2) / 2}]]
+    } else {
+      set x1 [set x2 [expr {($x1 + $x2) / 2}]]
+    }
+    set length [expr {max($x2 - $x1, $y2 - $y1)}]
+    for { set along 0 } { $along <= $length } { incr along $step } {
+      set x [expr {$x1 == $x2 ? $x1 : $x1 + $along}]
+      set y [expr {$y1 == $y2 ? $y1 : $y1 + $along}]
+      set inside 0
+      foreach box $blocked {
+        if { $x > [$box xMin] && $x < [$box xMax] && $y > [$box yMin] && $y < [$box yMax] } {
+          set inside 1
+          break
+        }
+      }
+      if { $inside } {
+        continue
+      }
+      set reach [expr {min(abs($x - $fx) + abs($y - $fy), abs($x - $tx) + abs($y - $ty))}]
+      if { $reach > $best } {
+        set best $reach
+        set point [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+      }
+    }
+  }
+  return $point
+}
+
+# Cut the routed wire to each load that still breaks the slew limit after
+# repair_design with a buffer half way along the wire. At 5.38 mm2 a wire
+# from the strip round a partition to a NAND pin's gate south of it ran
+# 2.3 mm and ended at 0.81 ns, and repair_design, which plans on straight
+# Steiner trees through the partition, added nothing to it (run 17).
+proc split_long_wires { } {
+  set block [ord::get_db_block]
+  set split 0
+  foreach {line pin_name} [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if { $pin eq "" || [sta::is_clock [lindex $pin 0]] || [get_property $pin direction] ne "input" } {
+      continue
+    }
+    set load [$block findITerm $pin_name]
+    set net [$load getNet]
+    if { $load eq "NULL" || $net eq "NULL" || [$net getWire] eq "NULL" } {
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    set point [wire_split_point $net $driver $load]
+    if { $point eq {} } {
+      continue
+    }
+    set name eco_split_[regsub -all {[^A-Za-z0-9]} $pin_name _]
+    insert_buffer -buffer_cell $::env(ECO_SPLIT_BUFFER) -load_pins [list $pin_name] \
+      -location $point -buffer_name $name -net_name $name
+    puts "ECO: wire to $pin_name split at [format {%.1f %.1f} {*}$point] um"
+    incr split
+  }
+  puts "ECO: $split long wires split"
 }
 
 if { $limits_fail || [llength $open_ports] > 0 } {

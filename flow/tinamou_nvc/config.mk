@@ -155,3 +155,6 @@ export ECO_SLEW_GUARD = 3
 export ECO_FILL_CELLS = $(FILL_CELLS)
 export ECO_SLEW_MARGIN = 3
 export ECO_ROUNDS = 3
+# A wire that still breaks the slew limit after the repairs is cut half way
+# along with this buffer (flow/eco.tcl)
+export ECO_SPLIT_BUFFER = sg13g2_buf_8
