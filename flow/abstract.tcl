@@ -30,17 +30,42 @@ set view $::env(VIEW_DIR)/${name}_$::env(CORNER)
 write_timing_model -library_name ${name}_$::env(CORNER) $view.lib
 write_abstract_lef -bloat_occupied_layers $view.lef
 
-# Find the Metal5 band that the flow left to the parent, if any
+# Find the Metal5 band that the flow left to the parent, if any: the Metal5
+# obstructions that reach the north edge, which together span the die's
+# width. Each one's south edge is the band's edge over its width.
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set metal5 [[ord::get_db_tech] findLayer Metal5]
-set band_y ""
+set band_boxes {}
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  if { [$box getTechLayer] eq $metal5 && [$box xMin] == [$die xMin] && [$box xMax] == [$die xMax]
-       && [$box yMax] == [$die yMax] } {
-    set band_y [$box yMin]
+  if { [$box getTechLayer] eq $metal5 && [$box yMax] == [$die yMax] } {
+    lappend band_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+}
+set band_boxes [lsort -integer -index 0 $band_boxes]
+set band_y ""
+if { [llength $band_boxes] > 0 } {
+  set reach [$die xMin]
+  foreach box $band_boxes {
+    if { [lindex $box 0] != $reach } {
+      error "Partition band: the Metal5 obstructions at the north edge leave x = $reach to [lindex $box 0] dbu open"
+    }
+    set reach [lindex $box 2]
+  }
+  if { $reach != [$die xMax] } {
+    error "Partition band: the Metal5 obstructions at the north edge end at x = $reach dbu, short of the die's edge"
+  }
+  set band_y [tcl::mathfunc::min {*}[lmap box $band_boxes {lindex $box 1}]]
+}
+proc in_band { x1 y1 x2 y2 } {
+  foreach box $::band_boxes {
+    lassign $box bx1 by1 bx2 by2
+    if { $x1 < $bx2 && $x2 > $bx1 && $y2 > $by1 } {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc microns { value } {
@@ -56,7 +81,7 @@ if { $band_y ne "" } {
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
         foreach shape [expr {[$box isVia] ? [$box getViaBoxes] : [list $box]}] {
-          if { [$shape getTechLayer] eq $metal5 && [$shape yMax] > $band_y } {
+          if { [$shape getTechLayer] eq $metal5 && [in_band [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
             lappend band_rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
           }
         }
@@ -77,12 +102,13 @@ if { $band_y ne "" } {
         }
         lassign [$shape getViaXY] x y
         foreach box [$via getBoxes] {
-          if { [$box getTechLayer] eq $metal5 && [$box yMax] + $y > $band_y } {
+          if { [$box getTechLayer] eq $metal5 && [in_band [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
+                 [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]] } {
             lappend band_rects [list [expr {[$box xMin] + $x}] [expr {[$box yMin] + $y}] \
               [expr {[$box xMax] + $x}] [expr {[$box yMax] + $y}]]
           }
         }
-      } elseif { [$shape getTechLayer] eq $metal5 && [$shape yMax] > $band_y } {
+      } elseif { [$shape getTechLayer] eq $metal5 && [in_band [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]] } {
         lappend band_rects [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
       }
     }
@@ -122,7 +148,7 @@ if { $band_y ne "" } {
     }
   }
   set band_rects [lsort -integer -index 0 [lsort -integer -index 1 $kept_rects]]
-  puts "Partition band: Metal5 obstruction ends at y = [microns $band_y] um, [llength $band_rects] shapes of the partition kept in the band"
+  puts "Partition band: Metal5 obstruction ends at y = [join [lmap box $band_boxes {microns [lindex $box 1]}] {, }] um from west to east, [llength $band_rects] shapes of the partition kept in the band"
 }
 
 # Drop the TopMetal1 blockage. The partition's only TopMetal1 shapes are its
@@ -147,7 +173,9 @@ foreach line $lines {
     # only the partition's own shapes in the band
     if { $layer eq "Metal5" && $band_y ne "" } {
       lappend kept $line
-      lappend kept "     RECT  [microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns $band_y] ;"
+      foreach box $band_boxes {
+        lappend kept "     RECT  [microns [lindex $box 0]] [microns [$die yMin]] [microns [lindex $box 2]] [microns [lindex $box 1]] ;"
+      }
       foreach rect $band_rects {
         lappend kept "     RECT  [join [lmap value $rect {microns $value}]] ;"
       }

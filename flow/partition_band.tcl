@@ -54,9 +54,34 @@ if { $height > 0 } {
     }
   }
 
+  # Over the SRAM strip and just east of it, the band starts at the top of
+  # the strip's halo. The clock tree's leaf drivers for the registers above
+  # the strip stay there (flow/partition_band_cts.tcl), and their trunks run
+  # east-west on Metal5 below the halo's top from the strip's end. With the
+  # band down to its usual edge the trunks had only the 16 um between the
+  # SRAMs and the band, where the staging buffer's pins leave north, and 3 of
+  # 198 took 2 to 10 um of Metal3 (run 17).
+  set corridor_x2 ""
+  set corridor_y2 ""
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if { ![$blockage isSoft] && [$box yMax] > $band_y } {
+      set corridor_x2 [expr {$corridor_x2 eq "" ? [$box xMax] : max($corridor_x2, [$box xMax])}]
+      set corridor_y2 [expr {$corridor_y2 eq "" ? [$box yMax] : max($corridor_y2, [$box yMax])}]
+    }
+  }
+
   # Block the band for signal and clock routing. This must follow pdngen,
   # which cuts the rails' via stacks under a blockage and then fails to
   # repair the rails.
-  odb::dbObstruction_create $block $metal5 [$die xMin] $band_y [$die xMax] [$die yMax]
-  puts "Partition band: Metal5 blocked from y = $band_y_um um to the north edge, $pads via stack shapes kept"
+  if { $corridor_x2 eq "" } {
+    odb::dbObstruction_create $block $metal5 [$die xMin] $band_y [$die xMax] [$die yMax]
+    puts "Partition band: Metal5 blocked from y = $band_y_um um to the north edge, $pads via stack shapes kept"
+  } else {
+    set corridor_x2 [expr {min([$die xMax], $corridor_x2 + round($::env(PARTITION_BAND_CORRIDOR_EAST) * $dbu))}]
+    odb::dbObstruction_create $block $metal5 $corridor_x2 $band_y [$die xMax] [$die yMax]
+    odb::dbObstruction_create $block $metal5 [$die xMin] $corridor_y2 $corridor_x2 [$die yMax]
+    puts [format "Partition band: Metal5 blocked from y = %.2f um to the north edge, and from y = %.2f um west of x = %.2f um, %d via stack shapes kept" \
+      $band_y_um [expr {double($corridor_y2) / $dbu}] [expr {double($corridor_x2) / $dbu}] $pads]
+  }
 }

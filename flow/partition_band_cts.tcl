@@ -11,9 +11,11 @@ set band_y_um [expr {double($band_y) / $dbu}]
 set clearance [expr {round($::env(PARTITION_BAND_CTS_CLEARANCE) * $dbu)}]
 set fence_y ""
 set rows {}
+set band_rows {}
 foreach row [$block getRows] {
   set box [$row getBBox]
   if { [$box yMax] > $band_y } {
+    lappend band_rows [list [$box yMin] [$row getOrient]]
     if { $fence_y eq "" || [$box yMin] < $fence_y } {
       set fence_y [$box yMin]
     }
@@ -52,7 +54,7 @@ set blocked {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
   if { ![$blockage isSoft] && [$box yMin] < $band_y && [$box yMax] > $top_y } {
-    lappend blocked [list [$box xMin] [$box xMax]]
+    lappend blocked [list [$box xMin] [$box xMax] [$box yMax]]
   }
 }
 
@@ -84,10 +86,48 @@ foreach inst [$block getInsts] {
 # strip, round which every wire would have to run. A cell over the strip goes
 # to the nearer end of the strip instead, its distance along the strip scaled
 # by the spread, so that the cells for the far end stand nearest.
+#
+# A leaf driver over the strip stays in the band instead, on the first row
+# above the strip's halo, at its own x. Sent to the strip's end, such leaves
+# ran up to 750 um to their registers, whose clock pins then saw 217 ps of
+# slew at the typical corner, over sign-off's 150 ps (run 17). The trunk to
+# it runs east-west on Metal5 between the SRAMs and the band, and rises on
+# Metal4.
 set spread $::env(PARTITION_BAND_CTS_SPREAD)
+set kept {}
 foreach inst $moved {
   lassign [$inst getLocation] x y
   set width [[$inst getMaster] getWidth]
+  set output [$inst findITerm X]
+  if { $output eq "NULL" } {
+    set output [$inst findITerm Y]
+  }
+  set leaf [expr {$output ne "NULL" && [$output getNet] ne "NULL"
+                  && [dict get $::clock_net_kind [[$output getNet] getName]] eq "leaf"}]
+  set over_strip 0
+  foreach span $blocked {
+    lassign $span x1 x2 y2
+    if { $x + $width > $x1 && $x < $x2 } {
+      set over_strip 1
+      set halo_y $y2
+    }
+  }
+  if { $leaf && $over_strip } {
+    set row ""
+    foreach candidate $band_rows {
+      if { [lindex $candidate 0] >= $halo_y && ($row eq "" || [lindex $candidate 0] < [lindex $row 0]) } {
+        set row $candidate
+      }
+    }
+    if { $row eq "" } {
+      utl::error FLW 957 "Partition band: no row above the SRAM strip's halo for [$inst getName]"
+    }
+    $inst setOrient [lindex $row 1]
+    $inst setLocation $x [lindex $row 0]
+    $fence addInst $inst
+    lappend kept $inst
+    continue
+  }
   foreach span $blocked {
     lassign $span x1 x2
     if { $x + $width <= $x1 || $x >= $x2 } {
@@ -104,14 +144,14 @@ foreach inst $moved {
   $inst setOrient $orient
   $inst setLocation $x $y
 }
-puts "Partition band: [llength $moved] of [dict size $tree_cells] clock tree cells moved below y = $band_y_um um, $fenced cells fenced in the band"
+puts "Partition band: [expr {[llength $moved] - [llength $kept]}] of [dict size $tree_cells] clock tree cells moved below y = $band_y_um um, [llength $kept] leaf drivers over the SRAM strip kept in the band above its halo, $fenced cells fenced in the band"
 
 detailed_placement
 
 # Check that no tree cell is left in the band, then drop the fence
 set stray 0
 foreach inst [dict values $tree_cells] {
-  if { [[$inst getBBox] yMax] > $band_y } {
+  if { [[$inst getBBox] yMax] > $band_y && [lsearch -exact $kept $inst] < 0 } {
     puts "Partition band: [$inst getName] stands at y = [expr {double([lindex [$inst getLocation] 1]) / $dbu}] um"
     incr stray
   }

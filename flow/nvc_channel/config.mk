@@ -59,6 +59,9 @@ export POST_PDN_TCL = $(PROJECT)/flow/partition_band.tcl
 export PARTITION_BAND_CTS_TCL = $(PROJECT)/flow/partition_band_cts.tcl
 export PARTITION_BAND_CTS_CLEARANCE = 30
 export PARTITION_BAND_CTS_SPREAD = 0.2
+# Over the SRAM strip, and this far (um) east of its halo, the band starts at
+# the halo's top, which leaves the partition's trunks a corridor of Metal5
+export PARTITION_BAND_CORRIDOR_EAST = 160
 
 # Pins
 export PRE_IO_PLACEMENT_TCL = $(PROJECT)/flow/channel_pins.tcl
