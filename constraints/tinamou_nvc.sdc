@@ -116,6 +116,22 @@ if {$functional} {
   # hold repair on them.
   set_input_delay {*}$clk_outside 0.0 $async_inputs
   set_max_delay 7.5 -ignore_clock_latency -from $async_inputs
+  # An antenna diode on these nets, such as the one beside each partition
+  # input pin, samples nothing: the cell has one pin, A, and no output and no
+  # timing check, so no register is reached through it, and its pin ends a
+  # path only because the bound names no endpoint. Its paths are taken out of the bound; the
+  # synchronizers and the partition pins beside the diodes keep it. On the
+  # 5.38 mm2 layout the diode beside u_channel3/rst_clear_n read -0.082 ns
+  # against the bound while the pin itself met it by 0.603 ns (run 17).
+  set async_diodes {}
+  foreach pin [get_fanout -from $async_inputs -endpoints_only -flat] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq "sg13g2_antennanp"} {
+      lappend async_diodes $pin
+    }
+  }
+  if {[llength $async_diodes] > 0} {
+    set_false_path -from $async_inputs -to $async_diodes
+  }
   if {$nvc_mode eq "func"} {
     set_false_path -hold -from $async_inputs
   }
