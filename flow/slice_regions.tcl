@@ -84,6 +84,15 @@ foreach blockage [$block getBlockages] {
   }
 }
 
+# The regions made before this script, such as the solver's fence
+set fences {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend fences [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+      [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMax]) / $dbu}]]
+  }
+}
+
 for { set channel 0 } { $channel < 4 } { incr channel } {
   set partition [$block findInst u_channel$channel]
 
@@ -100,28 +109,58 @@ for { set channel 0 } { $channel < 4 } { incr channel } {
   set column_x1 [expr {max($column_x1, $quarter_x1)}]
   set column_x2 [expr {min(double([[$partition getBBox] xMax]) / $dbu, $quarter_x2)}]
 
-  # Take the strip's full height above the column, up to the lowest halo
+  # Take the strip's full height above the span, up to the lowest halo or
+  # region that starts above the partitions, and size the region for its
+  # members at the placement density, centred on the column and kept inside
+  # the quarter. A region that starts with the strip, such as the solver's
+  # fence, is kept clear of by moving the slice to its nearer side: a slice
+  # inside the fence shared its sites, and legalization failed 924 sites
+  # short (run 17). The height follows the span, so this is done twice.
   set region_y1 [expr {ceil(($partition_top - $core_y1) / $row_height - 1e-6) * $row_height + $core_y1}]
-  set region_y2 $core_y2
-  foreach keepout $keepouts {
-    lassign $keepout x1 y1 x2 y2
-    if { $x1 < $column_x2 && $x2 > $column_x1 && $y1 < $region_y2 } {
-      set region_y2 $y1
+  set span_x1 $column_x1
+  set span_x2 $column_x2
+  for { set pass 0 } { $pass < 2 } { incr pass } {
+    set region_y2 $core_y2
+    foreach keepout [concat $keepouts $fences] {
+      lassign $keepout x1 y1 x2 y2
+      if { $y1 > $region_y1 + 1e-6 && $x1 < $span_x2 && $x2 > $span_x1 && $y1 < $region_y2 } {
+        set region_y2 $y1
+      }
+    }
+    set region_y2 [expr {floor(($region_y2 - $core_y1) / $row_height + 1e-6) * $row_height + $core_y1}]
+    set height [expr {$region_y2 - $region_y1}]
+    set width [expr {ceil($member_area($channel) / $density / $height / $site_width) * $site_width}]
+    if { $width > $quarter_x2 - $quarter_x1 } {
+      utl::error FLW 964 "Slice regions: channel $channel needs [format %.1f $width] um, wider than its quarter"
+    }
+    set centre [expr {($column_x1 + $column_x2) / 2}]
+    set region_x1 [expr {round(($centre - $width / 2) / $site_width) * $site_width}]
+    set region_x1 [expr {min(max($region_x1, $quarter_x1), $quarter_x2 - $width)}]
+    foreach fence $fences {
+      lassign $fence fx1 fy1 fx2 fy2
+      if { $fy1 > $region_y1 + 1e-6 || $region_x1 >= $fx2 || $region_x1 + $width <= $fx1 } {
+        continue
+      }
+      set west [expr {floor(($fx1 - $width) / $site_width) * $site_width}]
+      set east [expr {ceil($fx2 / $site_width) * $site_width}]
+      if { ($region_x1 - $west <= $east - $region_x1 || $east + $width > $quarter_x2) && $west >= $quarter_x1 } {
+        set region_x1 $west
+      } elseif { $east + $width <= $quarter_x2 } {
+        set region_x1 $east
+      } else {
+        utl::error FLW 966 "Slice regions: channel $channel's region of [format %.1f $width] um fits beside no region in its quarter"
+      }
+    }
+    set region_x2 [expr {$region_x1 + $width}]
+    set span_x1 $region_x1
+    set span_x2 $region_x2
+  }
+  foreach fence $fences {
+    lassign $fence fx1 fy1 fx2 fy2
+    if { $region_x1 < $fx2 && $region_x2 > $fx1 && $region_y1 < $fy2 && $region_y2 > $fy1 } {
+      utl::error FLW 967 "Slice regions: channel $channel's region overlaps one made before at x [format %.1f $fx1] to [format %.1f $fx2]"
     }
   }
-  set region_y2 [expr {floor(($region_y2 - $core_y1) / $row_height + 1e-6) * $row_height + $core_y1}]
-  set height [expr {$region_y2 - $region_y1}]
-
-  # Size the region for its members at the placement density, centred on
-  # the column and kept inside the quarter
-  set width [expr {ceil($member_area($channel) / $density / $height / $site_width) * $site_width}]
-  if { $width > $quarter_x2 - $quarter_x1 } {
-    utl::error FLW 964 "Slice regions: channel $channel needs [format %.1f $width] um, wider than its quarter"
-  }
-  set centre [expr {($column_x1 + $column_x2) / 2}]
-  set region_x1 [expr {round(($centre - $width / 2) / $site_width) * $site_width}]
-  set region_x1 [expr {min(max($region_x1, $quarter_x1), $quarter_x2 - $width)}]
-  set region_x2 [expr {$region_x1 + $width}]
 
   # Make the region and put the members in it
   set region [odb::dbRegion_create $block slice$channel]
