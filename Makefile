@@ -95,9 +95,11 @@ PDN_HOOKS_nvc_channel := flow/partition_band.tcl
 HOOKS_tinamou_nvc := top
 PDN_HOOKS_tinamou_nvc := flow/partition_power.tcl
 TAPCELL_HOOKS_tinamou_nvc := flow/cut_short_rows.tcl
-PLACE_HOOKS_tinamou_nvc := flow/top_global_place.tcl flow/fanout_tree.tcl
+PLACE_HOOKS_tinamou_nvc := flow/top_global_place.tcl flow/fanout_tree.tcl flow/south_band_place.tcl
 CTS_HOOKS_tinamou_nvc := flow/pre_cts.tcl
 CTS_HOOKS_nvc_channel := flow/partition_band_cts.tcl
+GRT_HOOKS_tinamou_nvc := flow/top_global_route.tcl flow/clock_balance.tcl flow/clock_latency.tcl
+ECO_HOOKS_tinamou_nvc := flow/clock_balance.tcl flow/clock_latency.tcl
 
 # Steps of the flow and the project files that each one reads
 STEP_INPUTS_1_synth = $(BUILD)/synth/$(1)/netlist.v $(SDC_$(1)) $(SDC_INCLUDES) $(LEVEL_VIEWS_$(1))
@@ -109,9 +111,9 @@ STEP_INPUTS_2_4_floorplan_pdn = flow/pdn.tcl $(PDN_HOOKS_$(1))
 STEP_INPUTS_3_2_place_iop = flow/$(HOOKS_$(1))_pins.tcl
 STEP_INPUTS_3_3_place_gp = flow/scan_stitch.tcl $(PLACE_HOOKS_$(1))
 STEP_INPUTS_3_5_place_dp = flow/place_repair.tcl flow/region_cells.tcl flow/pre_detail_place.tcl
-STEP_INPUTS_4_1_cts = flow/post_cts.tcl $(CTS_HOOKS_$(1))
-STEP_INPUTS_5_1_grt = flow/fastroute.tcl flow/clock_slew.tcl tools/pre_global_route.tcl
-STEP_INPUTS_6_1_fill = flow/eco.tcl tools/pre_global_route.tcl
+STEP_INPUTS_4_1_cts = flow/post_cts.tcl flow/clock_latency.tcl $(CTS_HOOKS_$(1))
+STEP_INPUTS_5_1_grt = flow/fastroute.tcl flow/clock_slew.tcl tools/pre_global_route.tcl $(GRT_HOOKS_$(1))
+STEP_INPUTS_6_1_fill = flow/eco.tcl tools/pre_global_route.tcl $(ECO_HOOKS_$(1))
 # The top's outline settings, where make's command line gives them, join its
 # floorplan's record, so that a build folder tried at another outline redoes
 # the floorplan. They are meant for the top alone. The partition's band

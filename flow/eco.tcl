@@ -313,6 +313,15 @@ proc split_long_wires { } {
   puts "ECO: $split long wires split"
 }
 
+# Balance the clock again, now on the routed design's extraction
+# (flow/clock_balance.tcl). The balance on the global routes left flat skew
+# at 0.717 ns after routing at 5.38 mm2, over the 0.6 ns limit (run 17).
+if { [info exists ::env(CLOCK_BALANCE)] } {
+  set ::clock_balance_procs_only 1
+  source [file join [file dirname [info script]] clock_balance.tcl]
+  puts "ECO: clock balance delayed [balance_passes $::env(CLOCK_BALANCE_ECO_PASSES) eco] subtrees"
+}
+
 if { $limits_fail || [llength $open_ports] > 0 } {
   repair_limits
 }
@@ -405,4 +414,10 @@ for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   route_changes $before {}
   extract_and_read 6_eco_round$round
   puts "ECO: after round $round: [eco_figures]"
+}
+
+if { [info exists ::env(CLOCK_BALANCE)] } {
+  lassign [tree_bounds] early late
+  puts [format "ECO: %s sinks from %.3f to %.3f ns after the ECO, skew %.3f ns" $::balance_clock $early $late \
+    [expr {$late - $early}]]
 }

@@ -67,7 +67,7 @@ export SYNC_COLUMN_WIDTH = 60
 export WEST_SYNCHRONIZERS = ^u_(axil_reset|power_sync)\.
 export CENTRE_SYNCHRONIZERS = ^u_core_reset\.
 # Each channel's solver slice and boundary registers are kept in a region
-# above that channel's partition pins.
+# above that channel's partition pins, beside the solver's fence.
 export POST_MACRO_PLACE_TCL = $(PROJECT)/flow/slice_regions.tcl
 
 # Power grid: TopMetal1 straps on the partitions' pitch and origin
@@ -100,6 +100,13 @@ export PARTITION_DIODES = sg13g2_antennanp
 # 700 cannot hold the top's clk flops, so clk fills all eight and the
 # axil_clk flops take the start of bit 23, ahead of a lockup latch.
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/top_global_place.tcl
+# The band south of the partitions is blocked during global placement
+# (flow/south_band_place.tcl) and open again after it, for the NAND channels'
+# port buffers, the clock tree and the repairs. Open to placement, it took
+# 133 registers and 2,294 other cells of the strip, and its clock branch was
+# the latest of the tree (run 17).
+export PRE_GLOBAL_PLACE_TCL = $(PROJECT)/flow/south_band_place.tcl
+export SOUTH_BAND_BLOCKED = 1
 # The core reset and scan enable get trees of their own (flow/fanout_tree.tcl):
 # with the flow's repairs the reset was 41 buffers deep after the ECO, and
 # its recovery path ended at -0.013 ns in flat timing (run 13).
@@ -131,11 +138,26 @@ export SLEW_MARGIN = 25
 # Routing, cell fill and the closing ECO. The global routing layers of
 # flow/fastroute.tcl are set again by the hook that the project's Makefile
 # gives the flow before global routing.
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/clock_slew.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/top_global_route.tcl
 # Clock buffers whose loads see over 0.2 ns on the global routes are upsized
 # before detailed routing. At 0.3 ns a solver branch of the tree ended 0.5 ns
 # late after routing, with 0.32 ns edges, and flat skew read 0.97 ns.
 export CLOCK_SLEW_GUARD = 0.2
+# Then clk is balanced again on the global routes (flow/clock_balance.tcl):
+# every subtree whose latest sink comes more than 0.1 ns early is delayed at
+# its root by buffers, in two passes. At 5.38 mm2 the tree built on placement
+# estimates read 0.859 ns of skew on the global routes, and flat skew after
+# routing 0.818 ns, over the 0.6 ns limit. On the final layout two passes
+# took the global routes' figure from 0.703 to 0.412 ns with 48 buffers, and
+# flat skew after routing is 0.492 ns at the slow corner (run 17). The
+# target is the arrival that 99% of the sinks reach (flow/clock_balance.tcl).
+export CLOCK_BALANCE = clk
+export CLOCK_BALANCE_TOLERANCE = 0.1
+export CLOCK_BALANCE_BUFFER = sg13g2_buf_4
+export CLOCK_BALANCE_PASSES = 2
+export CLOCK_BALANCE_PERCENTILE = 99
+# The closing ECO balances once more on the extracted routes (flow/eco.tcl)
+export CLOCK_BALANCE_ECO_PASSES = 1
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export POST_DENSITY_FILL_TCL = $(PROJECT)/flow/eco.tcl
 # The ECO repairs hold to 0.04 ns, over the 31 ps by which the flow's fast
