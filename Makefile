@@ -326,16 +326,19 @@ check-clock-trunks:
 FLAT_LEFS := $(TECH_LEF) $(CELL_LEF) $(SRAM_DIR)/lef/$(SRAM_1P).lef $(SRAM_DIR)/lef/$(SRAM_2P).lef
 FLAT_LIBS = $(CELL_LIB_$(1)) $(SRAM_DIR)/lib/$(SRAM_1P)_$(SRAM_CORNER_$(1)).lib \
 	$(SRAM_DIR)/lib/$(SRAM_2P)_$(SRAM_CORNER_$(1)).lib
+# Arguments: corner, and optionally the top's SPEF, the partitions' SPEFs and
+# the report folder
 define flat_timing
-	@mkdir -p $(BUILD)/flat_timing/$(1)
-	@echo "flat timing: $(1) corner, log in $(BUILD)/flat_timing/$(1)"
+	@mkdir -p $(or $(4),$(BUILD)/flat_timing/$(1))
+	@echo "flat timing: $(1) corner, log in $(or $(4),$(BUILD)/flat_timing/$(1))"
 	@CORNER=$(1) CORNER_LIBS="$(call FLAT_LIBS,$(1))" LEVEL_LEFS="$(FLAT_LEFS)" \
-	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(BUILD)/tinamou_nvc/final_$(1).spef \
-	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v CHANNEL_SPEF=$(BUILD)/nvc_channel/final_$(1).spef \
-	  TOP_SDC=constraints/tinamou_nvc.func.sdc REPORT_DIR=$(BUILD)/flat_timing/$(1) \
-	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(BUILD)/flat_timing/$(1)/flat_timing.log 2>&1; \
+	  TOP_NETLIST=$(call FLOW_RESULTS,tinamou_nvc)/6_final.v TOP_SPEF=$(or $(2),$(BUILD)/tinamou_nvc/final_$(1).spef) \
+	  CHANNEL_NETLIST=$(call FLOW_RESULTS,nvc_channel)/6_final.v \
+	  CHANNEL_SPEF="$(or $(3),$(BUILD)/nvc_channel/final_$(1).spef)" \
+	  TOP_SDC=constraints/tinamou_nvc.func.sdc REPORT_DIR=$(or $(4),$(BUILD)/flat_timing/$(1)) \
+	  $(LAYOUT_CMD) scripts/flat_timing.tcl > $(or $(4),$(BUILD)/flat_timing/$(1))/flat_timing.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^(  |Flat|Reading|Linking|Clocks|Insertion|Skew|Slack|Reports)" $(BUILD)/flat_timing/$(1)/flat_timing.log; \
+	  grep -E "^(  |Flat|Reading|Linking|Clocks|Insertion|Skew|Slack|Reports)" $(or $(4),$(BUILD)/flat_timing/$(1))/flat_timing.log; \
 	  exit $$status
 endef
 
@@ -347,6 +350,60 @@ check-flat-timing: $(BUILD)/nvc_channel/final.def $(BUILD)/tinamou_nvc/final.def
 
 flat-timing-%: FORCE
 	$(call flat_timing,$*)
+
+# Coupling between the levels. Each level is extracted without the other's
+# metal: the top's wires run over the partitions on Metal5 in their band and
+# on TopMetal1, above the partitions' Metal4 and Metal5. The merged layout is
+# extracted at each level with the other level's wires added as grounded
+# shapes, and flat timing runs again on those extractions; the difference
+# from check-flat-timing is the coupling's cost, which both levels carry.
+MERGED := $(BUILD)/merged_coupling
+PARTITION_NAMES := u_channel0 u_channel1 u_channel2 u_channel3
+merged_wires = MODE=$(1) PLATFORM_DIR=$(PLATFORM_DIR) $(LAYOUT_CMD) scripts/merged_wires.tcl
+
+.PHONY: check-merged-coupling merged-coupling-bad-input
+check-merged-coupling: $(BUILD)/nvc_channel/final.def $(BUILD)/tinamou_nvc/final.def
+	@mkdir -p $(MERGED)
+	DESIGN_DB=$(BUILD)/nvc_channel/final.odb LAYERS="Metal4 Metal5" OUT=$(MERGED)/partition_wires.txt \
+	  $(call merged_wires,dump_partition) > $(MERGED)/dump_partition.log 2>&1 || { tail -3 $(MERGED)/dump_partition.log; exit 1; }
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb LAYERS="Metal5 TopMetal1" OUT_DIR=$(MERGED)/top_wires \
+	  $(call merged_wires,dump_top) > $(MERGED)/dump_top.log 2>&1 || { tail -3 $(MERGED)/dump_top.log; exit 1; }
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb WIRES=$(MERGED)/partition_wires.txt INSTANCES="$(PARTITION_NAMES)" \
+	  LEVEL_LIBS_SLOW="$(call LIBS_tinamou_nvc,slow)" LEVEL_LIBS_FAST="$(call LIBS_tinamou_nvc,fast)" \
+	  OUT_SPEF=$(MERGED)/tinamou_nvc.spef $(call merged_wires,merge) > $(MERGED)/merge_top.log 2>&1 \
+	  || { tail -3 $(MERGED)/merge_top.log; exit 1; }
+	for name in $(PARTITION_NAMES); do \
+	  DESIGN_DB=$(BUILD)/nvc_channel/final.odb WIRES=$(MERGED)/top_wires/$$name.txt \
+	    LEVEL_LIBS_SLOW="$(call LIBS_nvc_channel,slow)" LEVEL_LIBS_FAST="$(call LIBS_nvc_channel,fast)" \
+	    OUT_SPEF=$(MERGED)/$$name.spef $(call merged_wires,merge) > $(MERGED)/merge_$$name.log 2>&1 \
+	    || { tail -3 $(MERGED)/merge_$$name.log; exit 1; }; \
+	done
+	grep -h "^Merged wires: [0-9]" $(MERGED)/*.log
+	python3 scripts/merged_coupling.py --pair tinamou_nvc $(BUILD)/tinamou_nvc/final_slow.spef $(MERGED)/tinamou_nvc_slow.spef \
+	  $(foreach name,$(PARTITION_NAMES),--pair $(name) $(BUILD)/nvc_channel/final_slow.spef $(MERGED)/$(name)_slow.spef) \
+	  | tee $(MERGED)/capacitance.txt
+	status=0; \
+	$(MAKE) --no-print-directory merged-timing-slow || status=1; \
+	$(MAKE) --no-print-directory merged-timing-fast || status=1; \
+	exit $$status
+
+merged-timing-%: FORCE
+	$(call flat_timing,$*,$(MERGED)/tinamou_nvc_$*.spef,$(foreach name,$(PARTITION_NAMES),$(MERGED)/$(name)_$*.spef),$(MERGED)/flat_$*)
+
+# Each bad input must make it fail: a top without its partitions, and a wire
+# file with a line cut short
+merged-coupling-bad-input:
+	@mkdir -p $(BAD)
+	DESIGN_DB=$(BUILD)/tinamou_nvc/final.odb BAD_DB=$(BAD)/merged_no_partitions.odb \
+	  $(LAYOUT_CMD) tests/cases/crossing_no_partitions_db.tcl > $(BAD)/doctor_merged.log 2>&1
+	! DESIGN_DB=$(BAD)/merged_no_partitions.odb LAYERS="Metal5 TopMetal1" OUT_DIR=$(BAD)/merged_top_wires \
+	  $(call merged_wires,dump_top) > $(BAD)/merged_no_partitions.log 2>&1
+	grep "MERGED WIRES FAIL: no placed instance of nvc_channel" $(BAD)/merged_no_partitions.log
+	! DESIGN_DB=$(BUILD)/nvc_channel/final.odb WIRES=tests/cases/merged_wires_cut.txt \
+	  LEVEL_LIBS_SLOW="$(call LIBS_nvc_channel,slow)" LEVEL_LIBS_FAST="$(call LIBS_nvc_channel,fast)" \
+	  OUT_SPEF=$(BAD)/merged_cut.spef $(call merged_wires,merge) > $(BAD)/merged_cut.log 2>&1
+	grep "MERGED WIRES FAIL: .*unparsed line" $(BAD)/merged_cut.log
+	@echo "bad inputs: the merged coupling check failed on each of its bad inputs"
 
 # Static IR drop of the two levels added per rail, from each level's last
 # whole sign-off run
@@ -448,7 +505,7 @@ check-bad-inputs:
 	! DESIGN_DB=$(BAD)/stray_cell.odb $(LAYOUT_CMD) scripts/cell_classes.tcl > $(BAD)/cell_classes.log 2>&1
 	grep -q "FAIL  cells of no known class: stray_cell 1" $(BAD)/cell_classes.log
 	$(MAKE) --no-print-directory check-handoff-bad-inputs pin-table-bad-input check-supply-em-bad-input \
-	  views-bad-inputs crossing-table-bad-input
+	  views-bad-inputs crossing-table-bad-input merged-coupling-bad-input
 	@echo "bad inputs: every check failed on its bad input"
 
 # Shift a pattern through every scan chain of the final netlists of both levels

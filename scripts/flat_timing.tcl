@@ -111,9 +111,19 @@ report [expr {[llength $partitions] == 4}] "[llength $partitions] partition inst
 # Annotate the top's wires, then each partition's under its instance
 puts "Reading parasitics ([elapsed])"
 puts "  note  one extraction of each level, at nominal RC, serves every corner"
+# CHANNEL_SPEF gives one extraction for every partition, or one for each in
+# the order of their names (an extraction of the merged layout differs by
+# what the top runs over each partition)
+set channel_spefs $::env(CHANNEL_SPEF)
+set partitions [lsort $partitions]
+if { [llength $channel_spefs] == 1 } {
+  set channel_spefs [lrepeat [llength $partitions] $channel_spefs]
+} elseif { [llength $channel_spefs] != [llength $partitions] } {
+  give_up "CHANNEL_SPEF gives [llength $channel_spefs] files for [llength $partitions] partitions"
+}
 must read_spef $::env(TOP_SPEF)
-foreach partition $partitions {
-  must read_spef -path $partition $::env(CHANNEL_SPEF)
+foreach partition $partitions spef $channel_spefs {
+  must read_spef -path $partition $spef
 }
 
 # Count drivers left without parasitics. Unused SRAM read ports drive
