@@ -794,20 +794,24 @@ partition row              3 x 1,249.28 + 1,229.28                          4,97
 die width at the limit     4,977.12 + 2 x 109.44 (edge columns)             5,196.00 um
 die height at the limit    5,196 / 5 = 1,039.2, rounded down to 274 rows    1,035.72 um
 die area at the limit      5,196.00 x 1,035.72, limit 5,400,000             5,381,601 um2
-top strip at the limit     1,031.94 (core top) - 34.02 - 684.18             313.74 um
+top strip at the limit     1,031.94 (core top) - 3.78 - 15.12 - 684.18      328.86 um
 =========================  ===============================================  ====================
 
-The top does not fit that outline. Its own cells take 627,000 um2 before
+The top now closes on that outline, 5,196.00 x 1,035.72 um (5,381,601 um2).
+Earlier outlines did not: the top's own cells take about 627,000 um2 before
 repair, 49% of the core outside the macros, and the strip has only Metal3 and
 Metal5 for its east-west wires. Global routing overflowed it by 95,000 to
-167,000 tracks in four floorplans, and a fifth did not place (run record
-"Floorplan by data flow"). Once the reset and scan enable got trees of their
-own and repair cells stopped piling up at the solver fence's edges, it still
-overflowed by 57,830 tracks, and a 5.82 mm2 die by 28,887, both east of the
-solver under channel 2's maps (run record "Fanout trees, fences and the 6.27
-mm2 outline"). The die is therefore 5,600.16 x 1,118.88 um (6,265,907 um2),
-still 5:1, with a strip of 396.90 um. It misses the top's limit by 16%, and
-the miss is listed as open.
+167,000 tracks in four floorplans, and by 57,830 tracks once the reset and scan
+enable had trees of their own (run records "Floorplan by data flow" and
+"Fanout trees, fences and the 6.27 mm2 outline"), so that layout 18 was closed
+at 5,600.16 x 1,118.88 um. A count of what crosses the strip at 5.38 mm2 (run
+record "Strip crossings at the goal") showed the arbiter's own nets and the
+logic spread under channel 2's maps as the cause. Three changes took the
+crossings within the router's tracks: each channel's solver slice and its
+boundary registers in a region beside its own partition's pins, each map
+group in its own quarter, and a band of Metal5 over every partition that the
+partition leaves to the top's east-west wires (run record "The top at the
+5.38 mm2 goal").
 
 The first outline put the eight maps at the two ends of the strip. Their 32-bit
 read data then crossed the die to the map merge at the centre, and 1,154 nets
@@ -834,20 +838,39 @@ search takes the widest open region. The encoder and staging control go north of
 it. The channel pins are on the south edge, and every other signal pin, the
 clock pin among them, is on the north edge within the east column.
 
+The partition leaves its Metal5 above y = 534.18 um (150 um below its north
+edge) to the top, where the top's east-west wires cross it. Its own Metal5
+supply straps end below the band and its clock trunks run below it, except
+over the SRAM strip: the leaf clock drivers over the strip stay in the band
+above the strip's halo, and their trunks reach them through a corridor in
+which the band starts at y = 558.30 um, over the strip and 160 um east of its
+halo. The partition's view carries the band as a Metal5 obstruction of two
+rectangles.
+
 Top
 ~~~
 
-The partitions stand 311.52 um from the die's west edge, one pitch apart. Each
+The partitions stand 109.44 um from the die's west edge, one pitch apart, with
+four rows (15.12 um) between the core's south edge and the partitions. That
+band is blocked during global placement, so that the strip's cells stay in
+the strip, and opened again for the NAND channels' port buffers, the clock
+tree and the repairs. The strip above the partitions is 328.86 um tall. Each
 channel's two maps stand 10 um apart on the north edge of that channel's
 quarter of the die with their pins facing south: channels 0 and 1 at the west
 end of their quarters, channels 2 and 3 at the east end. The map group's
 allocators and merge registers are placed in the band under its maps. The
-solver is fenced at the centre, from the east edge of channel 1's maps, at 55%
-density. The fences hold only during placement and are dropped before the
-clock tree, so that clock and repair buffers can stand inside them. The AXI4-Stream pins, the striper and the gatherer take the rest of
-the gap up to channel 2's maps, so that no stream wire crosses the solver. The
-register file and the synchronizers of the west edge's asynchronous inputs sit
-at the west end, next to the AXI4-Lite pins.
+solver is fenced at the centre, from the east edge of channel 1's maps
+(x = 2,142.72 um), at 55% density. Each channel's solver slice and the
+boundary registers of its partition are fenced in a region of their own
+beside that partition's north pins and clear of the solver's fence: slice 0
+from x = 1,063.20 um to the strip's north edge, slices 1 to 3 up to
+y = 854.28 um, under the map groups' read regions. The fences hold only
+during placement and are dropped before the clock tree, so that clock and
+repair buffers can stand inside them. The AXI4-Stream pins, the striper and
+the gatherer take the rest of the gap up to channel 2's maps, and the stream
+pins stay clear of the maps, so that no stream wire crosses the solver or a
+map. The register file and the synchronizers of the west edge's asynchronous
+inputs sit at the west end, next to the AXI4-Lite pins.
 
 Pins
 ~~~~
@@ -871,7 +894,7 @@ TopMetal1. The Metal5 straps run horizontally and reach the SRAMs' Metal4 supply
 pins. The TopMetal1 straps run vertically, are the partition's supply pins, and
 are placed as VDD and VSS pairs on a 78.08 um pitch from 19.52 um in from the
 partition's west edge. The partition pitch of 1,249.28 um is 16 strap pitches,
-so the top's TopMetal1 straps, on the same pitch from 331.04 um, continue into
+so the top's TopMetal1 straps, on the same pitch from 128.96 um, continue into
 every partition's straps, where the top makes them its own supply pins too. The top routes up to TopMetal1, and TopMetal2 is left
 to the chip. A partition 684 um tall is crossed by 9 TopMetal2 straps at
 75.6 um.
@@ -880,20 +903,22 @@ to the chip. A partition 684 um tall is crossed by 9 TopMetal2 straps at
 Clock tree
 ----------
 
-The clock enters at the west edge and runs on a trunk to the die's centre. From
-there a balanced binary tree reaches the four partitions' clock pins and the
-top's own leaf clusters. The partition pins are all at the same height, on the
-partitions' north edges. Because they sit in the east columns, the branch to
-partitions 0 and 1 is shorter than the one to partitions 2 and 3, and the tree is
-balanced by delay rather than by length.
+The clock enters at the west edge. The tree builder builds the tree on
+placement estimates, with buffers up to 300 um apart and clusters of at most
+8 sinks, without balancing its branches; after global routing, every subtree
+whose latest sink comes more than 0.1 ns before the arrival that 99% of the
+sinks reach is delayed at its root by a row of buffers, in two passes, and the
+closing ECO does the same once more on the extracted routes. The target is a
+percentile and not the latest sink, because the port budgets count from the
+mean arrival: with the latest sink as the target, the mean rose by 0.8 ns.
 
 The tree is balanced at the flip-flops, not at the pins. Each partition's pin is
 reached earlier than a top leaf by the partition's own insertion delay, which is
 taken from the partition's timing view (about 2.0 ns at the slow corner,
-against about 0.25 ns for the top's leaves). Skew is measured flat across both levels. Every clock net that
-drives clock buffers runs on Metal4 and Metal5 at double width and double
-spacing, and a script report shows that no such wiring, pin access aside, is off
-those layers or off the double-width rule.
+against about 0.25 ns for the top's leaves). Skew is measured flat across both
+levels. Every clock net that drives clock buffers runs on Metal4 and Metal5 at
+double width and double spacing, and a script report shows that no such
+wiring, pin access aside, is off those layers or off the double-width rule.
 
 
 References
