@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set classes {
   "macros"               {block}
   "taps and fill"        {master {sg13g2_(fill|decap|tap|filler)}}
-  "clock tree"           {name {^(clkbuf|clkload|cts)|clock_match}}
+  "clock tree"           {name {^(clkbuf|clkload|cts|clock_balance)|clock_match}}
   "fanout trees"         {name {^fanout_tree_}}
   "hold buffers"         {name {^hold}}
   "timing repair"        {name {^(rebuffer|split|clone|gate_clone|remap)}}
