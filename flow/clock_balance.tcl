@@ -182,9 +182,11 @@ proc balance_passes { passes mode } {
   foreach net [[ord::get_db_block] getNets] {
     if { [string match clock_balance_* [$net getName]] && [$net getNonDefaultRule] eq "NULL" } {
       assign_ndr -ndr clock_trunk -net [$net getName]
-      set_net_routing -layers Metal4-Metal5 [get_nets [$net getName]]
     }
   }
+  # The router's own hold of the trunk rule's nets to their layers, which the
+  # project's Makefile gives the flow as ECO_ROUTE_TCL, covers the new nets
+  source $::env(ECO_ROUTE_TCL)
   return $delayed
 }
 
