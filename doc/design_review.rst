@@ -325,7 +325,8 @@ grade were reviewed in the same way.
        ``make partition-band-top`` and ``partition-band-route`` measure a
        band of the partitions' upper layers left to the top.
      - run 15: at 5.38 mm2 the worst edge needs 165% of its tracks, against
-       77% on layout 18
+       77% on layout 18; run 17: the redesigned top needs at most 74% at
+       5.38 mm2 (73% at W/2, 54% and 60% at the other quarter lines)
    * - F11
      - serious
      - At 5.38 mm2 the centre has no room for the arbiter, whose own nets
@@ -336,18 +337,24 @@ grade were reviewed in the same way.
        its own quarter, and a Metal5 band of 150 um over every partition's
        north edge. Maps in the partitions were left, because one map SRAM
        with its allocator would take the partition over its 880,000 um2 goal.
-     - planned; run 15 predicts at most 82% to 84% of the tracks at every
-       edge with slices and the band together, and misses 85% with either
-       alone. The band is built into the partition's flow, off by default;
-       placed with it, the top overflows by 29,186 tracks and needs 83% at
-       x = 2,700 um (run 15)
+     - run 15 predicts at most 82% to 84% of the tracks at every edge with
+       slices and the band together, and misses 85% with either alone. Run
+       17 builds both (``191626b``, ``5dc6829``, ``b27219d``, ``85826ab``):
+       the top routes at 5.38 mm2 with no detailed route violation and
+       needs at most 74% of the tracks at every edge; without the band,
+       global routing stayed 289 edges short
    * - F12
      - serious
      - Neither level had signed off on the commit of the other, and one of
        the kit's extra DRC decks had never ended on the top.
      - Both levels run whole on one commit, with a time-out that lets the
-       slowest deck end, and every deck's time is recorded.
-     - planned for the redesigned top; run 16 times every deck on layout 18
+       slowest deck end, and every deck's time is recorded. The top's clock
+       is balanced on the global routes and in the ECO against the arrival
+       of 99% of its sinks, and the band south of the partitions is blocked
+       during placement, which took flat skew from 0.818 to 0.492 ns.
+     - run 16 times every deck on layout 18; run 17: both levels SIGNOFF PASS
+       on ``7355806``, the top with every deck (the slowest 3,348 s); flat
+       skew 0.492 ns slow, 0.257 ns fast
    * - F13
      - serious
      - The top's model read outputs about 0.3 ns optimistic unless the reader
@@ -358,7 +365,9 @@ grade were reviewed in the same way.
        input load matched to a routed driver, and reader constraints that
        give each port the block's own clock reconvergence credit.
      - ``make check-handoff``, run 16: never optimistic, at most 73 ps
-       pessimistic against a 100 ps bound, every mode at slow and fast
+       pessimistic against a 100 ps bound, every mode at slow and fast; run
+       17 on the 5.38 mm2 layouts: at most 97.1 ps, at ``scan_out[14]``,
+       whose arc holds 1.07 ns of wire delay
    * - F14
      - moderate
      - The netlists, the pins of the GDS and the scan description were
@@ -366,7 +375,8 @@ grade were reviewed in the same way.
      - ``make check-views``: both netlists against the database, pins across
        LEF, Liberty and netlists, labels against LEF pins, chains traced from
        scan-in to scan-out, and the workload on the top's netlist.
-     - run 16; each check fails on its bad input (``make check-bad-inputs``)
+     - run 16, and run 17 on the 5.38 mm2 layouts; each check fails on its
+       bad input (``make check-bad-inputs``)
    * - F15
      - serious
      - The supply currents were held to the kit's 11-year, 105 C limits, and
@@ -374,7 +384,8 @@ grade were reviewed in the same way.
      - Black's equation carries the limits to 15 years at 125 C at the strict
        end of published ranges (factor 0.170), and resistors in cell pins are
        judged at their real shapes.
-     - ``make check-supply-em``, run 16: worst 0.841 of the carried limit;
+     - ``make check-supply-em``, run 16: worst 0.841 of the carried limit
+       (run 17: 0.945, a Metal1 rail of the partition);
        clock and signal currents are given but the kit has no limit for them
    * - F16
      - moderate
@@ -388,6 +399,16 @@ grade were reviewed in the same way.
        leaves out the skew between channels.
      - ``make bench-round-trip`` and ``bench-roots-8`` (``f7ef647``): 40 and
        136 clocks; buffer peaks 830 and 947 of 1,024 bytes at 6 and 8 roots
+   * - F17
+     - moderate
+     - The top's 7.5 ns bound on asynchronous inputs names no endpoint, so
+       the antenna diode beside each partition input pin ended a path of it
+       (-0.082 ns at ``u_channel3/rst_clear_n``, whose pin met the bound by
+       0.603 ns).
+     - The diodes in the asynchronous inputs' fanout are taken out of the
+       bound; a diode has one pin and no output or check.
+     - run 17: sign-off's ``sdc``, ``constrained`` and ``exceptions`` checks
+       pass with it, and its ``slack`` check on that layout read +0.091 ns
 
 The plan for F11 was reviewed before any RTL was changed.
 
@@ -431,4 +452,6 @@ The plan for F11 was reviewed before any RTL was changed.
      - The band is taken only with an extraction of the merged layout in the
        flat timing check, whose difference from each level's own timing is
        bounded and carried by both.
-     - planned with F11
+     - ``make check-merged-coupling``, run 17: the top's nets gain at most
+       24.91 fF and the partitions' 2.70 fF; flat setup +0.150 ns against
+       +0.155 ns, hold and skew within 1 ps

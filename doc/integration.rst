@@ -4,8 +4,8 @@ Tinamou-NVC integration notes
 Tinamou-NVC is delivered as one hard block, ``tinamou_nvc``, with its four
 channel partitions (``nvc_channel``) merged in. It sits between the DRAM
 controller on its north side and the NAND PHY row on its south side. The final
-layout is layout 18 of run 14 for the top and the layout of run 12 for the
-partition, which run 14 signed off again unchanged. Function, floorplan and
+layouts are those of run 17, at the specification's 5.38 mm2 outline, for both
+levels. Function, floorplan and
 clocking are given in the specification ("Tinamou-NVC specification"), and
 ports and registers in the interface description ("Tinamou-NVC interface").
 
@@ -13,10 +13,10 @@ ports and registers in the interface description ("Tinamou-NVC interface").
 Outline
 -------
 
-The die is 5,600.16 x 1,118.88 um (6,265,907 um2). Every coordinate in these
+The die is 5,196.00 x 1,035.72 um (5,381,601 um2). Every coordinate in these
 notes is in um from the die's south-west corner, which is the origin of the
 block's LEF and GDS, with x to the east and y to the north. The core spans
-7.68 to 5,592.48 in x and 3.78 to 1,115.10 in y.
+7.68 to 5,188.32 in x and 3.78 to 1,031.94 in y.
 
 The four partitions stand in a row along the south edge, unrotated, each
 1,229.28 x 684.18 um. Each channel's two map SRAMs (416.64 x 118.78 um) stand
@@ -25,13 +25,13 @@ on the north edge of its quarter.
 ===========  ==========================  ===================================
 Channel      Partition, lower-left (um)  Map SRAMs, lower-left x (um)
 ===========  ==========================  ===================================
-0            (311.52, 34.02)             7.68 and 434.40
-1            (1,560.80, 34.02)           1,400.16 and 1,826.88
-2            (2,810.08, 34.02)           3,356.64 and 3,783.36
-3            (4,059.36, 34.02)           4,749.12 and 5,175.84
+0            (109.44, 18.90)             7.68 and 434.40
+1            (1,358.72, 18.90)           1,299.36 and 1,726.08
+2            (2,608.00, 18.90)           3,053.28 and 3,480.00
+3            (3,857.28, 18.90)           4,344.96 and 4,771.68
 ===========  ==========================  ===================================
 
-The map SRAMs stand at y = 994.14. The top routes signals up to TopMetal1
+The map SRAMs stand at y = 910.98. The top routes signals up to TopMetal1
 and the partitions up to Metal5. TopMetal2 is not used anywhere in the block
 and is left to the chip.
 
@@ -45,7 +45,7 @@ clock pins on Metal5. For each group of pins the table gives the lowest and the
 highest pin centre along its edge, x on the north and south edges and y on the
 west edge. A bus whose bits lie more than 50 um apart is split into rows. The
 LEF abstract holds the exact rectangle of every pin. The table is made from
-that abstract by ``make pin-table`` and is that of run 14.
+that abstract by ``make pin-table`` and is that of run 17.
 
 .. include:: generated/tinamou_nvc_pins.rst
 
@@ -56,7 +56,7 @@ partition's strap with its own TopMetal1 and makes that join a pin as well, so
 every strap on the pitch is a pin over the full height of the die, and the chip
 can feed the partitions from TopMetal2. Each of the three channels between
 partitions holds one more VDD and VSS strap off the pitch, which runs only
-along the partitions (y from about 26 to 726), as the table shows.
+along the partitions (y from about 11 to 711), as the table shows.
 
 
 Clocks
@@ -83,11 +83,14 @@ uncertainty, 0.25 ns for setup and 0.05 ns for hold. The smaller of the two
 sets the limit, so the block tolerates 0.05 ns of phase error between the
 rising edges at its pins, jitter between the two edges included.
 
-The crossings have more slack than that, but none of it is reserved. The
-worst crossings that sign-off lists have 0.224 ns of hold slack (fast corner)
-and 0.758 ns of setup slack (slow corner), both from ``axil_clk`` to ``clk``
-(run 14). Over all paths of the block the least slack is 0.043 ns for hold and
-0.139 ns for setup. You must keep the error within 0.05 ns, or time the
+The crossings have more slack than that, but none of it is reserved. At the
+slow corner the crossings have at least 0.41 ns of setup slack and 0.91 ns of
+hold slack in the flow's extraction (run 17). On the routed layout
+``axil_clk`` reaches the register file before ``clk`` (its flip-flops there
+at 3.61 to 3.63 ns, those of ``clk`` at 4.29 to 4.33 ns at the slow corner),
+although its tree was matched to ``clk`` there after the tree was built; the
+crossings' slack above includes that offset. Over all paths of the block the
+least slack is 0.076 ns for hold and 0.203 ns for setup (run 17). You must keep the error within 0.05 ns, or time the
 crossings again with your own figure as extra uncertainty.
 
 Insertion delay
@@ -102,30 +105,30 @@ late).
 ============  =====================  ======  ==============  ==============
 Clock pin     Registers              Count   Slow (ns)       Fast (ns)
 ============  =====================  ======  ==============  ==============
-``clk``       top flip-flops         5,254   3.667 to 3.947  1.649 to 1.755
-``clk``       partition flip-flops   9,644   3.521 to 3.953  1.606 to 1.783
-``clk``       SRAM clock pins        24      3.617 to 3.843  1.625 to 1.718
-``axil_clk``  top flip-flops         239     3.709 to 3.726  1.564 to 1.577
+``clk``       top flip-flops         5,254   3.737 to 4.054  1.650 to 1.771
+``clk``       partition flip-flops   9,644   3.882 to 4.230  1.709 to 1.908
+``clk``       SRAM clock pins        24      3.828 to 4.135  1.675 to 1.820
+``axil_clk``  top flip-flops         239     3.320 to 3.338  1.396 to 1.414
 ============  =====================  ======  ==============  ==============
 
-The table is that of run 14. The flat skew of ``clk`` over all of them is
-0.432 ns at the slow corner and 0.176 ns at the fast corner, against a limit
+The table is that of run 17. The flat skew of ``clk`` over all of them is
+0.492 ns at the slow corner and 0.257 ns at the fast corner, against a limit
 of 0.6 ns. Slow is ``slow_1p08V_125C`` and fast is ``fast_1p32V_m40C``.
 
 Of that delay, the partition's own tree from its ``clk`` pin to its
-flip-flops takes 1.59 to 1.89 ns at the slow corner and 0.66 to 0.81 ns at the
+flip-flops takes 1.53 to 1.84 ns at the slow corner and 0.64 to 0.81 ns at the
 fast corner, at 0.1 ns of slew on its clock pin. These are the minimum and
-maximum clock tree paths of the partition's timing views (run 12).
+maximum clock tree paths of the partition's timing views (run 17).
 
 The port budgets below count from the mean arrival at the registers. Sign-off
-measures it as follows (run 14). The registers behind the ports lie within
-0.105 ns (``clk``) and 0.009 ns (``axil_clk``) of the mean at the slow corner.
+measures it as follows (run 17), and the port skew that it reports for the
+registers behind the ports is 0.125 ns at the slow corner.
 
 ============  ==========  =============  ==========
 Clock         Slow (ns)   Typical (ns)   Fast (ns)
 ============  ==========  =============  ==========
-``clk``       3.755       2.456          1.736
-``axil_clk``  3.660       2.281          1.554
+``clk``       3.873       2.487          1.726
+``axil_clk``  3.268       2.036          1.388
 ============  ==========  =============  ==========
 
 
@@ -264,8 +267,8 @@ Power
 
 The block has one supply, VDD at 1.2 V with VSS, on the TopMetal1 straps
 described under Pins. On the testbench's sustained workload at the typical
-corner the block draws 105.6 mW, of which the top's own cells and SRAMs take
-37.4 mW and each partition 17.0 mW (run 14).
+corner the block draws 107.5 mW, of which the top's own cells and SRAMs take
+38.1 mW and each partition 17.35 mW (run 17).
 
 You must feed every TopMetal1 strap from horizontal TopMetal2 straps that
 cross it. The specification asks for the kit's 75.6 um pitch or a finer one,
@@ -274,7 +277,7 @@ from those feeds, shared out as 1.5% in the partitions and 1.5% at the top.
 The drop in your own grid comes on top of it.
 
 Sign-off feeds each level at the points where the chip's TopMetal2 straps
-cross its TopMetal1 pins (run 14). It takes those straps to be the kit's stock
+cross its TopMetal1 pins (run 17). It takes those straps to be the kit's stock
 grid: horizontal, 75.6 um apart, VDD at 13.6 um from the die's south edge and
 VSS half a pitch above. The partition is fed where that grid crosses it at its
 place in the top. Each feed point is an ideal source, so the analysis includes
@@ -285,27 +288,27 @@ TopVia2 arrays. The number of feed points on each rail is given below.
 Level                      VDD      VSS
 =========================  =======  =======
 partition ``nvc_channel``  144      135
-top ``tinamou_nvc``        1,107    1,092
+top ``tinamou_nvc``        954      951
 =========================  =======  =======
 
-The static drop from those feeds in run 14 is given below, and
+The static drop from those feeds in run 17 is given below, and
 ``make check-ir-drop`` adds the two levels.
 
 =============================  =================  =================  ======
 Level                          VDD                VSS                Limit
 =============================  =================  =================  ======
-partition ``nvc_channel``      0.057% (0.69 mV)   0.088% (1.05 mV)   1.5%
-top ``tinamou_nvc``            0.079% (0.94 mV)   0.058% (0.70 mV)   1.5%
-both levels added              0.136% (1.63 mV)   0.146% (1.75 mV)   3%
+partition ``nvc_channel``      0.137% (1.65 mV)   0.144% (1.73 mV)   1.5%
+top ``tinamou_nvc``            0.087% (1.05 mV)   0.095% (1.14 mV)   1.5%
+both levels added              0.225% (2.70 mV)   0.239% (2.87 mV)   3%
 =============================  =================  =================  ======
 
 If your straps cross at other heights on the same pitch, the drop along a
 strap between two feeds changes by no more than the current that the strap
 draws within one pitch times its resistance. A TopMetal1 strap has
 0.0095 ohm/um, so 0.72 ohm over 75.6 um. The most current that any strap draws
-within one pitch is 0.27 mA on the partition and 0.23 mA on the top (run 14,
-``make check-supply-em``), which gives at most 0.2 mV (0.02%). A feed itself
-carries at most 0.5 mA, which you can use to size your TopVia2 arrays. The
+within one pitch is 0.37 mA on the partition and 0.37 mA on the top (run 17,
+``make check-supply-em``), which gives at most 0.3 mV (0.02%). A feed itself
+carries at most 0.61 mA, which you can use to size your TopVia2 arrays. The
 bound leaves the sum well under 3%. The current limits of the supply grid are
 covered in "Tinamou-NVC reliability", section Supply electromigration.
 
@@ -341,10 +344,10 @@ Bits        Content                                             Flip-flops
             flip-flops
 ==========  ==================================================  ================
 
-Partition chains are those of run 12 and top chains those of run 14.
+The chains are those of run 17.
 Every port has 20 ns of budget in both test modes. The block meets them with
-22.0 ns of setup slack at the slow corner and 0.043 ns of hold slack at the fast
-corner (run 14).
+21.3 ns of setup slack at the slow corner and 0.076 ns of hold slack at the fast
+corner (run 17).
 
 
 NAND dies
@@ -504,24 +507,29 @@ Slacks are compared to 0.2 ps, the rounding of the reports.
 The difference between steps 1 and 2 is the clock reconvergence credit. The
 block's timer credits a path with the clock path that its register shares
 with the reference register, and a model has no registers to share. At
-``s_axil_rdata`` that path is the 23 buffers of the ``axil_clk`` matching
-chain and the first stages of the tree, 0.608 ns at the slow corner. Without
-the credit the block itself misses hold at ``s_axil_rdata[23]`` by
-0.155 ns, which is where run 14's models showed hold misses down to
--0.164 ns. With the credit the model reads 0.444 ns there, and the block
-0.453 ns.
+``s_axil_rdata`` that path is the 20 buffers of the ``axil_clk`` matching
+chain and the first stages of the tree, 0.527 ns at the slow corner (run 17;
+23 buffers and 0.608 ns on layout 18). Without the credit the block itself
+would miss hold at ``s_axil_rdata[3]`` by 0.037 ns; on layout 18 it missed at
+``s_axil_rdata[23]`` by 0.155 ns, which is where run 14's models showed hold
+misses down to -0.164 ns. With the credit the model reads 0.483 ns at
+``s_axil_rdata[3]``, and the block 0.490 ns.
 
 The 100 ps bound is made up as follows. The guard is 5.7 ps after the late
 cell derate. The late cell derate on the wires inside a delay arc exceeds the
 block's by 0.084 times their delay, and the longest wire delay in any delay
-arc is 0.79 ns at the slow corner (from the clock pin to ``scan_out[20]``),
-which gives 66 ps. The two add up to 72 ps, and the most seen is 73 ps. On the
+arc is 1.07 ns at the slow corner (from the clock pin through the clock tree
+and ``u_channel3`` to ``scan_out[14]`` on the west edge), which gives 90 ps.
+The two add up to 96 ps, and the most seen is 97.1 ps (run 17; 73 ps on
+layout 18, whose longest such wire delay was 0.79 ns). On the
 late side of an input the ideal ramp gives up to 46 ps, and so does the
 insertion that a bounded input carries, since it includes the delay of the
 clock port's driving cell. The early side of every arc stays within 31 ps.
-The bound leaves 27 ps for changes of the layout.
+The bound leaves 3 ps for changes of the layout: a longer wire from a
+partition's scan output to the west edge would break it, and the bound would
+then have to be derived again, not widened without a reason.
 
-The table gives the model's pessimism on the released layouts (run 16), the
+The table gives the model's pessimism on the released layouts (run 17), the
 block's slack less the model's
 with the reader's constraints, from its least to its largest in each group of
 arcs (ps). The ``shift`` and ``capture`` figures agree within 0.1 ps, and
@@ -530,18 +538,18 @@ the table gives those of ``shift``.
 ===============  ============  ======  ===========  ===========  ============  ============
 Level            Mode          Corner  Input setup  Input hold   Output setup  Output hold
 ===============  ============  ======  ===========  ===========  ============  ============
-``nvc_channel``  ``func``      slow    1.9 to 45.0  8.7 to 12.3  15.0 to 18.0  1.7 to 4.3
-``nvc_channel``  ``func``      fast    3.0 to 21.2  7.3 to 8.4   13.5 to 15.7  2.9 to 4.0
-``nvc_channel``  test modes    slow    1.9 to 7.6   8.7 to 12.3  15.0 to 18.1  1.7 to 4.3
-``nvc_channel``  test modes    fast    3.0 to 6.4   7.3 to 8.4   13.4 to 15.8  2.9 to 4.0
-``tinamou_nvc``  ``func``      slow    2.9 to 45.6  5.4 to 30.3  15.7 to 72.9  5.2 to 11.4
-``tinamou_nvc``  ``func``      fast    3.8 to 30.8  5.2 to 15.9  12.7 to 62.6  3.3 to 6.5
-``tinamou_nvc``  test modes    slow    2.9 to 45.6  4.1 to 30.3  15.7 to 72.9  5.2 to 11.4
-``tinamou_nvc``  test modes    fast    3.8 to 30.8  4.7 to 15.9  12.7 to 62.6  3.3 to 6.5
+``nvc_channel``  ``func``      slow    1.7 to 59.9  9.0 to 11.7  16.2 to 19.0  1.3 to 3.6
+``nvc_channel``  ``func``      fast    2.5 to 25.8  7.8 to 9.2   14.5 to 16.6  2.5 to 3.5
+``nvc_channel``  test modes    slow    1.7 to 7.6   9.0 to 11.7  16.2 to 19.0  1.3 to 3.7
+``nvc_channel``  test modes    fast    2.5 to 6.5   7.8 to 9.2   14.5 to 16.6  2.5 to 3.6
+``tinamou_nvc``  ``func``      slow    2.7 to 59.4  6.4 to 37.8  9.9 to 97.1   3.8 to 13.7
+``tinamou_nvc``  ``func``      fast    3.7 to 37.4  5.5 to 20.9  12.2 to 83.0  3.3 to 7.0
+``tinamou_nvc``  test modes    slow    2.7 to 59.4  4.6 to 37.8  10.0 to 97.1  3.8 to 13.6
+``tinamou_nvc``  test modes    fast    3.7 to 37.4  4.8 to 20.9  12.2 to 83.0  3.3 to 7.0
 ===============  ============  ======  ===========  ===========  ============  ============
 
-Against the block's own constraints the models read at most 73 ps less
-slack, at ``scan_out[20]``. The reports stand in ``reports/`` beside the
+Against the block's own constraints the models read at most 97.1 ps less
+slack, at ``scan_out[14]``. The reports stand in ``reports/`` beside the
 views, one for each level, mode and corner. ``make check-handoff-bad-inputs``
 gives the check a model with a setup check 0.5 ns too small, one with a hold
 check 30 ps too small and one with an output arc 0.2 ns too slow, and expects

@@ -10,17 +10,18 @@ blocks. At boot it reads the image back, corrects it and streams it out. The
 block is a top, ``tinamou_nvc``, with four copies of one channel partition,
 ``nvc_channel``, merged in.
 
-These notes describe the hand-off of the layouts built by the scripts of
-``0ddd21d`` from the RTL of ``d59d8e7`` (run 14), with the views written and
-checked by the scripts of run 16. It is not release 1.0.
+These notes describe the hand-off of the layouts of run 17, built by the
+scripts of ``07ff7b5`` from the RTL of ``191626b``, on the specification's
+5.38 mm2 outline, with the views rebuilt from them and checked by the
+scripts of run 16. It is not release 1.0.
 
 
 Release status
 --------------
 
-Each level had a recorded run and then a run with the sign-off command's
-release bars in run 14. The top's whole run of run 16 then held every check
-on the same layout, with every DRC deck of the kit, the extra rules included.
+Each level had a whole run with record on ``7355806`` (run 17). The runs
+with the sign-off command's release bars were last made on layout 18 (run
+14) and have not been made on these layouts.
 
 .. list-table::
    :header-rows: 1
@@ -30,21 +31,18 @@ on the same layout, with every DRC deck of the kit, the extra rules included.
      - Whole run with record
      - Release bars (``--release``)
    * - ``nvc_channel``
-     - SIGNOFF PASS, 29 checks (``bc8430b``, run 14)
-     - SIGNOFF PASS, 30 checks (``0ddd21d``, run 14)
+     - SIGNOFF PASS, 29 checks (``7355806``, run 17)
+     - not run on this layout; SIGNOFF PASS, 30 checks, on the layout of
+       run 12 (``0ddd21d``, run 14)
    * - ``tinamou_nvc``
-     - run 16 (``049a4cd``): every check passes but the outline goal and
-       one LVS item and the levels check, which need the partition's whole
-       run in the same build first and passed after it; DRC with every deck of the kit passes (16,328 s, the slowest deck 15,455 s)
-     - SIGNOFF FAIL: 30 checks pass, DRC by the main rules among them
-       (1,314 s); the open outline goal fails (``8a18970``, run 14)
+     - SIGNOFF PASS, 30 checks, with every DRC deck of the kit, the extra
+       rules included (``7355806``, run 17; the slowest deck 3,348 s)
+     - not run on this layout
 
-A release needs nothing open, and the top's outline goal is open: its die is
-6,265,907 um2 (5,600.16 x 1,118.88 um) against a limit of 5,400,000 um2.
-Global routing overflows the 5.38 mm2 outline by 58,158 tracks, 87% of them
-under channel 2's maps (run 15). Per-channel slices of the top's logic with a
-Metal5 band over the partitions are predicted to fit, and are not yet built.
-The top is therefore not signed off, and this commit is not named 1.0.
+Nothing is open at either level: the outline goal is met, 5,381,601 um2
+(5,196.00 x 1,035.72 um) against 5,400,000 um2, and ``signoff/pending`` is
+empty. Release 1.0 still needs the runs with the release bars on both levels
+and ``make signoff`` on a clean checkout, so this commit is not named 1.0.
 
 
 Figures against the targets
@@ -52,8 +50,8 @@ Figures against the targets
 
 Setup is timed at ``slow_1p08V_125C`` with 5% OCV on cells and nets, an 8%
 end-of-life derate on cell delays and 0.25 ns of uncertainty, hold at every
-corner with 0.05 ns. Every figure comes from run 14: the partition's whole
-sign-off run, the top's recorded run, and the project's own checks on the
+corner with 0.05 ns. Every figure comes from run 17: the partition's and the
+top's whole sign-off runs on ``7355806``, and the project's own checks on the
 same layouts.
 
 .. list-table::
@@ -66,36 +64,36 @@ same layouts.
      - ``tinamou_nvc``
    * - Setup, func mode, slow / typical / fast
      - 0 ns
-     - +0.288 / +0.830 / +1.134 ns
-     - +0.139 / +1.615 / +2.407 ns
+     - +0.584 / +0.999 / +1.247 ns
+     - +0.203 / +1.819 / +2.569 ns
    * - Setup, shift and capture modes, slow
      - 0 ns
-     - +24.971 ns
-     - +22.016 ns
+     - +24.456 ns
+     - +21.326 ns
    * - Hold, every mode, slow / typical / fast
      - 0 ns
-     - +0.248 / +0.148 / +0.092 ns
-     - +0.219 / +0.115 / +0.043 ns
+     - +0.172 / +0.135 / +0.095 ns
+     - +0.280 / +0.155 / +0.076 ns
    * - Flat skew of ``clk`` across both levels, slow / fast
      - 0.6 ns
      - (both levels together)
-     - 0.432 / 0.176 ns
+     - 0.492 / 0.257 ns
    * - Transition, data / clock
      - 0.8 / 0.4 ns
-     - 0.640 ns data, 97 ps clock
-     - 0.721 ns data, 105 ps clock
+     - 0.662 ns data, 130 ps clock
+     - 0.761 ns data, 105 ps clock
    * - Clock trunks on Metal4 and Metal5 at double width
      - no wire off
-     - 187 trunks, 23.9 mm, none off
-     - 326 trunks, 62.0 mm, none off
-   * - Static IR drop of each level
+     - 207 trunks, 25.9 mm, none off
+     - 405 trunks, 58.5 mm, none off
+   * - Static IR drop of each level, VDD / VSS
      - 1.5%
-     - 0.057% / 0.088% (VDD / VSS)
-     - 0.079% / 0.058%
+     - 0.137% / 0.144%
+     - 0.087% / 0.095%
    * - Static IR drop, both levels added, VDD / VSS
      - 3%
      - (both levels together)
-     - 0.136% / 0.146%
+     - 0.225% / 0.239%
    * - Dump, interval between codeword starts
      - 532 clocks
      - 532 clocks, 132.9 MB/s a channel
@@ -106,20 +104,20 @@ same layouts.
      - (partition figure)
    * - Cells, synthesized / placed
      - 28,000 / 68,000
-     - 14,348 / 18,111
-     - 35,226 / 49,593 (the top's own)
+     - 14,348 / 18,027
+     - 36,106 / 53,180 (the top's own)
    * - Die area
      - 880,000 / 5,400,000 um2
      - 841,049 um2 (1,229.28 x 684.18 um)
-     - 6,265,907 um2 (5,600.16 x 1,118.88 um), open
+     - 5,381,601 um2 (5,196.00 x 1,035.72 um)
    * - Utilization after the ECO
      - 52% at start
-     - 60.4% of the core, SRAMs included
-     - 73.0% of the core, macros included
+     - 60.5% of the core, SRAMs included
+     - 85.9% of the core, macros included
    * - Power on the workload, typical corner
      - none
-     - 17.03 mW
-     - 37.4 mW of its own, 105.6 mW with the partitions
+     - 17.35 mW
+     - 38.1 mW of its own, 107.5 mW with the partitions
    * - Coverage of lines and branches
      - 90%
      - 97.9% and 97.4%
@@ -127,11 +125,12 @@ same layouts.
    * - Mutants caught, all / control
      - 85% / 70%
      - 86.7% / 95%
-     - 86.7% / 85%
+     - 90% / 85%
 
 The restore rate at 6 Chien roots a clock is the partition's own limit (the
-search takes ceil(4,256 / 6) clocks a sector). The whole block draws
-105.6 mW on the workload, the four partitions and the top together.
+search takes ceil(4,256 / 6) clocks a sector). The whole
+block draws 107.5 mW on the workload, the four partitions and the top
+together.
 
 
 Views
@@ -163,7 +162,8 @@ Scan description           each chain's pins, length, clock and lockup latches, 
 ``make check-handoff`` times every model against the routed block under the
 same reader constraints, at every port and arc, in every mode, at the slow
 and fast corners. No model is optimistic at any arc, and none is more than
-73 ps pessimistic, within the bound of 100 ps that "Tinamou-NVC integration
+97.1 ps pessimistic (the top's ``scan_out[14]`` in capture mode at the slow
+corner), within the bound of 100 ps that "Tinamou-NVC integration
 notes", section Timing models, derives with the derate convention that you
 must follow. ``make check-views`` compares both netlists with the layout
 database (instances, cells, nets and pins), the pins of the LEF, every
@@ -182,7 +182,8 @@ Not checked
   "Tinamou-NVC reliability", section Clock and signal wire currents. Supply
   currents are held to the technology LEF's limits carried to 15 years at
   125 C by Black's equation, with parameters from published ranges because
-  the kit gives none (worst 0.841 of the carried limit).
+  the kit gives none (worst 0.945 of the carried limit, a Metal1 rail of
+  the partition).
 - Dynamic IR drop.
 - Hot carriers, bias temperature instability and oxide wear-out. The kit gives
   no data, so the 8% end-of-life derate is the specification's figure, not the
@@ -191,21 +192,28 @@ Not checked
   they are written, not with the GDS by LVS of their own; sign-off's LVS reads
   the flow's final netlist and GDS. Their gate-level run has no timing.
 - The kit's extra DRC rules on the top are left out of a release of over
-  10,000 cells. Run 16 ran them in the top's whole run, and all
-  six parts ended with no marker, the slowest after 15,455 s.
+  10,000 cells. Run 17 ran them in the top's whole run on
+  these layouts, and all six parts ended with no marker, the slowest after
+  3,348 s.
   The partition passes them in its whole run.
 
 
 Known limits
 ------------
 
-- The die misses its outline goal by 16%.
+- ``axil_clk`` reaches the register file before ``clk`` (at the slow
+  corner its flip-flops there at 3.61 to 3.63 ns, those of ``clk`` at 4.29
+  to 4.33 ns). The ``axil_clk`` tree is matched to ``clk`` on placement
+  estimates after the clock tree (within 0.009 ns there); the routes and
+  the clock balance after global routing then make ``clk`` later. Every
+  crossing meets setup and hold with slack of its own (run 17), but the
+  match that the clock plan describes no longer holds on the routed layout.
 - The edges of ``clk`` and ``axil_clk`` must be aligned within 0.05 ns at the
   block's pins, the hold uncertainty that the constraints reserve.
 - The models' early input capacitance is matched to an ``sg13g2_buf_4``
   driver. Time a port that another cell drives against the block again.
 - The models are timed with the reader constraints that give each port the
-  clock reconvergence credit of the block's own timing (0.608 ns at
+  clock reconvergence credit of the block's own timing (0.527 ns at
   ``s_axil_rdata`` at the slow corner). Those constraints are derived in the
   integration notes and are not handed off as a view.
 - Restore runs at 100.5 MB/s a channel at 6 Chien roots, against 133 MB/s for

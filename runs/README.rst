@@ -16,7 +16,10 @@ run 09. Runs 11 to 14 build that RTL: a partition of 1,229.28 x 684.18 um,
 whose utilization is 55.1% after the ECO, and a top of 5,800.32 x 1,160.46 um
 (6.73 mm2) up to run 13 and of 5,600.16 x 1,118.88 um (6.27 mm2) from run 14. Run 15 measured the
 top at the goal's 5.38 mm2 outline without routing it, and run 16 checked the
-hand-off views and ran every DRC deck on the layouts of run 14. Later RTL changes need a reason from a report, a review or a
+hand-off views and ran every DRC deck on the layouts of run 14. Run 17 builds
+the RTL of ``191626b``, in which the solver arbiter is split into a slice per
+channel, and closes the top on 5,196.00 x 1,035.72 um (5.38 mm2) with the
+partition's Metal5 band. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 .. csv-table::

@@ -25,3 +25,5 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 15,15_strip_crossings_at_the_goal.rst,a5ffe55,tinamou_nvc,"global route, 5.38 mm2 with a 150 um Metal5 band over the partitions",n/a,n/a,n/a,"35,404 tracks over",n/a,"780,878"
 15,15_strip_crossings_at_the_goal.rst,a5ffe55,nvc_channel,"global route of the final layout, 150 um Metal5 band blocked",n/a,n/a,n/a,"17 tracks over (5 without the band)",n/a,"305,964"
 16,16_views_grade_and_decks.rst,049a4cd,tinamou_nvc,"final (layout 18, 6.27 mm2), whole sign-off with every DRC deck",+0.139,0,+0.043 (fast),"as run 14",0 (sign-off with extra rules),"770,075"
+17,17_top_at_the_goal.rst,7355806,nvc_channel,"final with the 150 um Metal5 band, whole sign-off",+0.584,0,+0.095 (fast),"3 edges over by 3 tracks, all with free tracks",0 (sign-off with extra rules),"306,398"
+17,17_top_at_the_goal.rst,7355806,tinamou_nvc,"final at 5.38 mm2, whole sign-off",+0.203,0,+0.076 (fast),"5,631 tracks over the adjusted capacity, all with free tracks; worst strip edge at 74% of its tracks",0 (sign-off with extra rules),"816,326"
