@@ -302,12 +302,18 @@ ci: model-test unit-test four-state bench bench-round-trip bench-roots-8 bench-b
 	@echo "ci: all checks passed"
 
 # Rebuild every level to GDS, then the whole sign-off and the project's own checks
+# Both levels through the sign-off command with its release bars, the
+# partition's run first, then the project's own checks. SIGNOFF_FLAGS= on
+# make's command line runs the checks without the release bars.
+SIGNOFF_FLAGS ?= --release
 signoff: signoff-build
 	status=0; \
-	signoff run signoff/nvc_channel.toml --out $(BUILD)/signoff/nvc_channel || status=1; \
-	signoff run signoff/tinamou_nvc.toml --out $(BUILD)/signoff/tinamou_nvc || status=1; \
+	signoff run signoff/nvc_channel.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/nvc_channel || status=1; \
+	signoff run signoff/tinamou_nvc.toml $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/tinamou_nvc || status=1; \
 	$(MAKE) --no-print-directory check-clock-trunks || status=1; \
 	$(MAKE) --no-print-directory check-flat-timing || status=1; \
+	$(MAKE) --no-print-directory check-merged-coupling || status=1; \
+	$(MAKE) --no-print-directory strip-crossings || status=1; \
 	$(MAKE) --no-print-directory check-ir-drop || status=1; \
 	$(MAKE) --no-print-directory check-supply-em || status=1; \
 	$(MAKE) --no-print-directory four-state || status=1; \
