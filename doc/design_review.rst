@@ -354,7 +354,8 @@ grade were reviewed in the same way.
        during placement, which took flat skew from 0.818 to 0.492 ns.
      - run 16 times every deck on layout 18; run 17: both levels SIGNOFF PASS
        on ``7355806``, the top with every deck (the slowest 3,348 s); flat
-       skew 0.492 ns slow, 0.257 ns fast
+       skew 0.492 ns slow, 0.257 ns fast; run 18: both pass with the
+       release bars from a clean checkout of ``5ba8165``
    * - F13
      - serious
      - The top's model read outputs about 0.3 ns optimistic unless the reader

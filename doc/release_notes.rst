@@ -1,5 +1,5 @@
-Tinamou-NVC release notes
-=========================
+Tinamou-NVC release notes: release 1.0
+======================================
 
 Tinamou-NVC is the power-loss vault controller of a flash-backed DRAM module,
 delivered as one hard block on IHP SG13G2 for a 133 MHz core clock and a
@@ -10,18 +10,20 @@ blocks. At boot it reads the image back, corrects it and streams it out. The
 block is a top, ``tinamou_nvc``, with four copies of one channel partition,
 ``nvc_channel``, merged in.
 
-These notes describe the hand-off of the layouts of run 17, built by the
-scripts of ``07ff7b5`` from the RTL of ``191626b``, on the specification's
-5.38 mm2 outline, with the views rebuilt from them and checked by the
-scripts of run 16. It is not release 1.0.
+These notes describe release 1.0, commit ``5ba8165`` (tagged ``v1.0``): the
+layouts of run 17, built from the RTL of ``191626b`` on the specification's
+5.38 mm2 outline, and the hand-off views built from them. ``make signoff`` on
+a clean checkout of that commit rebuilds both levels and signs them off with
+the release bars (run 18).
 
 
 Release status
 --------------
 
-Each level had a whole run with record on ``7355806`` (run 17). The runs
-with the sign-off command's release bars were last made on layout 18 (run
-14) and have not been made on these layouts.
+Each level had a whole run with record on ``7355806`` (run 17), the top's
+with every DRC deck of the kit, and a run with the sign-off command's release
+bars on a clean checkout of ``5ba8165`` (run 18), whose build gave the same
+layouts byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -32,17 +34,19 @@ with the sign-off command's release bars were last made on layout 18 (run
      - Release bars (``--release``)
    * - ``nvc_channel``
      - SIGNOFF PASS, 29 checks (``7355806``, run 17)
-     - not run on this layout; SIGNOFF PASS, 30 checks, on the layout of
-       run 12 (``0ddd21d``, run 14)
+     - SIGNOFF PASS, 29 checks (``5ba8165``, run 18)
    * - ``tinamou_nvc``
      - SIGNOFF PASS, 30 checks, with every DRC deck of the kit, the extra
        rules included (``7355806``, run 17; the slowest deck 3,348 s)
-     - not run on this layout
+     - SIGNOFF PASS, 30 checks (``5ba8165``, run 18); the kit's extra
+       DRC rules are left out of a release of over 10,000 cells, and run 17
+       ran them
 
 Nothing is open at either level: the outline goal is met, 5,381,601 um2
 (5,196.00 x 1,035.72 um) against 5,400,000 um2, and ``signoff/pending`` is
-empty. Release 1.0 still needs the runs with the release bars on both levels
-and ``make signoff`` on a clean checkout, so this commit is not named 1.0.
+empty. ``make signoff`` on a clean checkout of ``5ba8165``, with ``build/``
+linked to an empty folder, took 30 min 54 s and reproduced both verdicts and
+every project check (run 18).
 
 
 Figures against the targets
@@ -139,7 +143,10 @@ Views
 ``make handoff`` builds the views from the final databases into
 ``build/handoff/``, for the top with the partitions merged and for the
 partition alone, and ``make check-handoff`` checks them. The committed
-``handoff/MANIFEST.txt`` lists every file with its size and SHA-256.
+``handoff/MANIFEST.txt`` lists every file with its size and SHA-256: 42
+files, 625.4 MB. Rebuilt on a clean checkout of ``5ba8165``, 40 of them are
+byte for byte those listed, and the two GDS files differ only in their
+stream dates (run 18).
 
 =========================  ==================================================================
 View                       Content

@@ -27,3 +27,5 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 16,16_views_grade_and_decks.rst,049a4cd,tinamou_nvc,"final (layout 18, 6.27 mm2), whole sign-off with every DRC deck",+0.139,0,+0.043 (fast),"as run 14",0 (sign-off with extra rules),"770,075"
 17,17_top_at_the_goal.rst,7355806,nvc_channel,"final with the 150 um Metal5 band, whole sign-off",+0.584,0,+0.095 (fast),"3 edges over by 3 tracks, all with free tracks",0 (sign-off with extra rules),"306,398"
 17,17_top_at_the_goal.rst,7355806,tinamou_nvc,"final at 5.38 mm2, whole sign-off",+0.203,0,+0.076 (fast),"5,631 tracks over the adjusted capacity, all with free tracks; worst strip edge at 74% of its tracks",0 (sign-off with extra rules),"816,326"
+18,18_release_1_0.rst,5ba8165,nvc_channel,"release 1.0: make signoff on a clean checkout, release bars",+0.584,0,+0.095 (fast),as run 17,0,"306,398"
+18,18_release_1_0.rst,5ba8165,tinamou_nvc,"release 1.0: make signoff on a clean checkout, release bars (extra DRC rules left out; run 17 ran them)",+0.203,0,+0.076 (fast),as run 17,0,"816,326"

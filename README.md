@@ -20,8 +20,9 @@ strip.
 ## State
 
 The figures below come from the layouts of run 17, built from `07ff7b5`
-(the commits after it change no file that the build reads); where a row
-names another run, the figure is that run's.
+and signed off at `7355806` and, with the release bars, at `5ba8165`; the
+commits between them change no layout. Where a row names another run, the
+figure is that run's.
 
 The top now closes on the goal's outline, 5,196.00 x 1,035.72 um
 (5,381,601 um2 against 5,400,000 um2), down from 6.27 mm2 on layout 18. Run 15
@@ -43,9 +44,13 @@ in SIGNOFF PASS with 30 checks in 67 min 30 s, every DRC deck of the kit
 included. All nine decks ended with no marker; the slowest, one part of the
 extra rules on one thread, took 3,348 s (15,455 s on layout 18 in run 16).
 
-The hand-off views of run 16 were rebuilt from these layouts (run 17). Release
-1.0 waits for the two release runs (`--release` on both levels, and
-`make signoff` on a clean checkout), which run 17 did not start.
+**Release 1.0 is commit `5ba8165`** (tag `v1.0`). `make signoff` on a clean
+checkout of it, with `build/` linked to an empty folder, rebuilt both levels
+byte for byte in 7 min 8 s, passed both with the sign-off command's release
+bars (SIGNOFF PASS, 29 and 30 checks) and passed every project check, in
+30 min 54 s in all (run 18). The hand-off views were rebuilt from these
+layouts (`make handoff`, 42 files in `handoff/MANIFEST.txt`) and pass
+`make check-handoff` and `make check-views`.
 
 `signoff/pending` is empty: no item is open at either level. The hand-off
 views are built by `make handoff` and listed in `handoff/MANIFEST.txt`;
@@ -55,8 +60,8 @@ and `doc/reliability.rst` what the 15-year grade rests on.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at `7355806` | run 17 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, at `7355806`, with every DRC deck of the kit (the slowest 3,348 s) | run 17 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at `7355806`; with the release bars at `5ba8165` | runs 17 and 18 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, at `7355806`, with every DRC deck of the kit (the slowest 3,348 s); with the release bars at `5ba8165` | runs 17 and 18 |
 | Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.584 ns; top +0.203 ns; flat +0.155 ns | run 17 |
 | Hold at every corner, every mode | 0 ns | partition +0.095 ns; top +0.076 ns; flat +0.099 ns | run 17 |
 | Skew across both levels, flat | 0.6 ns | 0.492 ns slow, 0.257 ns fast | `make check-flat-timing`, run 17 |
@@ -111,14 +116,16 @@ coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, the early constraint check of both levels,
 and the testbench's round-trip probes and 8-root workload with their bad
-inputs. On a clean checkout of `36082da` it took 21 minutes,
-beside a DRC run, and passed.
+inputs. On a clean checkout of `5ba8165`, with an empty home, it took
+12 min 55 s and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
-levels and the project's own checks: `check-clock-trunks`,
-`check-flat-timing` (one session for each corner), `check-ir-drop`,
-`check-supply-em`, `four-state` and `scan-shift`. `make handoff` writes the
+levels with its release bars, the partition first (`SIGNOFF_FLAGS=` runs
+them without), and the project's own checks: `check-clock-trunks`,
+`check-flat-timing` (one session for each corner), `check-merged-coupling`,
+`strip-crossings`, `check-ir-drop`, `check-supply-em`, `four-state` and
+`scan-shift`. On a clean checkout of `5ba8165` it took 30 min 54 s. `make handoff` writes the
 hand-off views of both levels into `build/handoff/` and the manifest
 `handoff/MANIFEST.txt`, and `make check-handoff` checks them. `make
 check-bad-inputs` shows each of the project's checks failing on a bad input
