@@ -156,9 +156,9 @@ The top's clock
 
 With the slices and the band, the top routed, but its flat skew across both
 levels read 0.818 ns at slow against the 0.6 ns limit. The tree builder,
-which does not balance branches here (``-no_tree_balance``; balanced, it
-built 38 to 50 levels and 4.9 ns of latency on the 6 mm die), had balanced
-its estimates to 3.65 to 3.81 ns; on the global routes they read 3.77 to
+which does not balance its branches here (``CTS_ARGS`` in the top's
+configuration; with its own balancing, the ``clk`` tree waited 1.8 ns for
+``axil_clk`` in an earlier run), had held its estimates to 3.65 to 3.81 ns; on the global routes they read 3.77 to
 4.52 ns. Its trunk along the strip's south edge is a chain of some 20
 buffers, whose 300 um hops took 450 to 636 um detours round the slice
 regions and maps, so that the flops west of x = 1,950 um came about 0.45 ns
@@ -216,7 +216,10 @@ only because that bound names no endpoint, while the partition pin beside it
 met the bound by 0.603 ns. The top's constraints now take the diodes in the
 asynchronous inputs' fanout out of the bound (``0710df0``), and sign-off's
 ``sdc``, ``constrained`` and ``exceptions`` checks passed on that layout
-(104 excepted endpoints). On it, ``--only slack`` read +0.091 ns setup.
+(104 excepted endpoints). On it, ``--only slack`` read +0.091 ns setup. The
+flow's own timer warns that no path can end at those pins and yet takes
+them out of the bound; sign-off's whole runs count 107 excepted
+endpoints and pass its exceptions check on the final layout.
 
 The long wire
 ~~~~~~~~~~~~~

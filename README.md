@@ -52,7 +52,14 @@ bars (SIGNOFF PASS, 29 and 30 checks) and passed every project check, in
 layouts (`make handoff`, 42 files in `handoff/MANIFEST.txt`) and pass
 `make check-handoff` and `make check-views`.
 
-`signoff/pending` is empty: no item is open at either level. The hand-off
+`signoff/pending` is empty: no item is open at either level. One point of
+the clock plan is not met on the routed layout and stays open: `axil_clk`
+is matched to `clk` at the register file on placement estimates, and after
+routing and the clock balance it reaches the register file about 0.68 ns
+before `clk` at the slow corner. Every crossing meets timing with its own
+slack; run 17 gives the figures and a tried fix. The partition's worst
+supply segment runs at 0.945 of the carried electromigration limit, a
+margin that a change to its band must keep. The hand-off
 views are built by `make handoff` and listed in `handoff/MANIFEST.txt`;
 `doc/release_notes.rst` gives the figures against every target,
 `doc/integration.rst` what the chip must provide and how to time the models,
