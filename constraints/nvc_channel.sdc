@@ -44,7 +44,7 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
 # top-facing ports, registered at both ends
-set top_inputs [get_ports {cmd_valid cmd_op* cmd_die cmd_row* cmd_final dump_valid dump_data* rd_ready loc_* peak_clear ppb_log2*}]
+set top_inputs [get_ports {cmd_valid cmd_op* cmd_die cmd_row* cmd_final cmd_cancel dump_valid dump_data* rd_ready loc_* peak_clear ppb_log2*}]
 set top_outputs [get_ports {cmd_ready rsp_* dump_ready rd_valid rd_data* rd_record rd_sector_end rd_uncorrectable rd_corrected* syn_* fill_peak*}]
 set outside [at_mean_arrival clk]
 if {$nvc_mode eq "func" || $nvc_mode eq "flow"} {

@@ -240,19 +240,24 @@ that is already high when ``rst_n`` rises starts nothing, and nothing is armed
 after a power cycle in any case.
 
 What the rise finds in flight depends on the running sequence. The block
-issues no new command, lets the commands already sent end, and then starts the
-dump if any die is armed.
+issues no new command, drops the commands that still wait in the partitions'
+queues, lets the commands already started end, and then starts the dump if any
+die is armed.
 
 =========  ====================================================================  ===============================
 State      In flight when ``power_fail`` rises                                   Dump starts after at most
 =========  ====================================================================  ===============================
-idle       nothing                                                               five clocks
-scan       the marker reads already sent, and the map bits they give are kept    one page read (tR)
-arm        up to one erase on each die, and the marker program of an erase that  one erase and one program
-           fails, which still moves the erase limit                              (tBERS + tPROG)
+idle       nothing, or a MAP_DATA access, which completes first                  five clocks, nine with the
+                                                                                 access
+scan       the marker read started on each die, and the map bits of the reads    one page read (tR)
+           answered are kept
+arm        the erase or marker read started on each die, and the marker          one erase or read and one
+           program of an erase that fails, which moves the erase limit if it     program (max(tBERS, tR) +
+           passes                                                                tPROG)
 restore    the READs of up to two stripes, one on each die of every channel.     two page reads and transfers
-           Their bytes are dropped, the beat on offer on ``m_axis`` is            (2 (tR + 64.8 us))
-           completed, and no beat carries ``m_axis_tlast``
+           Their bytes are dropped, the beat on offer on ``m_axis`` is            at the restore rate (2 (tR +
+           completed, and no beat carries ``m_axis_tlast``                       8,640 x 8 / ``CHIEN_ROOTS``
+                                                                                 clocks))
 dump       the dump itself, which goes on unchanged                              no new dump
 =========  ====================================================================  ===============================
 

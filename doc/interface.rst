@@ -142,6 +142,7 @@ Every access responds OKAY, except these, which respond SLVERR and have no
 effect:
 
 * a read or write of MAP_DATA while the state in STATUS is not idle,
+* a write of MAP_DATA to a word that holds a block below its die's erase limit,
 * a read or write of MAP_DATA or a write of CONTROL while ``rst_n`` holds the
   core in reset.
 
@@ -233,7 +234,10 @@ LAST_FAIL
 MAP_ADDR and MAP_DATA
   Bit b of word w of a die's map is block ``32 w + b``, and 1 means bad.
   MAP_ADDR does not advance by itself. Map access is allowed only while STATUS
-  shows idle.
+  shows idle. While a die is armed, its words that hold a block below its
+  erase limit (``32 w`` below ERASE_LIMIT) are read-only. The core takes the
+  written word with the request, so a reset of the AXI4-Lite domain alone after
+  that leaves the old word or the new one.
 
 ERASE_LIMIT
   The first block of the die not yet erased (0 to 8,192). A dump uses only the
@@ -296,6 +300,7 @@ Port                  Dir  Width  Description
 ``cmd_die``           in   1      die
 ``cmd_row``           in   21     ``block << 8 | page``
 ``cmd_final``         in   1      PROGRAM only, the page is the last of the dump
+``cmd_cancel``        in   1      drop the commands that wait in the queue
 ``cmd_ready``         out  1      ready with slack
 ``rsp_valid``         out  1      response valid, no backpressure
 ``rsp_op``            out  3      operation answered
@@ -345,14 +350,23 @@ Op  Name      Action                                                     Closing
 2   PROGRAM   programs the page from the next 8,213 dump bytes           see below
 3   READ      reads the page to the ``rd`` stream                        when the page's last data byte has gone to ``rd``
 4   MARKER    reads column 8,192 of the page                             when the byte is read, with it in ``rsp_data``
-5   MARK_BAD  programs 0x00 at column 8,192 of page 0 of the block       when the program ends, ``rsp_fail`` from FAIL
+5   MARK_BAD  programs 0x00 at column 8,192 of the page in ``cmd_row``   when the program ends, ``rsp_fail`` from FAIL
 ==  ========  =========================================================  =================================================
 
 Every command gets exactly one closing response. It carries the command's op,
-die and row, except that the closing response of a PROGRAM without
-``cmd_final`` may report a failed earlier page in ``rsp_row``. Commands run in order, except that a command for one die may start while the
-other die is busy. The top never sends op 6 or 7, and the partition drops them
-without a response.
+die and row, except that a cancelled command closes with op 7 and the closing
+response of a PROGRAM without ``cmd_final`` may report a failed earlier page in
+``rsp_row``. Commands run in order, except that a command for one die may start
+while the other die is busy. The top never sends op 6 or 7, and the partition
+drops them without a response.
+
+A one-clock pulse on ``cmd_cancel`` takes back every command that waits in the
+partition's queue, the one sent in the same clock included. Each closes with a
+response of op 7 (CANCELLED), with its die and row, and never reaches the NAND
+bus. Commands already started run to their own closing response, and commands
+sent after the pulse wait behind the cancelled ones. The top pulses
+``cmd_cancel`` on all four partitions when a scan, an arming or a restore is
+stopped.
 
 A PROGRAM without ``cmd_final`` ends with 15h and closes when the die takes the
 page. Its ``rsp_fail`` is FAILC, and when FAILC is 1, ``rsp_row`` is the earlier
@@ -438,6 +452,8 @@ Requests that meet
    * - A MAP_DATA access in the same clock as a sequence start, by CONTROL or
        ``power_fail``
      - The sequence starts, and the access responds SLVERR and has no effect.
+   * - ``power_fail`` counting as high while the core serves a MAP_DATA access
+     - The access completes and responds OKAY, and the dump starts after it.
    * - Two or more channels' syndrome sets at the solver in the same clock
      - Round robin, starting from the channel after the last one granted.
        Channel 0 goes first after reset.

@@ -401,26 +401,41 @@ keeps an erase limit, the first block not yet erased. The erase limits are set t
 started at any time uses only blocks that are erased. A die is armed when its
 erase limit is above 0.
 
-A block whose erase fails is set bad in the map and marked on the NAND, with the
-byte 0x00 programmed at column 8,192 of its page 0. The next scan then rebuilds
-the same map, and the restore replays the dump's block order. The failed block
-does not count towards ARM_BLOCKS. The result of the marker program is not
-checked, because the map bit is set either way.
+A block whose erase fails is set bad in the map and then marked on the NAND,
+with the byte 0x00 programmed at column 8,192 of its page 0. If that program
+fails, the marker is programmed on the block's last page, which the scan also
+reads. The erase limit moves past the block once a marker program has passed.
+The next scan then rebuilds the same map, and the restore replays the dump's
+block order. The failed block does not count towards ARM_BLOCKS.
 
 A block that the host has set bad in the map has no marker yet. When the walk of
 a die reaches a bad block, it reads the block's two markers as the scan does, and
-if both read good it programs the marker before it issues the die's next erase.
-A factory-bad block or one marked before reads bad and is passed over. The erase
-limit moves only when an erase ends, so no dump can use a block beyond a bad
-block whose marker is still missing. The next scan then rebuilds the map that the
-dump used. Clearing a map bit that a scan has set is not supported, because the
-next scan sets it again.
+if both read good it programs the marker, on page 0 and if need be on the last
+page, before it issues the die's next erase. A factory-bad block or one marked
+before reads bad and is passed over. The erase limit moves only when an erase
+ends, so no dump can use a block beyond a bad block whose marker is still
+missing.
+
+A block whose marker programs both fail cannot be told from a good block by the
+next scan. The walk of its die then ends, and the die's erase limit stays below
+the block, so that no dump uses a block order that the scan cannot rebuild. The
+vault is full sooner on that die, and ERASE_LIMIT shows where its walk ended.
+
+While a die is armed, the map words that hold blocks below its erase limit
+cannot be written, because a bit set in them would change the dump's block
+order without a marker. To change such a word, you arm with ARM_BLOCKS at 0,
+which sets every erase limit to 0, then write the word and arm again. Clearing a
+map bit that a scan has set is not supported, because the next scan sets it
+again.
 
 Dump
 ~~~~
 
-A dump starts when ``power_fail`` is seen high and any die is armed, from idle or
-during arming. A dump takes the stream until ``tlast`` and cannot be stopped.
+A dump starts when ``power_fail`` counts as high and any die is armed, from idle
+or once a stopped scan, arming or restore has ended. A MAP_DATA access that the
+core has already taken is completed first, so that the dump walks the map as
+that access left it. A dump takes the stream until ``tlast`` and cannot be
+stopped.
 It clears PROGRAM_FAILS, LAST_FAIL, DUMP_BEATS and STRIPES at its start.
 
 Stripe k goes to die k mod 2 of every channel. Each die moves through its own good
@@ -506,7 +521,9 @@ ABORT and power_fail
 ~~~~~~~~~~~~~~~~~~~~
 
 A write of ABORT stops a scan, an arming or a restore. The block then issues no
-new command and ends the sequence when the commands in flight have been answered.
+new command, and each partition drops the commands that still wait in its queue
+(``cmd_cancel``). The sequence ends when the commands already started have been
+answered. An arming still marks a block whose erase failed, on page 0 only.
 A scan keeps the map bits written so far, and an arming keeps the erase limits
 reached so far. A stopped restore ends the stream without ``tlast``.
 
@@ -518,10 +535,14 @@ State    Effect of ``power_fail``
 =======  ==============================================================================================================
 idle     the dump starts if any die is armed, otherwise nothing happens
 scan     the scan stops, then the dump starts if any die is armed
-arm      no new erase is issued, the erases in flight end and move the limits, then the dump starts if any die is armed
+arm      no new erase is issued, the erases started end and move the limits, then the dump starts if any die is armed
 dump     none
 restore  the restore stops, then the dump starts if any die is armed
 =======  ==============================================================================================================
+
+The decision is taken on the level. A ``power_fail`` that counts as high at any
+time during a scan, an arming or a restore, or at its end, starts the dump when
+the sequence ends.
 
 Nothing is armed during the boot reset, because a core reset clears every erase
 limit.
@@ -575,8 +596,9 @@ in order.
      - scan, arming
    * - mark bad
      - 80h, 5 address bytes (column 8,192), wait tADL, the bytes 0x00 and 0xFF,
-       10h, wait for ready
-     - arming, after a failed erase or for a block that the host set bad
+       10h, wait for ready, status
+     - arming, after a failed erase or for a block that the host set bad, on page
+       0 and, if that fails, on the last page
 
 NV-DDR2 moves data in byte pairs, so every column address that the block sends is
 even and every data-in run and read-request run has an even length. The read

@@ -18,7 +18,7 @@ set density $::env(PLACE_DENSITY)
 # Width of each per-channel boundary register bus of the top, over all four
 # channels. Bit i belongs to channel i / (width / 4).
 set boundary_widths {
-  cmd_valid 4 cmd_op 12 cmd_die 4 cmd_row 84 cmd_final 4 cmd_ready 4
+  cmd_valid 4 cmd_op 12 cmd_die 4 cmd_row 84 cmd_final 4 cmd_cancel 4 cmd_ready 4
   rsp_valid 4 rsp_op 12 rsp_fail 4 rsp_die 4 rsp_row 84 rsp_data 32
   dump_data 32 dump_ready 4
   rd_valid 4 rd_data 32 rd_record 4 rd_sector_end 4 rd_uncorrectable 4 rd_corrected 16 rd_ready 4

@@ -10,6 +10,7 @@ module channel_control
   input  logic                   cmd_die,
   input  logic [ROW_BITS-1:0]    cmd_row,
   input  logic                   cmd_final,
+  input  logic                   cmd_cancel,
   output logic                   cmd_ready,
 
   output logic                   head_valid,
@@ -97,6 +98,10 @@ module channel_control
   logic [2:0]            queue_read;
   logic [3:0]            queue_count;
   logic                  queue_push;
+  logic                  queue_pop;
+  logic [3:0]            queue_count_next;
+  logic [3:0]            cancel_left;
+  logic                  cancel_send;
 
   // staging buffer write side
   logic [7:0]            pack_data [3];
@@ -139,11 +144,17 @@ module channel_control
   logic [2:0]            restore_hold;
 
   // hold commands in order
-  assign head_valid = (queue_count != 4'd0);
+  // A cancel takes every command still waiting, the one arriving with it
+  // included, and answers each with OP_CANCELLED. The sequencer sees no head
+  // meanwhile, and commands sent after the cancel wait behind them.
+  assign head_valid = (queue_count != 4'd0) && (cancel_left == 4'd0);
   assign {head_op, head_die, head_row, head_final} = queue[queue_read];
   assign cmd_ready = ((QUEUE_DEPTH - int'(queue_count)) >= SLACK);
 
   assign queue_push = cmd_valid && (queue_count != 4'(QUEUE_DEPTH));
+  assign cancel_send = (cancel_left != 4'd0) && !sequencer_rsp_valid && !read_rsp_pending;
+  assign queue_pop = head_take || cancel_send;
+  assign queue_count_next = queue_count + 4'(queue_push) - 4'(queue_pop);
 
   always_ff @(posedge clk) begin
     if (queue_push) begin
@@ -156,17 +167,19 @@ module channel_control
       queue_write <= 3'd0;
       queue_read <= 3'd0;
       queue_count <= 4'd0;
+      cancel_left <= 4'd0;
     end else begin
       if (queue_push) begin
         queue_write <= queue_write + 3'd1;
       end
-      if (head_take) begin
+      if (queue_pop) begin
         queue_read <= queue_read + 3'd1;
       end
-      if (queue_push && !head_take) begin
-        queue_count <= queue_count + 4'd1;
-      end else if (head_take && !queue_push) begin
-        queue_count <= queue_count - 4'd1;
+      queue_count <= queue_count_next;
+      if (cmd_cancel) begin
+        cancel_left <= queue_count_next;
+      end else if (cancel_send) begin
+        cancel_left <= cancel_left - 4'd1;
       end
     end
   end
@@ -367,20 +380,26 @@ module channel_control
 
   assign restore_enable = (info_count != 2'd0) || (restore_hold != 3'd0);
 
-  // merge responses, sequencer first
+  // merge responses, sequencer first, cancelled commands last
   always_comb begin
-    rsp_valid = sequencer_rsp_valid || read_rsp_pending;
+    rsp_valid = sequencer_rsp_valid || read_rsp_pending || cancel_send;
     if (sequencer_rsp_valid) begin
       rsp_op = sequencer_rsp_op;
       rsp_fail = sequencer_rsp_fail;
       rsp_die = sequencer_rsp_die;
       rsp_row = sequencer_rsp_row;
       rsp_data = sequencer_rsp_data;
-    end else begin
+    end else if (read_rsp_pending) begin
       rsp_op = OP_READ;
       rsp_fail = 1'b0;
       rsp_die = info_die[info_read];
       rsp_row = info_row[info_read];
+      rsp_data = 8'h00;
+    end else begin
+      rsp_op = OP_CANCELLED;
+      rsp_fail = 1'b0;
+      rsp_die = head_die;
+      rsp_row = head_row;
       rsp_data = 8'h00;
     end
   end

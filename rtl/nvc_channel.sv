@@ -32,6 +32,7 @@ module nvc_channel
   input  logic                cmd_die,
   input  logic [ROW_BITS-1:0] cmd_row,
   input  logic                cmd_final,
+  input  logic                cmd_cancel,
   output logic                cmd_ready,
 
   output logic                rsp_valid,
@@ -78,6 +79,7 @@ module nvc_channel
   logic                   cmd_die_q;
   logic [ROW_BITS-1:0]    cmd_row_q;
   logic                   cmd_final_q;
+  logic                   cmd_cancel_q;
   logic                   dump_valid_q;
   logic [7:0]             dump_data_q;
   logic                   rd_ready_q;
@@ -225,6 +227,7 @@ module nvc_channel
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
       cmd_valid_q <= 1'b0;
+      cmd_cancel_q <= 1'b0;
       dump_valid_q <= 1'b0;
       rd_ready_q <= 1'b0;
       loc_valid_q <= 1'b0;
@@ -232,6 +235,7 @@ module nvc_channel
       dq_in_valid_q <= 1'b0;
     end else begin
       cmd_valid_q <= cmd_valid;
+      cmd_cancel_q <= cmd_cancel;
       dump_valid_q <= dump_valid;
       rd_ready_q <= rd_ready;
       loc_valid_q <= loc_valid;
@@ -275,6 +279,7 @@ module nvc_channel
     .cmd_die(cmd_die_q),
     .cmd_row(cmd_row_q),
     .cmd_final(cmd_final_q),
+    .cmd_cancel(cmd_cancel_q),
     .cmd_ready(control_cmd_ready),
     .head_valid(head_valid),
     .head_op(head_op),

@@ -51,6 +51,9 @@ package nvc_pkg;
   localparam logic [2:0] OP_MARKER = 3'd4;
   localparam logic [2:0] OP_MARK_BAD = 3'd5;
 
+  // response code of a command that a cancel took from the queue
+  localparam logic [2:0] OP_CANCELLED = 3'd7;
+
   // GF(2^13) multiply, polynomial basis
   function automatic logic [GF_M-1:0] gf_mul(input logic [GF_M-1:0] a, input logic [GF_M-1:0] b);
     logic [2*GF_M-2:0] product;

@@ -211,11 +211,7 @@ module onfi_sequencer
       default: column = PROGRAM_COLUMN;
     endcase
 
-    // mark the first page of the block
     address_row = current_row;
-    if (current_op == OP_MARK_BAD) begin
-      address_row[PAGE_BITS-1:0] = '0;
-    end
 
     case (address_index)
       3'd0: address_byte = column[7:0];

@@ -126,6 +126,7 @@ module tinamou_nvc
   logic [3:0]   cmd_die_q;
   logic [CHANNELS-1:0][20:0] cmd_row_q;
   logic [3:0]   cmd_final_q;
+  logic [3:0]   cmd_cancel_q;
   logic [3:0]   cmd_ready_q;
   logic [3:0]   rsp_valid_q;
   logic [11:0]  rsp_op_q;
@@ -157,6 +158,7 @@ module tinamou_nvc
   logic [3:0]   cmd_die;
   logic [83:0]  cmd_row;
   logic [3:0]   cmd_final;
+  logic         cmd_cancel;
   logic [2:0]   ppb_log2;
   logic [31:0]  age;
   logic         restore_length_set;
@@ -244,6 +246,7 @@ module tinamou_nvc
   logic [2:0]   host_map_die;
   logic [7:0]   host_map_word;
   logic [31:0]  host_map_wdata;
+  logic [31:0]  map_host_word;
   logic         host_done;
   logic         host_error;
   logic [31:0]  host_rdata;
@@ -301,6 +304,7 @@ module tinamou_nvc
       cmd_valid_q <= '0;
       cmd_die_q <= '0;
       cmd_final_q <= '0;
+      cmd_cancel_q <= '0;
       for (int c = 0; c < CHANNELS; c++) begin
         cmd_op_q[c] <= '0;
       end
@@ -308,6 +312,7 @@ module tinamou_nvc
       cmd_valid_q <= cmd_valid;
       cmd_die_q <= cmd_die;
       cmd_final_q <= cmd_final;
+      cmd_cancel_q <= {CHANNELS{cmd_cancel}};
       for (int c = 0; c < CHANNELS; c++) begin
         cmd_op_q[c] <= cmd_op[3*c +: 3];
       end
@@ -447,6 +452,7 @@ module tinamou_nvc
     .cmd_die(cmd_die_q[0]),
     .cmd_row(cmd_row_q[0]),
     .cmd_final(cmd_final_q[0]),
+    .cmd_cancel(cmd_cancel_q[0]),
     .cmd_ready(channel_cmd_ready[0]),
     .rsp_valid(channel_rsp_valid[0]),
     .rsp_op(channel_rsp_op[0]),
@@ -498,6 +504,7 @@ module tinamou_nvc
     .cmd_die(cmd_die_q[1]),
     .cmd_row(cmd_row_q[1]),
     .cmd_final(cmd_final_q[1]),
+    .cmd_cancel(cmd_cancel_q[1]),
     .cmd_ready(channel_cmd_ready[1]),
     .rsp_valid(channel_rsp_valid[1]),
     .rsp_op(channel_rsp_op[1]),
@@ -549,6 +556,7 @@ module tinamou_nvc
     .cmd_die(cmd_die_q[2]),
     .cmd_row(cmd_row_q[2]),
     .cmd_final(cmd_final_q[2]),
+    .cmd_cancel(cmd_cancel_q[2]),
     .cmd_ready(channel_cmd_ready[2]),
     .rsp_valid(channel_rsp_valid[2]),
     .rsp_op(channel_rsp_op[2]),
@@ -600,6 +608,7 @@ module tinamou_nvc
     .cmd_die(cmd_die_q[3]),
     .cmd_row(cmd_row_q[3]),
     .cmd_final(cmd_final_q[3]),
+    .cmd_cancel(cmd_cancel_q[3]),
     .cmd_ready(channel_cmd_ready[3]),
     .rsp_valid(channel_rsp_valid[3]),
     .rsp_op(channel_rsp_op[3]),
@@ -744,7 +753,7 @@ module tinamou_nvc
     .map_value(map_value),
     .map_take_host(map_take_host),
     .map_report(map_report),
-    .host_wdata(host_map_wdata),
+    .host_wdata(map_host_word),
     .map_old(map_old[31:0])
   );
 
@@ -771,7 +780,7 @@ module tinamou_nvc
     .map_value(map_value),
     .map_take_host(map_take_host),
     .map_report(map_report),
-    .host_wdata(host_map_wdata),
+    .host_wdata(map_host_word),
     .map_old(map_old[63:32])
   );
 
@@ -798,7 +807,7 @@ module tinamou_nvc
     .map_value(map_value),
     .map_take_host(map_take_host),
     .map_report(map_report),
-    .host_wdata(host_map_wdata),
+    .host_wdata(map_host_word),
     .map_old(map_old[95:64])
   );
 
@@ -825,7 +834,7 @@ module tinamou_nvc
     .map_value(map_value),
     .map_take_host(map_take_host),
     .map_report(map_report),
-    .host_wdata(host_map_wdata),
+    .host_wdata(map_host_word),
     .map_old(map_old[127:96])
   );
 
@@ -838,6 +847,8 @@ module tinamou_nvc
     .host_command(host_command),
     .host_map_die(host_map_die),
     .host_map_word(host_map_word),
+    .host_map_wdata(host_map_wdata),
+    .map_host_word(map_host_word),
     .host_done(host_done),
     .host_error(host_error),
     .host_rdata(host_rdata),
@@ -868,6 +879,7 @@ module tinamou_nvc
     .cmd_die(cmd_die),
     .cmd_row(cmd_row),
     .cmd_final(cmd_final),
+    .cmd_cancel(cmd_cancel),
     .cmd_ready(cmd_ready_q),
     .rsp_valid(rsp_valid_q),
     .rsp_op(rsp_op_q),

@@ -10,6 +10,8 @@ module vault_control
   input  logic [3:0]   host_command,
   input  logic [2:0]   host_map_die,
   input  logic [7:0]   host_map_word,
+  input  logic [31:0]  host_map_wdata,
+  output logic [31:0]  map_host_word,
   output logic         host_done,
   output logic         host_error,
   output logic [31:0]  host_rdata,
@@ -44,6 +46,7 @@ module vault_control
   output logic [3:0]   cmd_die,
   output logic [83:0]  cmd_row,
   output logic [3:0]   cmd_final,
+  output logic         cmd_cancel,
   input  logic [3:0]   cmd_ready,
   input  logic [3:0]   rsp_valid,
   input  logic [11:0]  rsp_op,
@@ -96,6 +99,7 @@ module vault_control
 
   localparam logic [1:0] HOST_CONTROL = 2'd0;
   localparam logic [1:0] HOST_MAP_READ = 2'd1;
+  localparam logic [1:0] HOST_MAP_WRITE = 2'd2;
 
   // add in digits, 6 bits that take the addend and then 8 bits each, an upper digit incremented when
   // the carry reaches it, to keep the carry chain short
@@ -161,7 +165,7 @@ module vault_control
     DIE_DONE,
     DIE_PROBE,
     DIE_PROBE_WAIT,
-    DIE_MARK
+    DIE_MARK_WAIT
   } die_state_t;
 
   typedef enum logic [2:0] {
@@ -202,10 +206,6 @@ module vault_control
   logic        dump_after;
   logic        striper_finished;
 
-  // power fail edge
-  logic power_fail_seen;
-  logic power_fail_rise;
-
   // host request decode
   logic host_control;
   logic host_single;
@@ -217,10 +217,13 @@ module vault_control
   logic host_map;
   logic host_map_accept;
   logic host_map_busy;
+  logic [13:0] host_limit;
+  logic host_map_refused;
   logic in_scan;
   logic in_arm;
   logic in_dump;
   logic in_restore;
+  logic dump_wanted;
   logic start_dump;
   logic stop_now;
 
@@ -265,6 +268,9 @@ module vault_control
   logic [7:0]  erase_ok;
   logic [7:0]  erase_failed;
   logic [7:0]  marker_rsp;
+  logic [7:0]  mark_rsp;
+  logic [7:0]  mark_passed;
+  logic [7:0]  cancel_rsp;
   logic [7:0]  marker_last;
   logic [7:0]  marker_bad;
   logic [7:0]  first_marker_bad;
@@ -280,6 +286,7 @@ module vault_control
   logic [7:0]  set_pending;
   logic [7:0]  set_value;
   logic [7:0]  mark_pending;
+  logic [7:0]  mark_last_page;
   logic [7:0]  limit_pending;
   logic [12:0] pending_block [DIES_TOTAL];
   logic [7:0]  set_pick;
@@ -303,17 +310,6 @@ module vault_control
   logic        length_low_set;
   logic [31:0] last_beat;
   logic [20:0] length_stripes;
-
-  // track the power fail level
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      power_fail_seen <= 1'b0;
-    end else begin
-      power_fail_seen <= power_fail;
-    end
-  end
-
-  assign power_fail_rise = power_fail && !power_fail_seen;
 
   // arm state of the vault
   always_comb begin
@@ -343,12 +339,20 @@ module vault_control
   assign host_ignored = host_control && host_command != '0
                      && !(host_single && (host_start_scan || host_start_arm || host_start_restore || host_stop));
 
+  // A die's map words below its erase limit hold the block order of the next dump and have no
+  // markers for bits set now, so a write to them is refused while the die is armed.
+  assign host_limit = alloc_erase_limit[14*host_map_die +: 14];
+  assign host_map_refused = host_kind == HOST_MAP_WRITE && {1'b0, host_map_word, 5'd0} < host_limit;
   assign host_map = host_request && host_kind != HOST_CONTROL;
-  assign host_map_accept = host_map && state == MAIN_IDLE && !start_dump && engine_idle && !host_map_busy;
+  assign host_map_accept = host_map && state == MAIN_IDLE && !dump_wanted && engine_idle && !host_map_busy
+                        && !host_map_refused;
 
-  // start a dump from idle, stop other sequences
-  assign start_dump = power_fail_rise && armed && state == MAIN_IDLE;
-  assign stop_now = host_stop || (power_fail_rise && (in_scan || in_arm || in_restore));
+  // Decide on the power fail level, not its rise, so that a rise in the clock of a change of state is kept.
+  // A dump waits for a map access in progress, so that the access is in the map that the dump walks.
+  assign dump_wanted = power_fail && armed && state == MAIN_IDLE;
+  assign start_dump = dump_wanted && engine_idle && !host_map_busy;
+  assign stop_now = host_stop || (power_fail && !stop && (in_scan || in_arm || in_restore));
+  assign cmd_cancel = stop_now;
 
   // locate the stripe and the one after it
   assign stripe_die = stripe[0];
@@ -438,7 +442,7 @@ module vault_control
       if (stop_now) begin
         stop <= 1'b1;
       end
-      if (power_fail_rise && (in_scan || in_arm || in_restore)) begin
+      if (power_fail && (in_scan || in_arm || in_restore)) begin
         dump_after <= 1'b1;
       end
       if (dump_complete) begin
@@ -527,7 +531,7 @@ module vault_control
 
         MAIN_SCAN_DRAIN: begin
           if (channels_quiet && maps_settled) begin
-            state <= (dump_after && armed) ? MAIN_DUMP_START : MAIN_IDLE;
+            state <= ((dump_after || power_fail) && armed) ? MAIN_DUMP_START : MAIN_IDLE;
           end
         end
 
@@ -543,7 +547,7 @@ module vault_control
 
         MAIN_ARM_DRAIN: begin
           if (channels_quiet && maps_settled) begin
-            state <= (dump_after && armed) ? MAIN_DUMP_START : MAIN_IDLE;
+            state <= ((dump_after || power_fail) && armed) ? MAIN_DUMP_START : MAIN_IDLE;
           end
         end
 
@@ -606,7 +610,7 @@ module vault_control
 
         MAIN_RESTORE_FINISH: begin
           if (channels_quiet && gatherer_idle) begin
-            state <= (dump_after && armed) ? MAIN_DUMP_START : MAIN_IDLE;
+            state <= ((dump_after || power_fail) && armed) ? MAIN_DUMP_START : MAIN_IDLE;
           end
         end
 
@@ -673,10 +677,7 @@ module vault_control
       if (die_state[d] == DIE_WAIT && erase_rsp[d] && !stop && !(erase_ok[d] && erase_last[d])) begin
         alloc_advance[d] = 1'b1;
       end
-      if (die_state[d] == DIE_PROBE_WAIT && marker_last[d] && !stop && (marker_bad[d] || first_marker_bad[d])) begin
-        alloc_advance[d] = 1'b1;
-      end
-      if (die_state[d] == DIE_MARK && walk_pick[d]) begin
+      if (die_state[d] == DIE_PROBE_WAIT && marker_last[d] && !stop) begin
         alloc_advance[d] = 1'b1;
       end
     end
@@ -686,13 +687,14 @@ module vault_control
   assign alloc_visit_bad = state == MAIN_ARM_START;
 
   // move the erase limits past each erased block
-  // A failed block moves the limit only once the map holds it as bad, so that no walk can take it.
+  // A failed block moves the limit only once the map holds it as bad and its marker is on the NAND,
+  // so that no walk can take it and the next scan rebuilds the same order.
   always_comb begin
     for (int d = 0; d < DIES_TOTAL; d++) begin
       if (state == MAIN_ARM_START || (state == MAIN_DUMP_FINISH && striper_finished && channels_quiet && maps_settled)) begin
         alloc_limit_write[d] = 1'b1;
         alloc_limit_value[14*d +: 14] = '0;
-      end else if (set_done[d] && limit_pending[d]) begin
+      end else if (mark_passed[d] && limit_pending[d]) begin
         alloc_limit_write[d] = 1'b1;
         alloc_limit_value[14*d +: 14] = {1'b0, pending_block[d]} + 14'd1;
       end else begin
@@ -749,20 +751,18 @@ module vault_control
   // choose each die's arming command
   always_comb begin
     for (int d = 0; d < DIES_TOTAL; d++) begin
-      walk_want[d] = die_state[d] == DIE_ISSUE || die_state[d] == DIE_PROBE || die_state[d] == DIE_MARK;
+      walk_want[d] = die_state[d] == DIE_ISSUE || die_state[d] == DIE_PROBE;
       walk_page[d] = '0;
       if (die_state[d] == DIE_PROBE) begin
         walk_op[d] = OP_MARKER;
         walk_page[d] = probe_last[d] ? page_mask : 8'd0;
-      end else if (die_state[d] == DIE_MARK) begin
-        walk_op[d] = OP_MARK_BAD;
       end else begin
         walk_op[d] = OP_ERASE;
       end
     end
   end
 
-  // pick one command a clock for each channel, mark-bad after a failed erase first
+  // pick one command a clock for each channel, mark-bad first
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
       mark_pick[2*c] = cmd_ready[c] && mark_pending[2*c];
@@ -781,7 +781,8 @@ module vault_control
         cmd_valid[c] = 1'b1;
         cmd_op[3*c +: 3] = OP_MARK_BAD;
         cmd_die[c] = mark_pick[2*c+1];
-        cmd_row[21*c +: 21] = {pending_block[mark_pick[2*c+1] ? 2*c+1 : 2*c], 8'd0};
+        cmd_row[21*c +: 21] = {pending_block[mark_pick[2*c+1] ? 2*c+1 : 2*c],
+                               mark_last_page[mark_pick[2*c+1] ? 2*c+1 : 2*c] ? page_mask : 8'd0};
       end else if (walk_pick[2*c] || walk_pick[2*c+1]) begin
         cmd_valid[c] = 1'b1;
         cmd_op[3*c +: 3] = walk_op[walk_pick[2*c+1] ? 2*c+1 : 2*c];
@@ -867,6 +868,9 @@ module vault_control
       marker_rsp[d] = die_rsp[d] && rsp_op[3*(d/2) +: 3] == OP_MARKER;
       marker_last[d] = marker_rsp[d] && rsp_row[21*(d/2) +: 8] != '0;
       marker_bad[d] = zeros >= 4'd4;
+      mark_rsp[d] = die_rsp[d] && rsp_op[3*(d/2) +: 3] == OP_MARK_BAD;
+      mark_passed[d] = mark_rsp[d] && !rsp_fail[d/2];
+      cancel_rsp[d] = die_rsp[d] && rsp_op[3*(d/2) +: 3] == OP_CANCELLED;
     end
   end
 
@@ -924,22 +928,30 @@ module vault_control
             if (stop) begin
               die_state[d] <= DIE_DONE;
             end else if (marker_last[d]) begin
-              die_state[d] <= (marker_bad[d] || first_marker_bad[d]) ? DIE_SEARCH : DIE_MARK;
-            end
-          end
-
-          DIE_MARK: begin
-            if (stop) begin
-              die_state[d] <= DIE_DONE;
-            end else if (walk_pick[d]) begin
-              die_state[d] <= DIE_SEARCH;
+              die_state[d] <= (marker_bad[d] || first_marker_bad[d]) ? DIE_SEARCH : DIE_MARK_WAIT;
             end
           end
 
           DIE_WAIT: begin
             if (erase_rsp[d]) begin
               erase_left[d] <= erase_ok[d] ? erase_less[d] : erase_left[d];
-              die_state[d] <= alloc_advance[d] ? DIE_SEARCH : DIE_DONE;
+              if (erase_failed[d]) begin
+                die_state[d] <= DIE_MARK_WAIT;
+              end else begin
+                die_state[d] <= alloc_advance[d] ? DIE_SEARCH : DIE_DONE;
+              end
+            end else if (cancel_rsp[d]) begin
+              die_state[d] <= DIE_DONE;
+            end
+          end
+
+          // A block that keeps no marker ends the die's walk below it, since a dump past it would use a
+          // block order that the next scan cannot rebuild.
+          DIE_MARK_WAIT: begin
+            if (mark_passed[d]) begin
+              die_state[d] <= stop ? DIE_DONE : DIE_SEARCH;
+            end else if ((mark_rsp[d] && (mark_last_page[d] || stop)) || cancel_rsp[d]) begin
+              die_state[d] <= DIE_DONE;
             end
           end
 
@@ -960,6 +972,7 @@ module vault_control
         set_pending[d] <= 1'b0;
         set_value[d] <= 1'b0;
         mark_pending[d] <= 1'b0;
+        mark_last_page[d] <= 1'b0;
         limit_pending[d] <= 1'b0;
         pending_block[d] <= '0;
       end else begin
@@ -974,16 +987,25 @@ module vault_control
         end else if (set_pick[d]) begin
           set_pending[d] <= 1'b0;
         end
-        if (erase_failed[d]) begin
+        // Program the marker on page 0 once the map holds the block as bad, and on the last page, which
+        // the scan also reads, if that program fails.
+        if (die_state[d] == DIE_PROBE_WAIT && marker_last[d] && !stop && !marker_bad[d] && !first_marker_bad[d]) begin
+          pending_block[d] <= rsp_block[d];
           mark_pending[d] <= 1'b1;
+          mark_last_page[d] <= 1'b0;
+        end else if (set_done[d] && limit_pending[d]) begin
+          mark_pending[d] <= 1'b1;
+        end else if (die_state[d] == DIE_MARK_WAIT && mark_rsp[d] && rsp_fail[d/2] && !mark_last_page[d] && !stop) begin
+          mark_pending[d] <= 1'b1;
+          mark_last_page[d] <= 1'b1;
+        end else if (mark_pick[d]) begin
+          mark_pending[d] <= 1'b0;
+        end
+        if (erase_failed[d]) begin
           limit_pending[d] <= 1'b1;
-        end else begin
-          if (mark_pick[d]) begin
-            mark_pending[d] <= 1'b0;
-          end
-          if (set_done[d]) begin
-            limit_pending[d] <= 1'b0;
-          end
+          mark_last_page[d] <= 1'b0;
+        end else if (mark_passed[d] || cancel_rsp[d] || (mark_rsp[d] && (mark_last_page[d] || stop))) begin
+          limit_pending[d] <= 1'b0;
         end
       end
     end
@@ -1089,6 +1111,16 @@ module vault_control
         host_done <= 1'b1;
         host_error <= 1'b0;
       end
+    end
+  end
+
+  // take the host's map word with its request
+  // The register file's copy is cleared by an AXI4-Lite reset alone, which may come before the merge.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      map_host_word <= '0;
+    end else if (host_map_accept) begin
+      map_host_word <= host_map_wdata;
     end
   end
 
