@@ -397,9 +397,11 @@ puts "ECO: after repair: [eco_figures]"
 
 # Repair again what the rerouted nets broke, up to ECO_ROUNDS rounds in all.
 # On the crowded top the first round's new wires detoured and left 70 slew
-# violations (run 12). These rounds repair only what fails: with the first
-# round's setup margin, a second round touched so many nets that detailed
-# routing still had 9,900 violations after ten iterations.
+# violations (run 12). These rounds repair setup to ECO_ROUND_SETUP_MARGIN,
+# 0 unless a level sets it: with a margin of 0.2 ns, a second round touched
+# so many nets that detailed routing still had 9,900 violations after ten
+# iterations.
+set round_margin [expr {[info exists ::env(ECO_ROUND_SETUP_MARGIN)] ? $::env(ECO_ROUND_SETUP_MARGIN) : 0.0}]
 for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
   if { [all_limit_violations] == 0 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0 } {
     break
@@ -410,7 +412,7 @@ for { set round 2 } { $round <= $::env(ECO_ROUNDS) } { incr round } {
     repair_limits
   }
   repair_case_ports
-  repair_slack 0.0
+  repair_slack $round_margin
   route_changes $before {}
   extract_and_read 6_eco_round$round
   puts "ECO: after round $round: [eco_figures]"

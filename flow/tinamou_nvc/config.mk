@@ -167,8 +167,13 @@ export ECO_HOLD_MARGIN = 0.04
 # (flow/rc_correlation.tcl), which read setup within 18 ps of it. Each
 # endpoint it repairs reroutes nets through the crowded strip, and at a
 # margin of 0.2 ns the first round touched 2,873 nets and left 70 slew
-# violations, so the top repairs setup to 0.05 ns.
-export ECO_SETUP_MARGIN = 0.05
+# violations (run 12). The port budgets count from the mean clock arrival,
+# and in flat timing the partitions' flops, 0.19 ns later than the top's on
+# average, move that mean, so a port path that the top alone met by 2 ps
+# failed by 10 ps there (run 19). Every round repairs setup to 0.1 ns,
+# which touched 1,409 nets and then 72.
+export ECO_SETUP_MARGIN = 0.1
+export ECO_ROUND_SETUP_MARGIN = 0.1
 # The ECO's slews are scaled to sign-off's, so it keeps only 3% under the
 # limit. At 15%, and with repair_design at the placement's 25% margin, it
 # buffered 700 nets, and their reroutes through the strip broke more slews
