@@ -118,6 +118,31 @@ module axil_master (
     held_rdata <= rdata;
   end
 
+  // return to the power-up state, with no access open
+  function automatic void restart();
+    hold_ready = 1'b1;
+    ready_delay_max = 0;
+    random_state = 1;
+    errors = 0;
+    handshakes_in_reset = 0;
+    write_open = 1'b0;
+    read_open = 1'b0;
+    held_bresp = 2'b00;
+    held_rresp = 2'b00;
+    held_rdata = 32'h0;
+    held_b = 1'b0;
+    held_r = 1'b0;
+    awaddr = 8'h00;
+    awvalid = 1'b0;
+    wdata = 32'h0;
+    wstrb = 4'h0;
+    wvalid = 1'b0;
+    bready = 1'b1;
+    araddr = 8'h00;
+    arvalid = 1'b0;
+    rready = 1'b1;
+  endfunction
+
   // Outputs change at the falling edge with blocking assignments. Verilator can reorder two
   // non-blocking assignments to one signal when a reused task makes them in the same time step.
 

@@ -43,6 +43,19 @@ module axis_sink (
     lasts.delete();
   endfunction
 
+  // return to the power-up state
+  function automatic void restart();
+    stall_percent = 0;
+    random_state = 1;
+    clear();
+    errors = 0;
+    held_data = 64'h0;
+    held_last = 1'b0;
+    held = 1'b0;
+    next_ready = 1'b1;
+    tready = 1'b1;
+  endfunction
+
   always @(posedge clk) begin
     // check that a stalled beat holds
     if (held && (!tvalid || tdata != held_data || tlast != held_last)) begin

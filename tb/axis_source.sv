@@ -50,6 +50,20 @@ module axis_source (
   logic        next_last = 1'b0;
   logic        next_valid = 1'b0;
 
+  // return to the power-up state
+  function automatic void restart();
+    gap_percent = 0;
+    random_state = 1;
+    flush();
+    taken = 0;
+    next_data = 64'h0;
+    next_last = 1'b0;
+    next_valid = 1'b0;
+    tdata = 64'h0;
+    tvalid = 1'b0;
+    tlast = 1'b0;
+  endfunction
+
   // Outputs change at the falling edge, away from the DUT's gated clocks.
   always @(posedge clk) begin
     bit offer;

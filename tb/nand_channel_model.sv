@@ -78,6 +78,23 @@ module nand_channel_model #(
     u_die1.seed(value);
   endfunction
 
+  // return both dies and the data-out queue to the power-up state
+  function automatic void restart();
+    latency_min = 4;
+    latency_max = 4;
+    protocol_errors = 0;
+    random_state = 1;
+    queue_byte.delete();
+    queue_due.delete();
+    last_due = 0;
+    next_byte = 8'h00;
+    next_valid = 1'b0;
+    dq_in = 8'h00;
+    dq_in_valid = 1'b0;
+    u_die0.restart();
+    u_die1.restart();
+  endfunction
+
   function automatic int random_below(int limit);
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;

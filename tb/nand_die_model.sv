@@ -115,6 +115,12 @@ module nand_die_model #(
   int sector_data_flips [int];
   int protocol_errors = 0;
 
+  // command starts (00h, 60h, 80h) and their addresses
+  logic [7:0] start_log [$];
+  longint start_log_at [$];
+  int start_log_row [$];
+  int start_log_column [$];
+
   // smallest interface intervals seen, in clocks
   longint seen_adl = 1000000;
   longint seen_whr = 1000000;
@@ -328,6 +334,116 @@ module nand_die_model #(
     sector_data_flips.delete();
   endfunction
 
+  // return to the power-up state
+  // The clock count goes on, because the testbench compares the logs' clocks with its own.
+  function automatic void restart();
+    t_prog = 13334;
+    t_cbsy = 267;
+    t_r = 3334;
+    t_bers = 20000;
+    t_rst = 134;
+    t_feat = 134;
+    clock_ns = 7.5;
+    ready_grid = 0;
+    pages_per_block = 4;
+
+    // error and failure injection
+    codeword_flips = 0;
+    codeword_flips_random = 0;
+    sector_flips.delete();
+    record_flips.delete();
+    marker_flips.delete();
+    keep_delivered.delete();
+    delivered.delete();
+    program_fail_rows.delete();
+    erase_fail_blocks.delete();
+    factory_bad.delete();
+
+    // contents, logs and probes
+    store.delete();
+    programmed.delete();
+    erase_log.delete();
+    erase_log_at.delete();
+    program_log.delete();
+    program_log_at.delete();
+    mark_log.delete();
+    start_log.delete();
+    start_log_at.delete();
+    start_log_row.delete();
+    start_log_column.delete();
+    resets_seen = 0;
+    protocol_errors = 0;
+    seen_adl = 1000000;
+    seen_whr = 1000000;
+    seen_ccs = 1000000;
+    seen_rr = 1000000;
+    clear_probes();
+    record_out_starts = 0;
+    random_state = 1;
+    trace = 1'b0;
+
+    // array, cache and bus state
+    array_op = ARRAY_IDLE;
+    array_done_at = 0;
+    array_row = 0;
+    array_final = 0;
+    cache_waiting = 0;
+    cache_final = 0;
+    cache_free_at = 0;
+    cache_row = 0;
+    status_fail = 0;
+    status_failc = 0;
+    last_program_fail = 0;
+    array_marker_only = 0;
+    cache_marker_only = 0;
+    rdy = 1;
+    ardy = 1;
+    nvddr2 = 0;
+    setup = SETUP_NONE;
+    address_count = 0;
+    last_address_at = 0;
+    program_column = 0;
+    program_bytes = 0;
+    program_marker_only = 0;
+    data_in_seen = 0;
+    cw_in_last_at = 0;
+    cw_in_last_index = -1;
+    column = 0;
+    output_mode = OUTPUT_NONE;
+    status_command_at = 0;
+    column_change_at = -1000;
+    ready_rise_at = -1000;
+    first_read_after_ready = 0;
+    first_read_after_change = 0;
+    cw_out_last_index = -1;
+    cw_out_last_at = 0;
+    read_run = 0;
+    feature_count = 0;
+    feature_address_at = 0;
+
+    // pin history
+    pin_we_n = 1'b1;
+    pin_ce_n = 1'b1;
+    pin_cle = 1'b0;
+    pin_ale = 1'b0;
+    pin_dq = 8'h00;
+    ce_since = 0;
+    cle_since = 0;
+    ale_since = 0;
+    dq_since = 0;
+    we_fall_at = 0;
+    we_rise_at = -1000;
+    we_rise_latched = 0;
+    hold_cle_until = -1;
+    hold_dq_until = -1;
+    hold_cle = 1'b0;
+    hold_ale = 1'b0;
+    hold_dq = 8'h00;
+    dq_in = 8'h00;
+    dq_in_valid = 1'b0;
+    rb_n = 1'b1;
+  endfunction
+
   // inject read errors into the page register
   function automatic void inject_errors(int row);
     for (int sector = 0; sector < SECTORS; sector++) begin
@@ -489,6 +605,13 @@ module nand_die_model #(
       complain($sformatf("odd run of %0d read requests before command %02h", read_run, command));
     end
     read_run = 0;
+
+    if (command inside {8'h00, 8'h60, 8'h80}) begin
+      start_log.push_back(command);
+      start_log_at.push_back(now);
+      start_log_row.push_back(-1);
+      start_log_column.push_back(-1);
+    end
 
     case (command)
       8'hFF: begin
@@ -652,6 +775,19 @@ module nand_die_model #(
       address_count++;
     end
     last_address_at = now;
+
+    // note the address of the last start
+    if (address_count == limit && start_log.size() > 0
+        && setup inside {SETUP_READ, SETUP_PROGRAM, SETUP_ERASE}) begin
+      int last;
+      last = start_log.size() - 1;
+      if (setup == SETUP_ERASE) begin
+        start_log_row[last] = 32'({address[2][4:0], address[1], address[0]});
+      end else begin
+        start_log_row[last] = address_row();
+        start_log_column[last] = address_column(0);
+      end
+    end
 
     // NV-DDR2 moves bytes in pairs, so every column must be even
     if (address_count == 2 && setup inside {SETUP_READ, SETUP_PROGRAM, SETUP_COLUMN}) begin

@@ -294,7 +294,9 @@ module tinamou_nvc_tb;
     endcase
 
   // run settings
+  string run_name = "workload";
   string test_name = "workload";
+  string test_label = "";
   int unsigned seed = 1;
   int ppb_log2 = 2;
 
@@ -381,17 +383,17 @@ module tinamou_nvc_tb;
   string phase = "start";
 
   function automatic void flag(input string reason);
-    $display("ERROR: %s (clock %0d)", reason, cycle);
+    $display("ERROR: %s%s (clock %0d)", test_label, reason, cycle);
     if (deferred_failures == 0) begin
-      first_failure = reason;
+      first_failure = {test_label, reason};
     end
     deferred_failures++;
   endfunction
 
   // The calling process must not run on after $finish, so it waits here for the end.
   task automatic fail(input string reason);
-    $display("ERROR: %s (clock %0d)", reason, cycle);
-    $display("BENCH FAIL: %s", reason);
+    $display("ERROR: %s%s (clock %0d)", test_label, reason, cycle);
+    $display("BENCH FAIL: %s%s", test_label, reason);
     $finish;
     forever @(posedge clk);
   endtask
@@ -711,6 +713,13 @@ module tinamou_nvc_tb;
 
   // offer the stream and raise power_fail
   task automatic start_dump(input int beats, input bit zeros, input int gap_percent);
+    offer_dump(beats, zeros, gap_percent);
+    phase = "dump";
+    power_fail = 1'b1;
+  endtask
+
+  // offer the stream without power_fail
+  task automatic offer_dump(input int beats, input bit zeros, input int gap_percent);
     logic [31:0] age;
     make_stream(beats, zeros);
     dump_beats = beats;
@@ -725,8 +734,6 @@ module tinamou_nvc_tb;
     for (int i = 0; i < beats; i++) begin
       u_source.push(stream[i], i == beats - 1);
     end
-    phase = "dump";
-    power_fail = 1'b1;
   endtask
 
   task automatic finish_dump();
@@ -845,6 +852,10 @@ module tinamou_nvc_tb;
       `DIE_DO(d, program_log_at.delete())
       `DIE_DO(d, erase_log.delete())
       `DIE_DO(d, erase_log_at.delete())
+      `DIE_DO(d, start_log.delete())
+      `DIE_DO(d, start_log_at.delete())
+      `DIE_DO(d, start_log_row.delete())
+      `DIE_DO(d, start_log_column.delete())
     end
   endtask
 
@@ -1984,6 +1995,7 @@ module tinamou_nvc_tb;
   // NAND control outputs idle from power-up until each channel's first command cycle
   bit [3:0] first_command_seen = 4'b0000;
   int release_edges = 0;
+  int power_up_round = 0;
 
   // name the outputs of a channel that are not at their idle level, unknown included
   function automatic string power_up_fault(input int c, input bit check_wp);
@@ -2032,7 +2044,12 @@ module tinamou_nvc_tb;
     end else begin
       $display("power-up: the design starts from known values, so the outputs are judged from the first clk edge");
     end
-    while (first_command_seen != 4'b1111) begin
+    watch_power_up(0);
+  end
+
+  // A restart opens a new round, which ends the watch of the round before it.
+  task automatic watch_power_up(input int round);
+    while (first_command_seen != 4'b1111 && round == power_up_round) begin
       @(posedge clk);
       if (rst_n !== 1'b1) begin
         release_edges = 0;
@@ -2042,7 +2059,7 @@ module tinamou_nvc_tb;
       #0.1;
       check_power_up($sformatf("after clk edge %0d", cycle));
     end
-  end
+  endtask
 
   function automatic int die_resets();
     int total;
@@ -2516,6 +2533,1133 @@ module tinamou_nvc_tb;
     reg_expect(REG_FILL_PEAK, 0, "FILL_PEAK after a clear while idle");
   endtask
 
+  // Each port event is stamped with the count of the clk edge that samples it.
+  longint control_taken_at = -1;
+  longint map_write_taken_at = -1;
+  longint write_offered_at = -1;
+  longint write_response_at = -1;
+  longint irq_rise_at = -1;
+  longint tready_rise_at = -1;
+  longint power_fail_rise_at = -1;
+  longint last_bus_at [DIES] = '{default: -1000};
+  logic awvalid_before = 1'b0;
+  logic irq_before = 1'b0;
+  logic tready_before = 1'b0;
+  logic power_fail_before = 1'b0;
+
+  // A command that starts this many clocks after a stop may already have left the partition's queue.
+  localparam int STOP_GRACE = 16;
+
+  // Allowance on top of the NAND times for command cycles, tRR, status polls and the dump's own start.
+  localparam int STOP_OVERHEAD = 200;
+
+  // stop point of a sequence
+  typedef enum int {
+    STOP_NONE,
+    STOP_ON_RESPONSE,
+    STOP_ON_POWER_FAIL
+  } stop_source_t;
+
+  stop_source_t stop_source = STOP_NONE;
+  longint stop_at = -1;
+  bit idle_at_stop [DIES];
+
+  function automatic bit bus_cycle(input int die_index);
+    int c;
+    c = die_index / 2;
+    return !ch_ce_n[c][die_index % 2] && (!ch_we_n[c] || ch_dqs_oe[c] || !ch_re_n[c]);
+  endfunction
+
+  // A page read stays in flight through its paced transfer, so a die whose last command is one counts as busy.
+  function automatic void take_stop();
+    stop_at = cycle;
+    for (int d = 0; d < DIES; d++) begin
+      int size;
+      logic [7:0] command;
+      int column;
+      `DIE_GET(d, size, start_log.size())
+      command = 8'hFF;
+      column = -1;
+      if (size > 0) begin
+        `DIE_GET(d, command, start_log[size - 1])
+        `DIE_GET(d, column, start_log_column[size - 1])
+      end
+      idle_at_stop[d] = ch_rb_n[d / 2][d % 2] && !bus_cycle(d) && cycle - last_bus_at[d] > STOP_GRACE
+                        && !(command == 8'h00 && column != MARKER_COLUMN);
+    end
+    stop_source = STOP_NONE;
+  endfunction
+
+  // follow the AXI4-Lite handshakes
+  always @(posedge axil_clk) begin
+    if (s_axil_awvalid && !awvalid_before) begin
+      write_offered_at = cycle;
+    end
+    awvalid_before = s_axil_awvalid;
+    if (s_axil_awvalid && s_axil_awready) begin
+      if (s_axil_awaddr[7:2] == REG_CONTROL[7:2]) begin
+        control_taken_at = cycle;
+      end
+      if (s_axil_awaddr[7:2] == REG_MAP_DATA[7:2]) begin
+        map_write_taken_at = cycle;
+      end
+    end
+    if (s_axil_bvalid && s_axil_bready) begin
+      write_response_at = cycle;
+      if (stop_source == STOP_ON_RESPONSE) begin
+        take_stop();
+      end
+    end
+  end
+
+  // stamp port and bus events
+  always @(posedge clk) begin
+    if (irq && !irq_before) begin
+      irq_rise_at = cycle;
+    end
+    irq_before = irq;
+    if (s_axis_tready && !tready_before) begin
+      tready_rise_at = cycle;
+    end
+    tready_before = s_axis_tready;
+    if (power_fail && !power_fail_before) begin
+      power_fail_rise_at = cycle;
+    end
+    power_fail_before = power_fail;
+    if (stop_source == STOP_ON_POWER_FAIL && power_fail && cycle == power_fail_rise_at + 4) begin
+      take_stop();
+    end
+    for (int d = 0; d < DIES; d++) begin
+      if (bus_cycle(d)) begin
+        last_bus_at[d] = cycle;
+      end
+    end
+  end
+
+  // raise power_fail before an edge
+  task automatic raise_power_fail_at(input longint edge_count);
+    @(negedge clk);
+    while (cycle < edge_count) begin
+      @(negedge clk);
+    end
+    power_fail = 1'b1;
+    @(posedge clk);
+    wait_fraction(0.25);
+  endtask
+
+  // wait for s_axis_tready
+  task automatic wait_dump_start(input longint limit, output longint clocks);
+    while (!s_axis_tready && cycle - power_fail_rise_at <= limit) begin
+      @(posedge clk);
+    end
+    wait_clocks(2);
+    clocks = tready_rise_at > power_fail_rise_at ? tready_rise_at - power_fail_rise_at : -1;
+  endtask
+
+  // cut a dump short with rst_n
+  task automatic reset_core();
+    @(negedge clk);
+    rst_n = 1'b0;
+    power_fail = 1'b0;
+    wait_clocks(8);
+    u_source.flush();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready(20_000);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+  endtask
+
+  // cycle the power
+  // The map SRAMs come up with noise, so map words 0 and 1 of every die get random values.
+  int power_cycles = 0;
+
+  task automatic power_cycle();
+    @(negedge clk);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    power_fail = 1'b0;
+    u_source.flush();
+    wait_clocks(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axil_rst_n = 1'b1;
+    wait_core_ready(20_000);
+    configure();
+    power_cycles++;
+    for (int d = 0; d < DIES; d++) begin
+      for (int word = 0; word < MAP_BLOCKS / 32; word++) begin
+        reg_write(REG_MAP_ADDR, (d << 8) | word);
+        reg_write(REG_MAP_DATA, 32'(mix64({32'(power_cycles), seed ^ 32'((d << 8) | word)})));
+      end
+    end
+  endtask
+
+  task automatic scan(input int blocks);
+    phase = "scan";
+    reg_write(REG_SCAN_BLOCKS, blocks);
+    reg_write(REG_CONTROL, CONTROL_SCAN);
+    wait_irq(IRQ_SCAN_DONE, 2_000_000, "scan");
+  endtask
+
+  // arm and check STATUS
+  task automatic rearm(input int blocks);
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    arm(blocks);
+    reg_expect(REG_STATUS, 32'h8, "STATUS after arming");
+  endtask
+
+  // compare the maps with bad_block
+  task automatic expect_map(input int blocks, input string what);
+    int differences;
+    differences = 0;
+    for (int d = 0; d < DIES; d++) begin
+      for (int word = 0; word < (blocks + 31) / 32; word++) begin
+        logic [31:0] value;
+        read_map_word(d, word, value);
+        for (int b = 0; b < 32 && 32 * word + b < blocks; b++) begin
+          if (value[b] != bad_block[d][32*word+b]) begin
+            flag($sformatf("%s: map of die %0d marks block %0d %s", what, d, 32 * word + b,
+                           value[b] ? "bad" : "good"));
+            differences++;
+          end
+        end
+      end
+    end
+    if (differences == 0) begin
+      $display("%s: map of blocks 0 to %0d matches", what, blocks - 1);
+    end
+  endtask
+
+  task automatic expect_erase_limits(input int expected [DIES], input string what);
+    for (int d = 0; d < DIES; d++) begin
+      logic [31:0] limit;
+      reg_write(REG_ERASE_LIMIT_SEL, d);
+      reg_read(REG_ERASE_LIMIT, limit);
+      if (limit != expected[d]) begin
+        flag($sformatf("%s: ERASE_LIMIT of die %0d reads %0d, expected %0d", what, d, limit, expected[d]));
+      end
+    end
+  endtask
+
+  // read one command start
+  // The die model counts an edge before the bench's count of it moves, so its clock is one ahead.
+  task automatic start_entry(input int die_index, input int index, output longint at, output logic [7:0] command,
+                             output int row, output int column);
+    `DIE_GET(die_index, at, start_log_at[index])
+    at--;
+    `DIE_GET(die_index, command, start_log[index])
+    `DIE_GET(die_index, row, start_log_row[index])
+    `DIE_GET(die_index, column, start_log_column[index])
+  endtask
+
+  function automatic string command_name(input logic [7:0] command, input int column);
+    case (command)
+      8'h60: return "an erase";
+      8'h00: return column == MARKER_COLUMN ? "a marker read" : "a page read";
+      default: return column == MARKER_COLUMN ? "a marker program" : "a page program";
+    endcase
+  endfunction
+
+  // wait for a command start
+  task automatic wait_start(input int die_index, input logic [7:0] command, input int row, input int column,
+                            input longint since, input longint limit, output longint at);
+    longint start;
+    start = cycle;
+    at = -1;
+    while (at < 0) begin
+      int size;
+      `DIE_GET(die_index, size, start_log.size())
+      for (int i = 0; i < size; i++) begin
+        longint entry_at;
+        logic [7:0] entry_command;
+        int entry_row;
+        int entry_column;
+        start_entry(die_index, i, entry_at, entry_command, entry_row, entry_column);
+        if (entry_at >= since && entry_command == command && (row < 0 || entry_row == row)
+            && (column < 0 || entry_column == column)) begin
+          at = entry_at;
+          break;
+        end
+      end
+      if (at < 0) begin
+        if (cycle - start > limit) begin
+          return;
+        end
+        wait_clocks(4);
+      end
+    end
+  endtask
+
+  // A stop lets each die end the command that it has in flight at the pins, and nothing new starts. A die
+  // that is ready and has had no bus cycle for STOP_GRACE clocks has nothing in flight, so one command that
+  // starts on it within STOP_GRACE clocks of the stop counts as already out of the queue. A busy die gets no
+  // such allowance. An arming may still program the markers of a failed erase that was in flight, and the
+  // dump's page programs from dump_from on are not counted. A page read never counts as in flight, because
+  // both reads of a restore start well before the stops used here.
+  task automatic check_starts_after_stop(input string what, input longint end_at, input longint dump_from);
+    int late;
+    late = 0;
+    for (int d = 0; d < DIES; d++) begin
+      int size;
+      int failed_block;
+      bit grace_left;
+      failed_block = -1;
+      grace_left = idle_at_stop[d];
+      `DIE_GET(d, size, start_log.size())
+      for (int i = 0; i < size; i++) begin
+        longint at;
+        logic [7:0] command;
+        int row;
+        int column;
+        bit fails;
+        start_entry(d, i, at, command, row, column);
+        `DIE_GET(d, fails, erase_fail_blocks.exists(row >> 8))
+
+        // follow the die up to the stop
+        if (at < stop_at) begin
+          if (command == 8'h60) begin
+            failed_block = fails ? row >> 8 : -1;
+          end else if (!(command == 8'h80 && column == MARKER_COLUMN && row >> 8 == failed_block)) begin
+            failed_block = -1;
+          end
+          continue;
+        end
+        if (at >= end_at) begin
+          break;
+        end
+
+        if (command == 8'h80 && column == 0 && dump_from >= 0 && at >= dump_from) begin
+          continue;
+        end
+        if (command == 8'h80 && column == MARKER_COLUMN && row >> 8 == failed_block) begin
+          continue;
+        end
+        if (grace_left && at - stop_at <= STOP_GRACE && !(command == 8'h00 && column != MARKER_COLUMN)) begin
+          grace_left = 1'b0;
+          failed_block = (command == 8'h60 && fails) ? row >> 8 : -1;
+          continue;
+        end
+        flag($sformatf("%s: ch%0d die%0d starts %s (row %06h) %0d clocks after the stop, %s at the stop", what,
+                       d / 2, d % 2, command_name(command, column), row, at - stop_at,
+                       idle_at_stop[d] ? "idle" : "busy"));
+        late++;
+      end
+    end
+    if (late == 0) begin
+      $display("%s: no command started after the stop but those in flight", what);
+    end
+  endtask
+
+  // NAND wait after a stop
+  task automatic stop_wait(input string sequence_name, output longint clocks);
+    logic [31:0] capability;
+    longint transfer;
+    case (sequence_name)
+      "scan": clocks = clocks_of(t_r_us);
+
+      // an erase or marker read, then the marker program of a failed erase
+      "arm": begin
+        clocks = clocks_of(t_bers_us) > clocks_of(t_r_us) ? clocks_of(t_bers_us) : clocks_of(t_r_us);
+        clocks += clocks_of(t_prog_us);
+      end
+
+      // two page reads, each with a transfer at CHIEN_ROOTS / 8 bytes a clock
+      default: begin
+        reg_read(REG_CAPABILITY, capability);
+        transfer = (longint'(PAGE_COLUMNS) * 8 + capability[3:0] - 1) / capability[3:0];
+        clocks = 2 * (clocks_of(t_r_us) + transfer);
+      end
+    endcase
+  endtask
+
+  // check the stop-to-dump time, and keep the worst time and the worst overhead
+  task automatic check_stop_time(input string what, input longint clocks, input longint nand_wait,
+                                 inout longint worst, inout longint worst_overhead);
+    longint bound;
+    bound = nand_wait + STOP_OVERHEAD;
+    if (clocks < 0) begin
+      flag($sformatf("%s: no dump within %0d clocks of power_fail", what, 4 * bound));
+      return;
+    end
+    $display("%s: s_axis_tready rises %0d clocks after power_fail, %0d over the NAND wait, bound %0d", what, clocks,
+             clocks - nand_wait, bound);
+    if (worst < 0 || clocks - nand_wait > worst_overhead) begin
+      worst_overhead = clocks - nand_wait;
+    end
+    if (clocks > worst) begin
+      worst = clocks;
+    end
+    if (clocks > bound) begin
+      flag($sformatf("%s: s_axis_tready rises %0d clocks after power_fail, over %0d", what, clocks, bound));
+    end
+  endtask
+
+  // wait for the programs of stripe 0
+  task automatic wait_dump_programs(input string what);
+    for (int c = 0; c < 4; c++) begin
+      int die_index;
+      int row;
+      longint at;
+      row = stripe_row(0, c, die_index);
+      wait_start(die_index, 8'h80, row, 0, tready_rise_at, 3000, at);
+      if (at < 0) begin
+        flag($sformatf("%s: ch%0d die%0d does not start the program of stripe 0 (row %06h)", what, c, die_index % 2,
+                       row));
+      end
+    end
+    if (u_source.beats.size() != 0) begin
+      flag($sformatf("%s: the dump takes no beat", what));
+    end
+  endtask
+
+  // The done bit shows on irq a few clocks later, so the offsets are counted from the rise of irq. They run
+  // from 20 clocks before it to 8 after, which holds the 16 clocks before to 6 after the done bit with margin.
+  localparam int EDGE_FIRST = -20;
+  localparam int EDGE_LAST = 8;
+
+  // power_fail around each sequence end
+  task automatic test_power_fail_edges();
+    string names [3];
+    logic [31:0] controls [3];
+    logic [31:0] done_bits [3];
+    longint bounds [3];
+    names = '{"scan", "arming", "restore"};
+    controls = '{CONTROL_SCAN, CONTROL_ARM, CONTROL_RESTORE};
+    done_bits = '{IRQ_SCAN_DONE, IRQ_ARM_DONE, IRQ_RESTORE_DONE};
+    ppb_log2 = 2;
+    t_r_us = 1.0;
+    t_bers_us = 1.0;
+    t_prog_us = 2.0;
+    t_rst_us = 0.5;
+    t_feat_us = 0.5;
+    set_nand_times();
+    power_on();
+    configure();
+    load_map();
+    stop_wait("scan", bounds[0]);
+    stop_wait("arm", bounds[1]);
+    stop_wait("restore", bounds[2]);
+    foreach (bounds[s]) begin
+      bounds[s] += STOP_OVERHEAD;
+    end
+    reg_write(REG_SCAN_BLOCKS, 2);
+    reg_write(REG_RESTORE_LEN, 100);
+    $display("vault armed with 1 block, then a scan of 2 blocks, an arming of 1 block or a restore of 100 beats");
+
+    for (int s = 0; s < 3; s++) begin
+      longint natural_end;
+      longint start;
+      int missed;
+      missed = 0;
+
+      // time the undisturbed sequence
+      rearm(1);
+      reg_write(REG_IRQ_ENABLE, done_bits[s]);
+      reg_write(REG_CONTROL, controls[s]);
+      start = cycle;
+      while (!irq && cycle - start < 100_000) begin
+        @(posedge clk);
+      end
+      wait_clocks(2);
+      if (!irq) begin
+        fail($sformatf("%s: no done interrupt", names[s]));
+      end
+      natural_end = irq_rise_at - control_taken_at;
+      reg_write(REG_IRQ_ENABLE, IRQ_ALL);
+      reg_write(REG_IRQ_STATUS, IRQ_ALL);
+      $display("%s: irq rises %0d clocks after the CONTROL write is taken", names[s], natural_end);
+
+      for (int offset = EDGE_FIRST; offset <= EDGE_LAST; offset++) begin
+        longint clocks;
+        longint seen;
+        rearm(1);
+        offer_dump(1, 1'b0, 0);
+        clear_logs();
+        phase = names[s];
+        reg_write(REG_CONTROL, controls[s]);
+        raise_power_fail_at(control_taken_at + natural_end + offset);
+        wait_dump_start(bounds[s], clocks);
+        seen = power_fail_rise_at - control_taken_at - natural_end;
+        if (seen != offset) begin
+          fail($sformatf("%s: power_fail rose %0d clocks from the irq, not %0d", names[s], seen, offset));
+        end
+
+        // report a missed dump
+        if (clocks < 0) begin
+          logic [31:0] status;
+          reg_read(REG_STATUS, status);
+          flag($sformatf("%s: power_fail %0d clocks from the irq, no dump within %0d clocks, STATUS %08h",
+                         names[s], offset, bounds[s], status));
+          missed++;
+          reset_core();
+          continue;
+        end
+        wait_clocks(8);
+        if (u_source.beats.size() != 0) begin
+          flag($sformatf("%s: power_fail %0d clocks from the irq, the dump takes no beat", names[s], offset));
+        end
+
+        // write the first image and cut the others
+        if (offset == EDGE_FIRST) begin
+          wait_dump_programs($sformatf("%s, power_fail %0d clocks from the irq", names[s], offset));
+          finish_dump();
+          check_dump_registers();
+          check_nand_images();
+          check_program_count(-1, 0);
+        end else begin
+          reset_core();
+        end
+      end
+      $display("%s: power_fail from %0d to %0d clocks around the irq, %0d without a dump", names[s], EDGE_FIRST,
+               EDGE_LAST, missed);
+    end
+  endtask
+
+  task automatic set_erase_clocks(input longint clocks);
+    for (int d = 0; d < DIES; d++) begin
+      `DIE_DO(d, t_bers = clocks)
+    end
+  endtask
+
+  // wait for a clock count
+  task automatic wait_until(input longint count);
+    while (cycle < count) begin
+      @(posedge clk);
+    end
+  endtask
+
+  // check the limits against the erase logs
+  task automatic expect_limits_from_erases(input string what);
+    int limits [DIES];
+    for (int d = 0; d < DIES; d++) begin
+      int size;
+      int last_block;
+      `DIE_GET(d, size, erase_log.size())
+      last_block = -1;
+      if (size > 0) begin
+        `DIE_GET(d, last_block, erase_log[size - 1])
+      end
+      limits[d] = last_block + 1;
+    end
+    expect_erase_limits(limits, what);
+  endtask
+
+  // check that both restore reads started
+  task automatic expect_reads_in_flight(input longint stop);
+    for (int c = 0; c < 4; c++) begin
+      for (int stripe = 0; stripe < 2; stripe++) begin
+        int die_index;
+        int row;
+        longint at;
+        row = stripe_row(stripe, c, die_index);
+        wait_start(die_index, 8'h00, row, PAGE_DATA + 320, 0, 0, at);
+        if (at < 0 || at >= stop) begin
+          fail($sformatf("the READ of stripe %0d on channel %0d has not started before the stop", stripe, c));
+        end
+      end
+    end
+  endtask
+
+  // stops and the command queue
+  task automatic test_stop_queue();
+    longint at;
+    longint clocks;
+    longint worst;
+    longint worst_overhead;
+    longint nand_wait;
+    longint bound;
+    ppb_log2 = 2;
+    t_r_us = 10.0;
+    t_bers_us = 20.0;
+    t_prog_us = 20.0;
+    set_nand_times();
+    set_codeword_flips(0, 1'b0);
+    power_on();
+    configure();
+    load_map();
+
+    // ABORT during a marker program
+    $display("ABORT during the marker program of the failed block 2 of ch1 die1, arming 12 blocks");
+    `DIE_DO(3, erase_fail_blocks[2] = 1'b1)
+    clear_logs();
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_ARM_BLOCKS, 12);
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    wait_start(3, 8'h80, 2 << 8, MARKER_COLUMN, 0, 400_000, at);
+    if (at < 0) begin
+      fail("ch1 die1 does not program the marker of its failed block 2");
+    end
+    wait_until(at + 40 + clocks_of(t_prog_us) / 3);
+    stop_source = STOP_ON_RESPONSE;
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    wait_irq(IRQ_ARM_DONE, 400_000, "arming stopped during a marker program");
+    wait_clocks(100);
+    check_starts_after_stop("ABORT during a marker program", cycle, -1);
+    reg_expect(REG_STATUS, 32'h8, "STATUS after the stopped arming");
+    expect_limits_from_erases("arming stopped during a marker program");
+    `DIE_DO(3, erase_fail_blocks.delete())
+    bad_block[3][2] = 1'b1;
+
+    // ABORT between two marker reads
+    $display("ABORT between the marker reads of block 1 of ch2 die0, which the host set bad");
+    reset_core();
+    bad_block[4][1] = 1'b1;
+    load_map();
+    clear_logs();
+    reg_write(REG_CONTROL, CONTROL_ARM);
+    wait_start(4, 8'h00, 1 << 8, MARKER_COLUMN, 0, 400_000, at);
+    if (at < 0) begin
+      fail("ch2 die0 does not read the marker of block 1");
+    end
+    wait_until(at + 20 + clocks_of(t_r_us) / 3);
+    stop_source = STOP_ON_RESPONSE;
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    wait_irq(IRQ_ARM_DONE, 400_000, "arming stopped during a marker read");
+    wait_clocks(100);
+    check_starts_after_stop("ABORT between two marker reads", cycle, -1);
+    expect_limits_from_erases("arming stopped during a marker read");
+    reset_core();
+    bad_block[4][1] = 1'b0;
+    load_map();
+
+    // power_fail during arming
+    t_bers_us = 22.5;
+    t_prog_us = 11.25;
+    t_r_us = 15.0;
+    set_nand_times();
+    $display("the arming of 1 block before each stopped arming erases in %0d clocks", clocks_of(2.0));
+    stop_wait("arm", nand_wait);
+    bound = nand_wait + STOP_OVERHEAD;
+    worst = -1;
+    worst_overhead = 0;
+    `DIE_DO(6, erase_fail_blocks[1] = 1'b1)
+    for (int point = 0; point < 6; point++) begin
+      string what;
+      longint delay;
+      what = $sformatf("power_fail at point %0d of an arming", point);
+      $display("%s", what);
+      set_erase_clocks(clocks_of(2.0));
+      rearm(1);
+      set_erase_clocks(clocks_of(t_bers_us));
+      offer_dump(1, 1'b0, 0);
+      clear_logs();
+      reg_write(REG_ARM_BLOCKS, 4);
+      reg_write(REG_CONTROL, CONTROL_ARM);
+
+      // place the rise on ch3 die0
+      case (point)
+        0: begin
+          at = control_taken_at;
+          delay = 100;
+        end
+        1: begin
+          wait_start(6, 8'h60, 0, -1, 0, 100_000, at);
+          delay = clocks_of(t_bers_us) / 2;
+        end
+        2: begin
+          wait_start(6, 8'h60, 1 << 8, -1, 0, 100_000, at);
+          delay = 10;
+        end
+        3: begin
+          wait_start(6, 8'h80, 1 << 8, MARKER_COLUMN, 0, 100_000, at);
+          delay = 30 + clocks_of(t_prog_us) / 2;
+        end
+        4: begin
+          wait_start(6, 8'h60, 2 << 8, -1, 0, 100_000, at);
+          delay = 10;
+        end
+        default: begin
+          wait_start(6, 8'h60, 4 << 8, -1, 0, 100_000, at);
+          delay = clocks_of(t_bers_us) - 40;
+        end
+      endcase
+      if (at < 0) begin
+        fail($sformatf("%s: ch3 die0 does not reach the command that places it", what));
+      end
+      stop_source = STOP_ON_POWER_FAIL;
+      raise_power_fail_at(at + delay);
+      wait_dump_start(4 * bound, clocks);
+      check_stop_time(what, clocks, nand_wait, worst, worst_overhead);
+      if (clocks >= 0) begin
+        wait_dump_programs(what);
+      end
+      check_starts_after_stop(what, cycle, clocks >= 0 ? tready_rise_at : -1);
+      reset_core();
+      load_map();
+    end
+    $display("arming: tBERS %0d, tR %0d and tPROG %0d clocks, NAND wait %0d", clocks_of(t_bers_us),
+             clocks_of(t_r_us), clocks_of(t_prog_us), nand_wait);
+    $display("FIGURE stop_to_dump_arm_clocks %0d", worst);
+    $display("FIGURE stop_overhead_arm_clocks %0d", worst_overhead);
+
+    // keep the new markers in the map
+    bad_block[6][1] = 1'b1;
+    load_map();
+
+    // power_fail during a scan
+    t_bers_us = 2.0;
+    set_nand_times();
+    stop_wait("scan", nand_wait);
+    bound = nand_wait + STOP_OVERHEAD;
+    worst = -1;
+    worst_overhead = 0;
+    reg_write(REG_SCAN_BLOCKS, 40);
+    for (int point = 0; point < 8; point++) begin
+      string what;
+      what = $sformatf("power_fail at point %0d of a scan", point);
+      $display("%s", what);
+      rearm(1);
+      offer_dump(1, 1'b0, 0);
+      clear_logs();
+      reg_write(REG_CONTROL, CONTROL_SCAN);
+      stop_source = STOP_ON_POWER_FAIL;
+      raise_power_fail_at(control_taken_at + 300 + point * 1237);
+      wait_dump_start(4 * bound, clocks);
+      check_stop_time(what, clocks, nand_wait, worst, worst_overhead);
+      if (clocks >= 0) begin
+        wait_dump_programs(what);
+      end
+      check_starts_after_stop(what, cycle, clocks >= 0 ? tready_rise_at : -1);
+      reset_core();
+    end
+    $display("scan: tR %0d clocks", clocks_of(t_r_us));
+    $display("FIGURE stop_to_dump_scan_clocks %0d", worst);
+    $display("FIGURE stop_overhead_scan_clocks %0d", worst_overhead);
+
+    // dump an image to restore
+    rearm(1);
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_nand_images();
+
+    // ABORT during a restore
+    // The first beats show that the records of stripe 0 have been voted.
+    $display("ABORT after 2000 restored beats");
+    u_sink.clear();
+    reg_write(REG_IRQ_STATUS, IRQ_ALL);
+    reg_write(REG_AGE, dump_age);
+    reg_write(REG_RESTORE_LEN, 0);
+    clear_logs();
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait (u_sink.beats.size() >= 2000);
+    expect_reads_in_flight(cycle);
+    stop_source = STOP_ON_RESPONSE;
+    reg_write(REG_CONTROL, CONTROL_ABORT);
+    wait_irq(IRQ_RESTORE_DONE, 400_000, "restore stopped by ABORT");
+    wait_clocks(100);
+    check_starts_after_stop("ABORT after 2000 restored beats", cycle, -1);
+
+    // power_fail during a restore
+    // Arming erases the image, so this restore reads erased pages.
+    $display("power_fail after the first restored beat");
+    stop_wait("restore", nand_wait);
+    bound = nand_wait + STOP_OVERHEAD;
+    worst = -1;
+    worst_overhead = 0;
+    rearm(1);
+    offer_dump(1, 1'b0, 0);
+    u_sink.clear();
+    reg_write(REG_RESTORE_LEN, 3 * STRIPE_BEATS);
+    clear_logs();
+    reg_write(REG_CONTROL, CONTROL_RESTORE);
+    wait (u_sink.beats.size() >= 1);
+    expect_reads_in_flight(cycle);
+    stop_source = STOP_ON_POWER_FAIL;
+    raise_power_fail_at(cycle + 2);
+    wait_dump_start(4 * bound, clocks);
+    check_stop_time("power_fail after the first restored beat", clocks, nand_wait, worst, worst_overhead);
+    if (clocks >= 0) begin
+      wait_dump_programs("power_fail after the first restored beat");
+    end
+    check_starts_after_stop("power_fail after the first restored beat", cycle, clocks >= 0 ? tready_rise_at : -1);
+    reset_core();
+    $display("restore: tR %0d clocks, NAND wait %0d clocks", clocks_of(t_r_us), nand_wait);
+    $display("FIGURE stop_to_dump_restore_clocks %0d", worst);
+    $display("FIGURE stop_overhead_restore_clocks %0d", worst_overhead);
+  endtask
+
+  // failed marker programs
+  task automatic test_marker_fail();
+    int limits [DIES];
+    int erased [$];
+    ppb_log2 = 2;
+    t_r_us = 1.0;
+    t_bers_us = 2.0;
+    t_prog_us = 2.0;
+    set_nand_times();
+    set_codeword_flips(2, 1'b0);
+    for (int d = 0; d < DIES; d++) begin
+      for (int b = 0; b < MAP_BLOCKS; b++) begin
+        bad_block[d][b] = 1'b0;
+      end
+    end
+
+    // fail block 0 of ch1 die0 and its marker
+    `DIE_DO(2, erase_fail_blocks[0] = 1'b1)
+    `DIE_DO(2, program_fail_rows[0] = 1'b1)
+
+    // fail block 1 of ch2 die1 and both markers
+    `DIE_DO(5, erase_fail_blocks[1] = 1'b1)
+    `DIE_DO(5, program_fail_rows[1 << 8] = 1'b1)
+    `DIE_DO(5, program_fail_rows[(1 << 8) | ((1 << ppb_log2) - 1)] = 1'b1)
+
+    // fail the marker of block 0 of ch3 die0
+    `DIE_DO(6, program_fail_rows[0] = 1'b1)
+
+    power_on();
+    configure();
+    load_map();
+    scan(16);
+    expect_map(16, "first scan");
+    bad_block[6][0] = 1'b1;
+    load_map();
+
+    $display("arming 3 blocks: ch1 die0 block 0 and ch2 die1 block 1 fail their erases, ch3 die0 block 0 set bad");
+    clear_logs();
+    rearm(3);
+    bad_block[2][0] = 1'b1;
+    foreach (limits[d]) begin
+      limits[d] = good_block(d, 2) + 1;
+    end
+    limits[5] = 1;
+    expect_erase_limits(limits, "arming with failed marker programs");
+    `DIE_GET(5, erased, erase_log)
+    if (erased.size() != 2 || erased[0] != 0 || erased[1] != 1) begin
+      flag($sformatf("ch2 die1 erases blocks %p, expected 0 and 1 and none after its unmarked block", erased));
+    end
+
+    $display("dumping 2 stripes");
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_dump_registers();
+    check_nand_images();
+    check_program_count(-1, 0);
+
+    // The unmarked block of ch2 die1 reads good again, and lies beyond the blocks that the dump used.
+    $display("power cycle, scan of 16 blocks and restore");
+    power_cycle();
+    scan(16);
+    bad_block[5][1] = 1'b0;
+    expect_map(16, "scan after the power cycle");
+    clear_probes();
+    restore(dump_beats);
+    check_restore(dump_beats);
+    check_counters(sent_data_flips(expected_restore_beats(dump_beats)), 0, 0);
+    expect_irq(IRQ_UNCORRECTABLE | IRQ_UNCONFIRMED, 1'b0, "restore after failed marker programs");
+  endtask
+
+  // write a map word
+  task automatic map_write(input int die_index, input int word, input logic [31:0] value,
+                           output logic [1:0] response);
+    logic [31:0] data;
+    bit aborted;
+    reg_write(REG_MAP_ADDR, (die_index << 8) | word);
+    reg_access(1'b1, REG_MAP_DATA, value, 4'hF, data, response, aborted);
+    if (aborted) begin
+      fail("a MAP_DATA write was cut short");
+    end
+  endtask
+
+  // find the first page program
+  task automatic first_program_row(input int die_index, input longint since, input longint limit, output int row);
+    longint at;
+    wait_start(die_index, 8'h80, -1, 0, since, limit, at);
+    row = -1;
+    if (at >= 0) begin
+      int size;
+      `DIE_GET(die_index, size, start_log.size())
+      for (int i = 0; i < size; i++) begin
+        longint entry_at;
+        logic [7:0] command;
+        int column;
+        start_entry(die_index, i, entry_at, command, row, column);
+        if (entry_at == at) begin
+          break;
+        end
+      end
+    end
+  endtask
+
+  // map writes while armed
+  task automatic test_map_armed();
+    logic [1:0] response;
+    logic [31:0] value;
+    int limits [DIES];
+    ppb_log2 = 2;
+    t_r_us = 1.0;
+    t_bers_us = 2.0;
+    t_prog_us = 2.0;
+    set_nand_times();
+    set_codeword_flips(2, 1'b0);
+    for (int d = 0; d < DIES; d++) begin
+      for (int b = 0; b < MAP_BLOCKS; b++) begin
+        bad_block[d][b] = 1'b0;
+      end
+    end
+    power_on();
+    configure();
+    load_map();
+    scan(16);
+    expect_map(16, "first scan");
+    clear_logs();
+    rearm(3);
+    foreach (limits[d]) begin
+      limits[d] = 3;
+    end
+    expect_erase_limits(limits, "arming 3 blocks");
+
+    // set an armed block bad
+    $display("armed: MAP_DATA writes to word 0 and word 1 of ch2 die0");
+    map_write(4, 0, 32'h0000_0001, response);
+    if (response != RESP_SLVERR) begin
+      flag($sformatf("a MAP_DATA write that sets block 0 bad below the erase limit of 3 responds %b", response));
+    end
+    read_map_word(4, 0, value);
+    if (value != 0) begin
+      flag($sformatf("map word 0 of ch2 die0 reads %08h after a write while armed, expected 00000000", value));
+    end
+    map_write(4, 1, 32'h0000_0100, response);
+    if (response != RESP_OKAY) begin
+      flag($sformatf("a MAP_DATA write to blocks 32 to 63 above the erase limit responds %b", response));
+    end
+    read_map_word(4, 1, value);
+    if (value != 32'h0000_0100) begin
+      flag($sformatf("map word 1 of ch2 die0 reads %08h after an accepted write, expected 00000100", value));
+    end
+    bad_block[4][40] = 1'b1;
+
+    $display("dumping 2 stripes, power cycle, scan of 16 blocks and restore");
+    clear_logs();
+    dump(2 * STRIPE_BEATS, 1'b0, 0);
+    check_dump_registers();
+    check_nand_images();
+    power_cycle();
+    scan(16);
+    expect_map(16, "scan after the power cycle");
+    clear_probes();
+    restore(dump_beats);
+    check_restore(dump_beats);
+    check_counters(sent_data_flips(expected_restore_beats(dump_beats)), 0, 0);
+    expect_irq(IRQ_UNCORRECTABLE | IRQ_UNCONFIRMED, 1'b0, "restore after a map write while armed");
+
+    // write at the start of a dump
+    map_writes_at_dump_start();
+  endtask
+
+  // Each write is offered at a fixed clock, and power_fail rises at a swept clock, so that the write is
+  // taken from 12 clocks before to 4 clocks after the filtered edge, which lies four clocks after the pin.
+  // A write reaches the core some clocks after it is taken, so the clock at which the answer turns to
+  // SLVERR lies before the edge. Only writes taken 10 or more clocks before the edge must be accepted,
+  // and only those taken after it must be refused.
+  task automatic map_writes_at_dump_start();
+    logic [31:0] values [2];
+    int words [2];
+    values = '{32'h0000_0001, 32'h0000_0200};
+    words = '{0, 1};
+    for (int kind = 0; kind < 2; kind++) begin
+      string word_name;
+      longint taken_after;
+      bit covered [17];
+      word_name = kind == 0 ? "word 0 of ch1 die0 (blocks 0 to 31, erase limit 2)"
+                            : "word 1 of ch1 die0 (blocks 32 to 63, above every erase limit)";
+      $display("MAP_DATA writes to %s around the start of a dump", word_name);
+      foreach (covered[i]) begin
+        covered[i] = 1'b0;
+      end
+      taken_after = -1;
+
+      // The first pass only times the write.
+      for (int step = -1; step < 17; step++) begin
+        logic [1:0] response;
+        logic [31:0] original;
+        logic [31:0] value;
+        logic [31:0] data;
+        bit aborted;
+        longint fork_at;
+        longint offset;
+        longint clocks;
+        int row;
+        int expected_row;
+        rearm(2);
+        read_map_word(2, words[kind], original);
+        offer_dump(1, 1'b0, 0);
+        clear_logs();
+        reg_write(REG_MAP_ADDR, (2 << 8) | words[kind]);
+        @(posedge axil_clk);
+        wait_fraction(0.25);
+        fork_at = cycle;
+        fork
+          begin
+            repeat (5) @(posedge axil_clk);
+            wait_fraction(0.25);
+            reg_access(1'b1, REG_MAP_DATA, values[kind], 4'hF, data, response, aborted);
+          end
+          begin
+            if (step >= 0) begin
+              raise_power_fail_at(fork_at + taken_after - 8 + step);
+            end
+          end
+        join
+        if (aborted) begin
+          fail("a MAP_DATA write was cut short");
+        end
+        if (step < 0) begin
+          taken_after = map_write_taken_at - fork_at;
+          $display("a MAP_DATA write is taken %0d clocks after the fork", taken_after);
+          reset_core();
+          read_map_word(2, words[kind], value);
+          if (value != original) begin
+            map_write(2, words[kind], original, response);
+          end
+          continue;
+        end
+        offset = map_write_taken_at - (power_fail_rise_at + 4);
+        wait_dump_start(64, clocks);
+        if (clocks < 0) begin
+          flag($sformatf("%s: no dump after power_fail, with the MAP_DATA write taken %0d clocks from the edge",
+                         word_name, offset));
+        end
+        first_program_row(2, power_fail_rise_at, 3000, row);
+        reset_core();
+        read_map_word(2, words[kind], value);
+        $display("write taken %0d clocks from the edge: response %b, word reads %08h, ch1 die0 programs row %06h",
+                 offset, response, value, row);
+        if (offset >= -12 && offset <= 4) begin
+          covered[offset + 12] = 1'b1;
+        end
+
+        // check the map that the dump walks
+        expected_row = 0;
+        if (response == RESP_OKAY) begin
+          if (value != values[kind]) begin
+            flag($sformatf("%s: an accepted write taken %0d clocks from the edge reads back %08h", word_name, offset,
+                           value));
+          end
+          if (kind == 0) begin
+            expected_row = 1 << 8;
+          end
+        end else if (value != original) begin
+          flag($sformatf("%s: a refused write taken %0d clocks from the edge changed the word to %08h", word_name,
+                         offset, value));
+        end
+        if (row != expected_row) begin
+          flag($sformatf("%s: a write taken %0d clocks from the edge responds %b, and ch1 die0 programs row %06h, not %06h",
+                         word_name, offset, response, row, expected_row));
+        end
+
+        // check the response
+        if (kind == 0 && response != RESP_SLVERR) begin
+          flag($sformatf("%s: a write taken %0d clocks from the edge responds %b, not SLVERR", word_name, offset,
+                         response));
+        end
+        if (kind == 1 && offset <= -10 && response != RESP_OKAY) begin
+          flag($sformatf("%s: a write taken %0d clocks before the edge responds %b, not OKAY", word_name, -offset,
+                         response));
+        end
+        if (kind == 1 && offset >= 1 && response != RESP_SLVERR) begin
+          flag($sformatf("%s: a write taken %0d clocks after the edge responds %b, not SLVERR", word_name, offset,
+                         response));
+        end
+        if (value != original) begin
+          map_write(2, words[kind], original, response);
+        end
+      end
+      for (int i = -11; i <= 2; i++) begin
+        if (!covered[i + 12]) begin
+          flag($sformatf("%s: no write was taken %0d clocks from the edge", word_name, i));
+        end
+      end
+    end
+  endtask
+
+  // axil reset during a map write
+  task automatic test_axil_reset_map();
+    localparam int DIE_INDEX = 3;
+    localparam int WORD = 17;
+    logic [31:0] old_value;
+    logic [31:0] new_value;
+    logic [31:0] guard_values [3];
+    int guard_dies [3];
+    int guard_words [3];
+    longint offered;
+    longint answered;
+    old_value = 32'hFFFF_0000;
+    new_value = 32'h0000_FFFF;
+    guard_dies = '{DIE_INDEX, DIE_INDEX, 0};
+    guard_words = '{WORD - 1, WORD + 1, 0};
+    guard_values = '{32'h1234_5678, 32'h9ABC_DEF0, 32'h0F0F_3C3C};
+    set_nand_times();
+    power_on();
+    configure();
+    for (int i = 0; i < 3; i++) begin
+      reg_write(REG_MAP_ADDR, (guard_dies[i] << 8) | guard_words[i]);
+      reg_write(REG_MAP_DATA, guard_values[i]);
+    end
+
+    // Each write is offered a fixed time after an axil_clk edge. The first pass times it undisturbed, and the
+    // others lower axil_rst_n from 4 clocks before the offer to 2 clocks after the response.
+    offered = -1;
+    answered = -1;
+    for (int step = -1; step < 0 || step <= answered - offered + 6; step++) begin
+      logic [31:0] value;
+      logic [31:0] data;
+      logic [1:0] response;
+      bit aborted;
+      longint fork_at;
+      longint fall;
+      reg_write(REG_MAP_ADDR, (DIE_INDEX << 8) | WORD);
+      reg_write(REG_MAP_DATA, old_value);
+      @(posedge axil_clk);
+      wait_fraction(0.25);
+      fork_at = cycle;
+      fall = offered - 4 + step;
+      fork
+        begin
+          repeat (5) @(posedge axil_clk);
+          wait_fraction(0.25);
+          reg_access(1'b1, REG_MAP_DATA, new_value, 4'hF, data, response, aborted);
+        end
+        begin
+          if (step >= 0) begin
+            while (cycle < fork_at + fall) begin
+              @(posedge clk);
+              wait_fraction(0.25);
+            end
+            axil_rst_n = 1'b0;
+            wait_clocks(12);
+            @(negedge clk);
+            axil_rst_n = 1'b1;
+          end
+        end
+      join
+      if (step < 0) begin
+        offered = write_offered_at - fork_at;
+        answered = write_response_at - fork_at;
+        $display("a MAP_DATA write is offered %0d clocks after the fork, taken after %0d and answered after %0d",
+                 offered, map_write_taken_at - fork_at, answered);
+        continue;
+      end
+      wait_clocks(8);
+      read_map_word(DIE_INDEX, WORD, value);
+      $display("axil_rst_n falls %0d clocks from the offer: write %s, word reads %08h", fall - offered,
+               aborted ? "cut short" : $sformatf("responds %b", response), value);
+      if (value != old_value && value != new_value) begin
+        flag($sformatf("axil_rst_n falling %0d clocks from the offer of a MAP_DATA write leaves %08h in the word",
+                       fall - offered, value));
+      end
+      if (!aborted && response == RESP_OKAY && value != new_value) begin
+        flag($sformatf("a MAP_DATA write answered OKAY before axil_rst_n is lost, the word reads %08h", value));
+      end
+      for (int i = 0; i < 3; i++) begin
+        read_map_word(guard_dies[i], guard_words[i], value);
+        if (value != guard_values[i]) begin
+          flag($sformatf("map word %0d of die %0d reads %08h after axil_rst_n, expected %08h", guard_words[i],
+                         guard_dies[i], value, guard_values[i]));
+        end
+      end
+    end
+  endtask
+
   // lower a limit from a plusarg, which may never raise it
   task automatic lower_limit(input string name, input int value, inout int limit);
     if (value > limit) begin
@@ -2725,23 +3869,22 @@ module tinamou_nvc_tb;
       end
     end
   endtask
+
+  function automatic void clear_round_trips();
+    for (int c = 0; c < 4; c++) begin
+      trips[c].delete();
+      syndrome_beat[c] = 0;
+      locator_beat[c] = 0;
+    end
+    trip_count = '{0, 0};
+    trip_worst = '{0, 0};
+    hold_worst = 0;
+    busy_most = 0;
+  endfunction
 `endif
 
-  // watchdog
-  initial begin
-    int limit_us;
-    limit_us = 4000;
-    void'($value$plusargs("watchdog_us=%d", limit_us));
-    repeat (limit_us) begin
-      #1000;
-    end
-    fail($sformatf("watchdog: %0d us passed in phase %s", limit_us, phase));
-  end
-
-  // run the selected test
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
+  // set the run's bad blocks and seeds
+  task automatic apply_run_settings();
     // Block 63 is bad on every die, so that map word 1 differs from word 0 and a stale read shows.
     for (int d = 0; d < DIES; d++) begin
       for (int b = 0; b < MAP_BLOCKS; b++) begin
@@ -2759,22 +3902,10 @@ module tinamou_nvc_tb;
     u_source.seed(seed);
     u_sink.seed(seed);
     u_axil.seed(seed);
-    $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
-    case (test_name)
-      "workload": test_workload();
-      "uncorrectable": test_uncorrectable();
-      "factory_bad": test_factory_bad();
-      "program_fail": test_program_fail();
-      "power_fail": test_power_fail();
-      "record_errors": test_record_errors();
-      "restore_length": test_restore_length();
-      "contention": test_contention();
-      "resets": test_resets();
-      "backpressure": test_backpressure();
-      "control": test_control();
-      "power_up": test_power_up();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+  endtask
+
+  // check what a restart would clear
+  task automatic finish_test(input int failures_before);
 `ifdef ROUND_TRIP_PROBES
     report_round_trips();
 `endif
@@ -2789,6 +3920,152 @@ module tinamou_nvc_tb;
     if (u_axil.errors != 0 || u_sink.errors != 0) begin
       fail("interface checks failed");
     end
+    $display("test %s ends at clock %0d (%.1f us) with %0d failed checks", test_name, cycle,
+             real'(cycle) * period_ns / 1000.0, deferred_failures - failures_before);
+  endtask
+
+  // return the design, the models and the bench to power-up
+  // test_mode stays low, because the synchronizers have been released and so see the falling pins as an edge.
+  task automatic restart();
+    phase = "restart";
+    $display("restart: both resets asserted, models and bench back to power-up");
+    @(negedge clk);
+    rst_n = 1'b0;
+    axil_rst_n = 1'b0;
+    power_fail = 1'b0;
+
+    // hold the resets for the idle check, then restart the models
+    wait_clocks(12);
+    @(negedge clk);
+    bus_check = 1'b0;
+    for (int c = 0; c < 4; c++) begin
+      `CHANNEL_DO(c, restart())
+    end
+    u_source.restart();
+    u_sink.restart();
+    u_axil.restart();
+
+    // bench settings and records
+    ppb_log2 = 2;
+    t_prog_us = 100.0;
+    t_cbsy_us = 2.0;
+    t_r_us = 25.0;
+    t_bers_us = 150.0;
+    t_rst_us = 1.0;
+    t_feat_us = 1.0;
+    latency_min = 4;
+    latency_max = 4;
+    stream.delete();
+    dump_beats = 0;
+    dump_stripes = 0;
+    dump_age = 32'h0;
+    lost_page.delete();
+    lost_sector.delete();
+    raw_sector.delete();
+    raw_page.delete();
+    irq_seen = 32'h0;
+    failures = 0;
+    power_cycles = 0;
+    phase = "start";
+
+    // port stamps and stop points
+    control_taken_at = -1;
+    map_write_taken_at = -1;
+    write_offered_at = -1;
+    write_response_at = -1;
+    irq_rise_at = -1;
+    tready_rise_at = -1;
+    power_fail_rise_at = -1;
+    last_bus_at = '{default: -1000};
+    awvalid_before = 1'b0;
+    irq_before = 1'b0;
+    tready_before = 1'b0;
+    power_fail_before = 1'b0;
+    stop_source = STOP_NONE;
+    stop_at = -1;
+    idle_at_stop = '{default: 1'b0};
+`ifdef ROUND_TRIP_PROBES
+    clear_round_trips();
+`endif
+    apply_run_settings();
+
+    // watch the outputs again until the first commands
+    power_up_round++;
+    first_command_seen = 4'b0000;
+    release_edges = 0;
+    fork
+      watch_power_up(power_up_round);
+    join_none
+  endtask
+
+  // watchdog over the whole run
+  // The power_fail run, the longest, ends after about 6 ms.
+  localparam int WATCHDOG_US = 12000;
+
+  initial begin
+    int limit_us;
+    limit_us = WATCHDOG_US;
+    void'($value$plusargs("watchdog_us=%d", limit_us));
+    repeat (limit_us) begin
+      #1000;
+    end
+    fail($sformatf("watchdog: %0d us passed in phase %s", limit_us, phase));
+  end
+
+  // run the selected tests
+  initial begin
+    string tests [$];
+    void'($value$plusargs("test=%s", run_name));
+    void'($value$plusargs("seed=%d", seed));
+    apply_run_settings();
+
+    // A run of a topic holds several tests, and each test also runs alone by its own name.
+    case (run_name)
+      "power_fail": tests = '{"power_fail", "power_fail_edges", "stop_queue"};
+      "factory_bad": tests = '{"factory_bad", "marker_fail"};
+      "control": tests = '{"control", "map_armed"};
+      "resets": tests = '{"resets", "axil_reset_map"};
+      default: tests = '{run_name};
+    endcase
+
+    foreach (tests[i]) begin
+      int failures_before;
+      if (i > 0) begin
+        restart();
+      end
+      test_name = tests[i];
+      failures_before = deferred_failures;
+      if (tests.size() > 1) begin
+        test_label = {test_name, ": "};
+        $display("test %s, %0d of %0d in run %s, seed %0d, clk period %.3f ns", test_name, i + 1, tests.size(),
+                 run_name, seed, period_ns);
+      end else begin
+        $display("test %s, seed %0d, clk period %.3f ns", test_name, seed, period_ns);
+      end
+      case (test_name)
+        "workload": test_workload();
+        "uncorrectable": test_uncorrectable();
+        "factory_bad": test_factory_bad();
+        "program_fail": test_program_fail();
+        "power_fail": test_power_fail();
+        "record_errors": test_record_errors();
+        "restore_length": test_restore_length();
+        "contention": test_contention();
+        "resets": test_resets();
+        "backpressure": test_backpressure();
+        "control": test_control();
+        "power_up": test_power_up();
+        "power_fail_edges": test_power_fail_edges();
+        "stop_queue": test_stop_queue();
+        "marker_fail": test_marker_fail();
+        "map_armed": test_map_armed();
+        "axil_reset_map": test_axil_reset_map();
+        default: fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_test(failures_before);
+    end
+
+    test_label = "";
     if (deferred_failures > 0) begin
       fail($sformatf("%0d checks failed, the first: %s", deferred_failures, first_failure));
     end
