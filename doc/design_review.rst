@@ -326,7 +326,8 @@ grade were reviewed in the same way.
        band of the partitions' upper layers left to the top.
      - run 15: at 5.38 mm2 the worst edge needs 165% of its tracks, against
        77% on layout 18; run 17: the redesigned top needs at most 74% at
-       5.38 mm2 (73% at W/2, 54% and 60% at the other quarter lines)
+       5.38 mm2 (73% at W/2, 54% and 60% at the other quarter lines); run
+       19 after the RTL repairs: at most 74% (the same edges)
    * - F11
      - serious
      - At 5.38 mm2 the centre has no room for the arbiter, whose own nets
@@ -355,7 +356,9 @@ grade were reviewed in the same way.
      - run 16 times every deck on layout 18; run 17: both levels SIGNOFF PASS
        on ``7355806``, the top with every deck (the slowest 3,348 s); flat
        skew 0.492 ns slow, 0.257 ns fast; run 18: both pass with the
-       release bars from a clean checkout of ``5ba8165``
+       release bars from a clean checkout of ``5ba8165``; run 19 after the
+       RTL repairs: both levels SIGNOFF PASS, flat skew 0.556 ns slow,
+       0.307 ns fast
    * - F13
      - serious
      - The top's model read outputs about 0.3 ns optimistic unless the reader
@@ -368,7 +371,8 @@ grade were reviewed in the same way.
      - ``make check-handoff``, run 16: never optimistic, at most 73 ps
        pessimistic against a 100 ps bound, every mode at slow and fast; run
        17 on the 5.38 mm2 layouts: at most 97.1 ps, at ``scan_out[14]``,
-       whose arc holds 1.07 ns of wire delay
+       whose arc holds 1.07 ns of wire delay; run 19: at most 88.6 ps, at
+       ``scan_out[21]``
    * - F14
      - moderate
      - The netlists, the pins of the GDS and the scan description were
@@ -376,8 +380,8 @@ grade were reviewed in the same way.
      - ``make check-views``: both netlists against the database, pins across
        LEF, Liberty and netlists, labels against LEF pins, chains traced from
        scan-in to scan-out, and the workload on the top's netlist.
-     - run 16, and run 17 on the 5.38 mm2 layouts; each check fails on its
-       bad input (``make check-bad-inputs``)
+     - run 16, and runs 17 and 19 on the 5.38 mm2 layouts; each check fails
+       on its bad input (``make check-bad-inputs``)
    * - F15
      - serious
      - The supply currents were held to the kit's 11-year, 105 C limits, and
@@ -386,7 +390,7 @@ grade were reviewed in the same way.
        end of published ranges (factor 0.170), and resistors in cell pins are
        judged at their real shapes.
      - ``make check-supply-em``, run 16: worst 0.841 of the carried limit
-       (run 17: 0.945, a Metal1 rail of the partition);
+       (run 17: 0.945, run 19: 0.837, each a Metal1 rail of the partition);
        clock and signal currents are given but the kit has no limit for them
    * - F16
      - moderate
@@ -455,4 +459,68 @@ The plan for F11 was reviewed before any RTL was changed.
        bounded and carried by both.
      - ``make check-merged-coupling``, run 17: the top's nets gain at most
        24.91 fF and the partitions' 2.70 fF; flat setup +0.150 ns against
-       +0.155 ns, hold and skew within 1 ps
+       +0.155 ns, hold and skew within 1 ps; run 19: +0.005 ns against
+       +0.008 ns
+
+
+Findings of the testbench against release 1.0
+---------------------------------------------
+
+A self-checking run of the top-level testbench, written from the
+specification and the interface description, found five faults in the RTL of
+release 1.0. Each case fails on that RTL and passes on the mended one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 33 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - F18
+     - serious
+     - ``power_fail`` raised 9 to 11 clocks before the done bit of a stopped
+       scan, arming or restore was lost: the vault acted on its one-clock
+       rise, which the drain states dropped.
+     - Every decision reads the filtered level (``42dcf9e``).
+     - testbench ``power_fail_edges`` (in run ``test=power_fail``): every
+       clock from 20 before to 8 after the done interrupt
+   * - F19
+     - serious
+     - A stop held back only the vault's next command, so commands waiting
+       in a partition's queue reached the bus after it, and a dump started up
+       to 37,950 clocks after ``power_fail`` where the table gave 26,000.
+     - ``cmd_cancel`` takes the waiting commands out of each partition's
+       queue at every stop, and each closes with op 7.
+     - testbench ``stop_queue`` (in run ``test=power_fail``): command starts
+       after the stop on every die, and the wait against the integration
+       notes' table
+   * - F20
+     - serious
+     - A block whose erase and marker program failed, or whose host-set
+       marker program failed, was skipped by the dump and found good by the
+       next scan, so the restore read the wrong blocks.
+     - The marker goes on the last page when page 0 fails, the erase limit
+       moves past a failed block only once a marker has passed, and a block
+       that keeps no marker ends its die's walk.
+     - testbench ``marker_fail`` (in run ``test=factory_bad``): erase
+       limits, then a dump, a power cycle, a scan and a restore of the whole
+       image
+   * - F21
+     - serious
+     - A map bit set while the vault was armed, below an erase limit, changed
+       the dump's block order without a marker, and a write taken just before
+       a dump answered OKAY but was not in the map that the dump walked.
+     - Such a write responds SLVERR, and a dump waits for a map access
+       already taken.
+     - testbench ``map_armed`` (in run ``test=control``)
+   * - F22
+     - serious
+     - An AXI4-Lite reset alone during a MAP_DATA write wrote 0 into the map
+       word, because the core read the word from the register file three
+       clocks after the request.
+     - The vault takes the word with the request.
+     - testbench ``axil_reset_map`` (in run ``test=resets``): the reset
+       falling at each clock of the write

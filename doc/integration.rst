@@ -4,7 +4,7 @@ Tinamou-NVC integration notes
 Tinamou-NVC is delivered as one hard block, ``tinamou_nvc``, with its four
 channel partitions (``nvc_channel``) merged in. It sits between the DRAM
 controller on its north side and the NAND PHY row on its south side. The final
-layouts are those of run 17, at the specification's 5.38 mm2 outline, for both
+layouts are those of run 19, at the specification's 5.38 mm2 outline, for both
 levels. Function, floorplan and
 clocking are given in the specification ("Tinamou-NVC specification"), and
 ports and registers in the interface description ("Tinamou-NVC interface").
@@ -45,7 +45,7 @@ clock pins on Metal5. For each group of pins the table gives the lowest and the
 highest pin centre along its edge, x on the north and south edges and y on the
 west edge. A bus whose bits lie more than 50 um apart is split into rows. The
 LEF abstract holds the exact rectangle of every pin. The table is made from
-that abstract by ``make pin-table`` and is that of run 17.
+that abstract by ``make pin-table`` and is that of run 19.
 
 .. include:: generated/tinamou_nvc_pins.rst
 
@@ -84,13 +84,14 @@ sets the limit, so the block tolerates 0.05 ns of phase error between the
 rising edges at its pins, jitter between the two edges included.
 
 The crossings have more slack than that, but none of it is reserved. At the
-slow corner the crossings have at least 0.41 ns of setup slack and 0.91 ns of
-hold slack in the flow's extraction (run 17). On the routed layout
+slow corner the crossings have at least 0.307 ns of setup slack and 0.783 ns
+of hold slack in the flow's extraction (run 19). On the routed layout
 ``axil_clk`` reaches the register file before ``clk`` (its flip-flops there
-at 3.61 to 3.63 ns, those of ``clk`` at 4.29 to 4.33 ns at the slow corner),
+at 4.06 to 4.08 ns, those of ``clk`` at 4.66 to 4.85 ns, late arrivals at the
+slow corner),
 although its tree was matched to ``clk`` there after the tree was built; the
 crossings' slack above includes that offset. Over all paths of the block the
-least slack is 0.076 ns for hold and 0.203 ns for setup (run 17). You must keep the error within 0.05 ns, or time the
+least slack is 0.101 ns for hold and 0.150 ns for setup (run 19). You must keep the error within 0.05 ns, or time the
 crossings again with your own figure as extra uncertainty.
 
 Insertion delay
@@ -105,30 +106,30 @@ late).
 ============  =====================  ======  ==============  ==============
 Clock pin     Registers              Count   Slow (ns)       Fast (ns)
 ============  =====================  ======  ==============  ==============
-``clk``       top flip-flops         5,254   3.737 to 4.054  1.650 to 1.771
-``clk``       partition flip-flops   9,644   3.882 to 4.230  1.709 to 1.908
-``clk``       SRAM clock pins        24      3.828 to 4.135  1.675 to 1.820
-``axil_clk``  top flip-flops         239     3.320 to 3.338  1.396 to 1.414
+``clk``       top flip-flops         5,297   4.114 to 4.481  1.775 to 1.953
+``clk``       partition flip-flops   9,664   4.281 to 4.670  1.900 to 2.082
+``clk``       SRAM clock pins        24      4.172 to 4.502  1.816 to 1.985
+``axil_clk``  top flip-flops         239     3.736 to 3.753  1.583 to 1.602
 ============  =====================  ======  ==============  ==============
 
-The table is that of run 17. The flat skew of ``clk`` over all of them is
-0.492 ns at the slow corner and 0.257 ns at the fast corner, against a limit
+The table is that of run 19. The flat skew of ``clk`` over all of them is
+0.556 ns at the slow corner and 0.307 ns at the fast corner, against a limit
 of 0.6 ns. Slow is ``slow_1p08V_125C`` and fast is ``fast_1p32V_m40C``.
 
 Of that delay, the partition's own tree from its ``clk`` pin to its
-flip-flops takes 1.53 to 1.84 ns at the slow corner and 0.64 to 0.81 ns at the
+flip-flops takes 1.90 to 2.15 ns at the slow corner and 0.81 to 0.93 ns at the
 fast corner, at 0.1 ns of slew on its clock pin. These are the minimum and
-maximum clock tree paths of the partition's timing views (run 17).
+maximum clock tree paths of the partition's timing views (run 19).
 
 The port budgets below count from the mean arrival at the registers. Sign-off
-measures it as follows (run 17), and the port skew that it reports for the
-registers behind the ports is 0.125 ns at the slow corner.
+measures it as follows (run 19), and the port skew that it reports for the
+registers behind the ports is 0.173 ns at the slow corner.
 
 ============  ==========  =============  ==========
 Clock         Slow (ns)   Typical (ns)   Fast (ns)
 ============  ==========  =============  ==========
-``clk``       3.873       2.487          1.726
-``axil_clk``  3.268       2.036          1.388
+``clk``       4.239       2.720          1.888
+``axil_clk``  3.696       2.309          1.581
 ============  ==========  =============  ==========
 
 
@@ -272,8 +273,8 @@ Power
 
 The block has one supply, VDD at 1.2 V with VSS, on the TopMetal1 straps
 described under Pins. On the testbench's sustained workload at the typical
-corner the block draws 107.5 mW, of which the top's own cells and SRAMs take
-38.1 mW and each partition 17.35 mW (run 17).
+corner the block draws 107.9 mW, of which the top's own cells and SRAMs take
+38.6 mW and each partition 17.32 mW (run 19).
 
 You must feed every TopMetal1 strap from horizontal TopMetal2 straps that
 cross it. The specification asks for the kit's 75.6 um pitch or a finer one,
@@ -282,7 +283,7 @@ from those feeds, shared out as 1.5% in the partitions and 1.5% at the top.
 The drop in your own grid comes on top of it.
 
 Sign-off feeds each level at the points where the chip's TopMetal2 straps
-cross its TopMetal1 pins (run 17). It takes those straps to be the kit's stock
+cross its TopMetal1 pins (run 19). It takes those straps to be the kit's stock
 grid: horizontal, 75.6 um apart, VDD at 13.6 um from the die's south edge and
 VSS half a pitch above. The partition is fed where that grid crosses it at its
 place in the top. Each feed point is an ideal source, so the analysis includes
@@ -296,24 +297,24 @@ partition ``nvc_channel``  144      135
 top ``tinamou_nvc``        954      951
 =========================  =======  =======
 
-The static drop from those feeds in run 17 is given below, and
+The static drop from those feeds in run 19 is given below, and
 ``make check-ir-drop`` adds the two levels.
 
 =============================  =================  =================  ======
 Level                          VDD                VSS                Limit
 =============================  =================  =================  ======
-partition ``nvc_channel``      0.137% (1.65 mV)   0.144% (1.73 mV)   1.5%
-top ``tinamou_nvc``            0.087% (1.05 mV)   0.095% (1.14 mV)   1.5%
-both levels added              0.225% (2.70 mV)   0.239% (2.87 mV)   3%
+partition ``nvc_channel``      0.112% (1.34 mV)   0.128% (1.53 mV)   1.5%
+top ``tinamou_nvc``            0.101% (1.21 mV)   0.088% (1.05 mV)   1.5%
+both levels added              0.213% (2.55 mV)   0.215% (2.58 mV)   3%
 =============================  =================  =================  ======
 
 If your straps cross at other heights on the same pitch, the drop along a
 strap between two feeds changes by no more than the current that the strap
 draws within one pitch times its resistance. A TopMetal1 strap has
 0.0095 ohm/um, so 0.72 ohm over 75.6 um. The most current that any strap draws
-within one pitch is 0.37 mA on the partition and 0.37 mA on the top (run 17,
+within one pitch is 0.37 mA on the partition and 0.32 mA on the top (run 19,
 ``make check-supply-em``), which gives at most 0.3 mV (0.02%). A feed itself
-carries at most 0.61 mA, which you can use to size your TopVia2 arrays. The
+carries at most 0.56 mA, which you can use to size your TopVia2 arrays. The
 bound leaves the sum well under 3%. The current limits of the supply grid are
 covered in "Tinamou-NVC reliability", section Supply electromigration.
 
@@ -342,17 +343,17 @@ chain changes clock except chain 23.
 ==========  ==================================================  ================
 Bits        Content                                             Flip-flops
 ==========  ==================================================  ================
-4c+3 to 4c  the chains of partition c                           602 or 603
-16 to 22    the top's ``clk`` flip-flops                        686 or 687
-23          448 ``clk`` flip-flops, the lockup latch            687
+4c+3 to 4c  the chains of partition c                           604
+16 to 22    the top's ``clk`` flip-flops                        692
+23          453 ``clk`` flip-flops, the lockup latch            692
             ``scan_lockup_23``, then 239 ``axil_clk``
             flip-flops
 ==========  ==================================================  ================
 
-The chains are those of run 17.
+The chains are those of run 19.
 Every port has 20 ns of budget in both test modes. The block meets them with
-21.3 ns of setup slack at the slow corner and 0.076 ns of hold slack at the fast
-corner (run 17).
+21.1 ns of setup slack at the slow corner and 0.101 ns of hold slack at the fast
+corner (run 19).
 
 
 NAND dies
@@ -512,29 +513,30 @@ Slacks are compared to 0.2 ps, the rounding of the reports.
 The difference between steps 1 and 2 is the clock reconvergence credit. The
 block's timer credits a path with the clock path that its register shares
 with the reference register, and a model has no registers to share. At
-``s_axil_rdata`` that path is the 20 buffers of the ``axil_clk`` matching
-chain and the first stages of the tree, 0.527 ns at the slow corner (run 17;
-23 buffers and 0.608 ns on layout 18). Without the credit the block itself
-would miss hold at ``s_axil_rdata[3]`` by 0.037 ns; on layout 18 it missed at
-``s_axil_rdata[23]`` by 0.155 ns, which is where run 14's models showed hold
-misses down to -0.164 ns. With the credit the model reads 0.483 ns at
-``s_axil_rdata[3]``, and the block 0.490 ns.
+``s_axil_rdata`` that path is the 24 buffers of the ``axil_clk`` matching
+chain and the first two stages of the tree, 0.618 ns at the slow corner
+(run 19). Without the credit the block itself would miss hold at 42 arcs of
+22 ports, the worst ``s_axil_bresp[0]`` by 0.143 ns and ``s_axil_rdata[3]``
+by 0.063 ns; run 14's models, written without it, showed hold misses down to
+-0.164 ns. With the credit the model reads 0.548 ns at ``s_axil_rdata[3]``,
+and the block 0.555 ns.
 
 The 100 ps bound is made up as follows. The guard is 5.7 ps after the late
 cell derate. The late cell derate on the wires inside a delay arc exceeds the
 block's by 0.084 times their delay, and the longest wire delay in any delay
 arc is 1.07 ns at the slow corner (from the clock pin through the clock tree
 and ``u_channel3`` to ``scan_out[14]`` on the west edge), which gives 90 ps.
-The two add up to 96 ps, and the most seen is 97.1 ps (run 17; 73 ps on
-layout 18, whose longest such wire delay was 0.79 ns). On the
+The two add up to 96 ps. The wire delay was measured on the layouts of run
+17, whose models read at most 97.1 ps, and was not measured again on those
+of run 19, whose models read at most 88.6 ps, at ``scan_out[21]``. On the
 late side of an input the ideal ramp gives up to 46 ps, and so does the
 insertion that a bounded input carries, since it includes the delay of the
 clock port's driving cell. The early side of every arc stays within 31 ps.
-The bound leaves 3 ps for changes of the layout: a longer wire from a
-partition's scan output to the west edge would break it, and the bound would
-then have to be derived again, not widened without a reason.
+On the layouts of run 19 the bound leaves 11 ps. A longer wire from a
+partition's scan output to the west edge can break it, and the bound must
+then be derived again, not widened without a reason.
 
-The table gives the model's pessimism on the released layouts (run 17), the
+The table gives the model's pessimism on the released layouts (run 19), the
 block's slack less the model's
 with the reader's constraints, from its least to its largest in each group of
 arcs (ps). The ``shift`` and ``capture`` figures agree within 0.1 ps, and
@@ -543,18 +545,18 @@ the table gives those of ``shift``.
 ===============  ============  ======  ===========  ===========  ============  ============
 Level            Mode          Corner  Input setup  Input hold   Output setup  Output hold
 ===============  ============  ======  ===========  ===========  ============  ============
-``nvc_channel``  ``func``      slow    1.7 to 59.9  9.0 to 11.7  16.2 to 19.0  1.3 to 3.6
-``nvc_channel``  ``func``      fast    2.5 to 25.8  7.8 to 9.2   14.5 to 16.6  2.5 to 3.5
-``nvc_channel``  test modes    slow    1.7 to 7.6   9.0 to 11.7  16.2 to 19.0  1.3 to 3.7
-``nvc_channel``  test modes    fast    2.5 to 6.5   7.8 to 9.2   14.5 to 16.6  2.5 to 3.6
-``tinamou_nvc``  ``func``      slow    2.7 to 59.4  6.4 to 37.8  9.9 to 97.1   3.8 to 13.7
-``tinamou_nvc``  ``func``      fast    3.7 to 37.4  5.5 to 20.9  12.2 to 83.0  3.3 to 7.0
-``tinamou_nvc``  test modes    slow    2.7 to 59.4  4.6 to 37.8  10.0 to 97.1  3.8 to 13.6
-``tinamou_nvc``  test modes    fast    3.7 to 37.4  4.8 to 20.9  12.2 to 83.0  3.3 to 7.0
+``nvc_channel``  ``func``      slow    3.2 to 72.2  7.2 to 11.6  13.8 to 20.1  2.8 to 5.6
+``nvc_channel``  ``func``      fast    3.7 to 33.5  6.5 to 8.4   12.6 to 18.4  3.5 to 4.7
+``nvc_channel``  test modes    slow    3.2 to 12.4  7.2 to 11.6  13.8 to 20.2  2.8 to 5.6
+``nvc_channel``  test modes    fast    3.7 to 9.6   6.5 to 8.5   12.5 to 18.4  3.5 to 4.7
+``tinamou_nvc``  ``func``      slow    1.0 to 79.5  5.6 to 21.0  15.2 to 88.6  3.8 to 11.1
+``tinamou_nvc``  ``func``      fast    1.9 to 34.0  5.3 to 15.9  12.6 to 78.1  1.4 to 6.7
+``tinamou_nvc``  test modes    slow    1.0 to 22.4  4.7 to 21.0  15.2 to 88.6  3.8 to 11.1
+``tinamou_nvc``  test modes    fast    1.9 to 17.2  4.9 to 15.9  12.6 to 78.1  1.4 to 6.7
 ===============  ============  ======  ===========  ===========  ============  ============
 
-Against the block's own constraints the models read at most 97.1 ps less
-slack, at ``scan_out[14]``. The reports stand in ``reports/`` beside the
+Against the block's own constraints the models read at most 88.6 ps less
+slack, at ``scan_out[21]``. The reports stand in ``reports/`` beside the
 views, one for each level, mode and corner. ``make check-handoff-bad-inputs``
 gives the check a model with a setup check 0.5 ns too small, one with a hold
 check 30 ps too small and one with an output arc 0.2 ns too slow, and expects

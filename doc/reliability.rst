@@ -7,7 +7,7 @@ on limits to the transition of every net, on a wiring rule for the clock
 trunks, on the static IR drop of both levels, on the current in the supply
 grid and on the kit's antenna rules. This page says what stands behind each of
 them and what is not checked. Figures of both levels come from the layouts of
-run 17, on the specification's 5.38 mm2 outline, and from the two levels' whole
+run 19, on the specification's 5.38 mm2 outline, and from the two levels' whole
 sign-off runs on them; where a row names another run, the figure is that run's.
 
 
@@ -44,8 +44,8 @@ hold check whose clock ages more than its data.
 =============================  ===================  =====================
 Worst slack                    ``nvc_channel``      ``tinamou_nvc``
 =============================  ===================  =====================
-setup and recovery, slow       +0.584 ns (run 17)   +0.203 ns (run 17)
-hold, slow and fast            +0.095 ns (run 17)   +0.076 ns (run 17)
+setup and recovery, slow       +0.178 ns (run 19)   +0.150 ns (run 19)
+hold, slow and fast            +0.095 ns (run 19)   +0.101 ns (run 19)
 =============================  ===================  =====================
 
 The 8% figure is the specification's own. The kit on this machine has no aged
@@ -79,9 +79,9 @@ every pin, at every corner and in every mode.
 ================================  ==================  ===================
 Figure                            ``nvc_channel``     ``tinamou_nvc``
 ================================  ==================  ===================
-pins over their limit             0 (run 17)          0 (run 17)
-worst data transition, slow       0.662 ns (run 17)   0.761 ns (run 17)
-worst clock-pin slew, typical     130 ps (run 17)     105 ps (run 17)
+pins over their limit             0 (run 19)          0 (run 19)
+worst data transition, slow       0.653 ns (run 19)   0.741 ns (run 19)
+worst clock-pin slew, typical     125 ps (run 19)     114 ps (run 19)
 ================================  ==================  ===================
 
 
@@ -107,10 +107,12 @@ partition, run 12          187       23.9 mm      none (0.8 mm pin access)
 top, run 14                326       62.0 mm      none (1.7 mm pin access)
 partition, run 17          207       25.9 mm      none (0.8 mm pin access)
 top, run 17                405       58.5 mm      none (1.8 mm pin access)
+partition, run 19          216       26.9 mm      none (0.9 mm pin access)
+top, run 19                420       56.1 mm      none (1.8 mm pin access)
 =========================  ========  ===========  =========================
 
 The run records "Second full pass of both levels" and "Closure on correlated
-parasitics" give the earlier runs. The figures of runs 12, 14 and 17 are
+parasitics" give the earlier runs. The figures of runs 12, 14, 17 and 19 are
 those of the check on the final databases.
 
 
@@ -119,7 +121,7 @@ Static IR drop
 
 The static drop is at most 3% per rail, 1.5% in the partitions and 1.5% at the
 top, and the two levels add. Together they use less than 8% of that limit on
-either rail (0.225% on VDD and 0.239% on VSS, run 17). "Tinamou-NVC integration notes", section Power, gives
+either rail (0.213% on VDD and 0.215% on VSS, run 19). "Tinamou-NVC integration notes", section Power, gives
 each level's figure, says where sign-off feeds the grid and bounds what a chip
 grid at other heights changes. A dynamic drop is not analysed.
 
@@ -257,31 +259,29 @@ The worst is 0.84, where the analysis passes the whole 37 uA of a clock buffer
 its pin. The cell spreads that current over 13 such fingers. The rails follow at 0.63. The Metal4
 figures fell because the SRAMs' pins are now read at their own 2.81 um width.
 
-On the layouts of run 17 at 5.38 mm2, the same check on the two levels'
+On the layouts of run 19 at 5.38 mm2, the same check on the two levels'
 whole sign-off runs reads, at the carried limits:
 
 =====================================  ===============  ===============
 Worst ratio to the carried limit       ``nvc_channel``  ``tinamou_nvc``
 =====================================  ===============  ===============
-Metal1 rails                           0.945            0.667
-Metal1 cell and macro pins             0.426            0.428
-Metal1 cell pins, rail current         0.771            0.663
-Via1, Via2, Via3, Via4                 0.249            0.165
+Metal1 rails                           0.837            0.747
+Metal1 cell and macro pins             0.300            0.496
+Metal1 cell pins, rail current         0.708            0.570
+Via1, Via2, Via3, Via4                 0.218            0.149
 Metal4 (SRAM pins)                     0.001            0.001
 Metal5                                 0.001            0.002
-TopVia1                                0.178            0.118
-TopMetal1, drawn and pins              0.030            0.101
-TopMetal1, between feeds               0.066            0.067
+TopVia1                                0.155            0.107
+TopMetal1, drawn and pins              0.029            0.101
+TopMetal1, between feeds               0.067            0.057
 =====================================  ===============  ===============
 
 Every segment passes, and no layout change was made for it. The partition's
-worst is now a Metal1 rail at (955.21, 483.84) um that carries 70.5 uA on its
-0.44 um, 0.945 of the carried limit and 0.160 of the LEF's (0.494 on the
-partition of run 12). It lies 50 um below the south edge of the Metal5 band
-(y = 534.18 um), where the partition's Metal5 straps now end and below which
-123 of its clock tree cells were moved; the cause was not traced further.
-The margin at the strict end of the ranges is 5.5%, so a change to the band
-or to the cells under it needs the check again.
+worst is a Metal1 rail at (747.40, 563.22) um, inside the Metal5 band, that
+carries 62.4 uA on its 0.44 um, 0.837 of the carried limit and 0.142 of the
+LEF's. On the layouts of run 17 the worst was 0.945, a rail at (955.21,
+483.84) um just below the band. A change to the band or to the cells under it
+needs the check again.
 
 
 Clock and signal wire currents
@@ -303,19 +303,18 @@ and on any clock net without a toggle rate.
 =========================  ==========  ===============  ===============  ===================
 Level and kind             Nets        Largest average  Largest RMS      Nets of both
 =========================  ==========  ===============  ===============  ===================
-partition, clock trunks    207         34.4 uA          183 uA           clknet_15_6__f_clk,
-                                                                         clknet_5_1_0_clk
-partition, clock leaves    325         18.8 uA          104 uA           clknet_leaf_153_clk,
-                                                                         clknet_leaf_171_clk
-partition, signals         14,181      3.7 uA           66.4 uA          _02028_, net4715
-top, clock trunks          405         42.7 uA          340 uA           clknet_26_7_0_clk
-top, clock leaves          713         19.3 uA          121 uA           clknet_leaf_125_clk,
-                                                                         clknet_leaf_309_clk
-top, signals               33,817      11.3 uA          191 uA           net24811, net15288
+partition, clock trunks    216         25.8 uA          219 uA           clknet_22_0__f_clk,
+                                                                         clknet_4_0_0_clk
+partition, clock leaves    322         19.7 uA          159 uA           clknet_leaf_77_clk
+partition, signals         14,075      4.6 uA           80.0 uA          net2388
+top, clock trunks          420         47.4 uA          392 uA           clknet_1_0_0_axil_clk
+top, clock leaves          715         22.3 uA          132 uA           clknet_leaf_337_clk
+top, signals               33,423      14.3 uA          198 uA           net23964, net19325
 =========================  ==========  ===============  ===============  ===================
 
-The figures are those of run 17. The top's largest trunk drives 134 fF from
-an ``sg13g2_buf_16`` and peaks at 4.1 mA. The kit's limits (section 2.15) are
+The figures are those of run 19. The top's largest trunk, the root of the
+``axil_clk`` tree, drives 296 fF from an ``sg13g2_buf_16`` and peaks at
+4.9 mA. The kit's limits (section 2.15) are
 averages of direct current, and the kit gives no RMS, peak or
 alternating-current limit, so these currents are not judged. Away from pin
 access the trunks run at double width on Metal4 and Metal5, which halves
@@ -327,7 +326,7 @@ Antenna
 
 Sign-off checks every net against the technology LEF's antenna ratios, the
 kit's rule against gate oxide damage during manufacture. Both levels pass with
-no net over (run 17).
+no net over (run 19).
 
 
 Not checked

@@ -41,20 +41,20 @@ units apart (``make unit-sizes``) gives:
 =================================  =========  ======
 Unit                               Instances  Cells
 =================================  =========  ======
-``bm_solver``                      1          13,619
-``solver_arbiter``                 1          2,827
-``vault_control``                  1          5,310
-``map_group``                      4          5,230
-``gatherer``                       1          5,047
-``reg_file``                       1          1,709
-``striper``                        1          1,514
-boundary registers and glue                   654
+``bm_solver``                      1          13,641
+``solver_arbiter``                 1          3,024
+``vault_control``                  1          5,788
+``map_group``                      4          5,210
+``gatherer``                       1          5,069
+``reg_file``                       1          1,696
+``striper``                        1          1,516
+boundary registers and glue                   656
 partitions, counted as cells       4          4
-total                                         35,914
+total                                         36,604
 =================================  =========  ======
 
-The flat synthesis that the flow places gives 35,452 cells of the top's own and
-14,348 in each partition, 92,844 in all. Partition
+The flat synthesis that the flow places gives 36,079 cells of the top's own and
+14,333 in each partition, 93,411 in all. Partition
 ``u_channel0`` serves channel 0, and so on up to ``u_channel3``. Where the top
 needs a single number for one of its eight dies, it uses the die index
 ``channel * 2 + die`` (0 to 7).

@@ -20,7 +20,9 @@ hand-off views and ran every DRC deck on the layouts of run 14. Run 17 builds
 the RTL of ``191626b``, in which the solver arbiter is split into a slice per
 channel, and closes the top on 5,196.00 x 1,035.72 um (5.38 mm2) with the
 partition's Metal5 band. Run 18 is release 1.0: both levels with the release
-bars from a clean checkout of ``5ba8165``. Later RTL changes need a reason from a report, a review or a
+bars from a clean checkout of ``5ba8165``. Run 19 builds the RTL of
+``42dcf9e``, which mends five faults that the testbench found in release
+1.0, and run 20 is release 1.1. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 .. csv-table::

@@ -29,3 +29,5 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 17,17_top_at_the_goal.rst,7355806,tinamou_nvc,"final at 5.38 mm2, whole sign-off",+0.203,0,+0.076 (fast),"5,631 tracks over the adjusted capacity, all with free tracks; worst strip edge at 74% of its tracks",0 (sign-off with extra rules),"816,326"
 18,18_release_1_0.rst,5ba8165,nvc_channel,"release 1.0: make signoff on a clean checkout, release bars",+0.584,0,+0.095 (fast),as run 17,0,"306,398"
 18,18_release_1_0.rst,5ba8165,tinamou_nvc,"release 1.0: make signoff on a clean checkout, release bars (extra DRC rules left out; run 17 ran them)",+0.203,0,+0.076 (fast),as run 17,0,"816,326"
+19,19_rtl_repairs.rst,1ccc7b9,nvc_channel,"final after the RTL repairs, whole sign-off",+0.178,0,+0.095 (fast),"9 gcell edges over the adjusted capacity by 10 tracks, all with free tracks",0 (sign-off with extra rules),"305,862"
+19,19_rtl_repairs.rst,1ccc7b9,tinamou_nvc,"final after the RTL repairs, whole sign-off",+0.150,0,+0.101 (fast),"7,860 gcell edges over the adjusted capacity by 10,539 tracks, all with free tracks; worst strip edge at 74% of its tracks",0 (sign-off with extra rules),"806,575"
