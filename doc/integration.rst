@@ -262,6 +262,10 @@ restore    the READs of up to two stripes, one on each die of every channel.    
 dump       the dump itself, which goes on unchanged                              no new dump
 =========  ====================================================================  ===============================
 
+Each wait comes on top of the command, status and start cycles around it,
+which the testbench measured at up to 98 clocks after a stopped arming
+(run 19, with tBERS 3,000, tPROG 1,493 and tR 2,000 clocks).
+
 Your hold-up time must cover the wait in that table for the slowest die
 times of your part, and then the dump of the image at the rates in the
 specification, section NAND interface. The dump done interrupt (IRQ bit 2)

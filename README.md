@@ -10,89 +10,98 @@ copies of one channel partition (`nvc_channel`) and a top (`tinamou_nvc`) that
 holds the shared locator solver, the striper and gatherer, the bad-block maps and
 the register file.
 
-![Routed top level](runs/images/17_tinamou_nvc_final.png)
+![Routed top level](runs/images/19_tinamou_nvc_final.png)
 
-The picture shows the top as routed in run 17 on the goal's outline: the four
+The picture shows the top as routed in run 19 on the goal's outline: the four
 partitions along the south edge, each channel's two map SRAMs on the north
 edge of its quarter, and the solver, striper and gatherer at the centre of the
 strip.
 
 ## State
 
-The figures below come from the layouts of run 17, built from `07ff7b5`
-and signed off at `7355806` and, with the release bars, at `5ba8165`; the
-commits between them change no layout. Where a row names another run, the
-figure is that run's.
+The figures below come from the layouts of run 19, built from `1ccc7b9`;
+the later commits change no file that the build reads. Where a row names
+another run, the figure is that run's.
 
-The top now closes on the goal's outline, 5,196.00 x 1,035.72 um
-(5,381,601 um2 against 5,400,000 um2), down from 6.27 mm2 on layout 18. Run 15
-counted what crosses the strip at that outline and chose two changes, which
-run 17 builds: each channel's solver slice and its partition's boundary
-registers fenced beside that partition's pins (an RTL change, `191626b`, with
-the testbench's figures cycle for cycle unchanged), and a 150 um band of
-Metal5 over every partition that the partition leaves to the top. The worst
-edge of the strip now needs 74% of its router tracks, against 165% before
-(`make crossing-table`), and the top routes with no violation. At that
-outline the tree builder's clock left 0.818 ns of skew across both levels,
-over the 0.6 ns limit; the clock is now balanced on the global routes and in
-the closing ECO, and the band south of the partitions is blocked during
-placement, which gives 0.492 ns at slow and 0.257 ns at fast.
+Release 1.1 mends five faults that a self-checking testbench run against
+the specification found in release 1.0. A power failure that met the end of
+a stopped scan, arming or restore was lost; a stop still started the
+commands waiting in a partition's queue, so a dump could start later than
+the power-fail table promises; a block whose marker program failed, or that
+the host set bad while the vault was armed, entered the dump's block order
+without a marker, so the next scan rebuilt another map and the restore lost
+the image; and an AXI4-Lite reset during a MAP_DATA write wrote 0 into the
+map word. The mends are in `42dcf9e`: decisions on the power-fail level,
+a cancel of the partition's waiting commands (`cmd_cancel`), a marker on the
+block's last page when page 0 fails, read-only armed map words, and the map
+word taken with the request. Each fault has a testbench case that fails on
+release 1.0 (`4107da8`), run inside the existing bench runs. The
+workload's figures are cycle for cycle those of release 1.0.
 
-Both levels sign off on one commit, `7355806` (run 17): the partition's
-whole run ended in SIGNOFF PASS with 29 checks in 13 min 10 s, and the top's
-in SIGNOFF PASS with 30 checks in 67 min 30 s, every DRC deck of the kit
-included. All nine decks ended with no marker; the slowest, one part of the
-extra rules on one thread, took 3,348 s (15,455 s on layout 18 in run 16).
+Both levels were built again from the mended RTL. The partition's clock tree
+came out 0.35 ns deeper, which leaves the top's flops 0.19 ns before the
+partitions' on average, so the top's closing ECO now repairs setup to 0.1 ns
+in every round (`1ccc7b9`). Flat timing across both levels then meets setup
+by 8 ps (5 ps with the merged coupling) and holds 0.556 ns of skew against
+the 0.6 ns limit; run 19 gives the figures and what was tried.
 
-**Release 1.0 is commit `5ba8165`** (tag `v1.0`). `make signoff` on a clean
-checkout of it, with `build/` linked to an empty folder, rebuilt both levels
-byte for byte in 7 min 8 s, passed both with the sign-off command's release
-bars (SIGNOFF PASS, 29 and 30 checks) and passed every project check, in
-30 min 54 s in all (run 18). The hand-off views were rebuilt from these
-layouts (`make handoff`, 42 files in `handoff/MANIFEST.txt`) and pass
-`make check-handoff` and `make check-views`.
+Both levels had a whole sign-off run with record on the layouts of
+`1ccc7b9` (run 19), whose figures `081b785` records:
+the partition's ended in SIGNOFF PASS with 29 checks in 12 min 24 s, and
+the top's in SIGNOFF PASS with 30 checks in 45 min, every DRC deck of the
+kit included, all with no marker (the slowest, one part of the extra rules
+on one thread, 2,240 s).
 
-`signoff/pending` is empty: no item is open at either level. One point of
-the clock plan is not met on the routed layout and stays open: `axil_clk`
-is matched to `clk` at the register file on placement estimates, and after
-routing and the clock balance it reaches the register file about 0.68 ns
-before `clk` at the slow corner. Every crossing meets timing with its own
-slack; run 17 gives the figures and a tried fix. The partition's worst
-supply segment runs at 0.945 of the carried electromigration limit, a
-margin that a change to its band must keep. The hand-off
-views are built by `make handoff` and listed in `handoff/MANIFEST.txt`;
+**Release 1.1 is commit `081b785`** (tag `v1.1`). `make signoff` on a
+clean checkout of it, with `build/` linked to an empty folder, rebuilt both
+levels byte for byte, passed both with the sign-off command's release bars
+(SIGNOFF PASS, 29 and 30 checks) and passed every
+project check, in 35 min 4 s in all (run 20). The hand-off views were
+rebuilt from these layouts (`make handoff`, 42 files in
+`handoff/MANIFEST.txt`) and pass `make check-handoff` and `make
+check-views`.
+
+`signoff/pending` is empty: no item is open at either level. Three points
+stay open and are listed in run 19. Flat timing across both levels meets
+setup by only 8 ps and holds 0.556 ns of skew against 0.6 ns, after the
+partition's clock tree came out 0.35 ns deeper for a reason that was not
+traced. `axil_clk` reaches the register file about 0.6 to 0.8 ns before
+`clk` at the slow corner, although it was matched to `clk` on placement
+estimates; every crossing meets timing with its own slack. The partition's
+worst supply segment runs at 0.837 of the carried electromigration limit.
 `doc/release_notes.rst` gives the figures against every target,
 `doc/integration.rst` what the chip must provide and how to time the models,
 and `doc/reliability.rst` what the 15-year grade rests on.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, at `7355806`; with the release bars at `5ba8165` | runs 17 and 18 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, at `7355806`, with every DRC deck of the kit (the slowest 3,348 s); with the release bars at `5ba8165` | runs 17 and 18 |
-| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.584 ns; top +0.203 ns; flat +0.155 ns | run 17 |
-| Hold at every corner, every mode | 0 ns | partition +0.095 ns; top +0.076 ns; flat +0.099 ns | run 17 |
-| Skew across both levels, flat | 0.6 ns | 0.492 ns slow, 0.257 ns fast | `make check-flat-timing`, run 17 |
-| Coupling between the levels over the partitions | carried by both | flat setup +0.150 ns with the merged extraction, against +0.155 ns; hold and skew within 1 ps | `make check-merged-coupling`, run 17 |
-| Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels (207 and 405 trunks) | `make check-clock-trunks`, run 17 |
-| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (clock 130 ps partition, 105 ps top) | run 17 |
-| Static IR drop, fed at the TopMetal2 crossings | 1.5% each, 3% added | partition 0.144%; top 0.095%; added 0.225% (VDD) and 0.239% (VSS) | `make check-ir-drop`, run 17 |
-| Power on the workload | none | partition 17.35 mW; top 38.1 mW of its own | run 17 |
-| Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, run 17 |
-| Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75); 132.3 MB/s simulated at 8 roots | bench `test=workload`, run 17; `make bench-roots-8`, run 16 |
-| Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, run 17 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with record; with the release bars at `081b785` | runs 19 and 20 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with record and every DRC deck of the kit (the slowest 2,240 s); with the release bars at `081b785` | runs 19 and 20 |
+| Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.178 ns; top +0.150 ns; flat +0.008 ns | run 19 |
+| Hold at every corner, every mode | 0 ns | partition +0.095 ns; top +0.101 ns; flat +0.099 ns | run 19 |
+| Skew across both levels, flat | 0.6 ns | 0.556 ns slow, 0.307 ns fast | `make check-flat-timing`, run 19 |
+| Coupling between the levels over the partitions | carried by both | flat setup +0.005 ns with the merged extraction, against +0.008 ns | `make check-merged-coupling`, run 19 |
+| Clock trunks on Metal4/Metal5 at double width | no wire off | passes at both levels (216 and 420 trunks) | `make check-clock-trunks`, run 19 |
+| Transition | 0.8 ns data, 0.4 ns clock | met at both levels (clock 125 ps partition, 114 ps top) | run 19 |
+| Static IR drop, fed at the TopMetal2 crossings | 1.5% each, 3% added | partition 0.128%; top 0.101%; added 0.213% / 0.215% | `make check-ir-drop`, run 19 |
+| Power on the workload | none | partition 17.32 mW; top 38.6 mW of its own | run 19 |
+| Dump: largest interval between codeword starts | 532 clocks | 532 | bench `test=workload`, run 19 |
+| Restore: the same, scaled to 8 roots | 532 clocks | 709 at 6 roots (531.75); 132.3 MB/s simulated at 8 roots | bench `test=workload`, `make bench-roots-8`, run 19 |
+| Sustained rate per channel | 133 MB/s dump | 132.9 MB/s dump, 100.5 MB/s restore at 6 roots | bench `test=workload`, run 19 |
+| Dump after a stopped sequence | the integration notes' power-fail table | within it; measured worst 4,598 clocks after an arming (98 over max(tBERS, tR) + tPROG), 1,754 after a scan (tR 2,000), 22,705 after a restore | bench `test=power_fail`, run 19 |
 | Chien roots per clock | 4 to 8, nearest 14,000 partition cells | 6 | run 01, `6fa01d1` |
-| Partition cells (planned 14,000) | 28,000 | 14,348 synthesized, 18,027 placed | run 17 |
-| Top cells of its own (planned 34,000) | 68,000 | 36,106 synthesized, 53,180 placed | run 17 |
-| Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 17 |
-| Die area, 5:1 | 5,400,000 um2 | 5,381,601 um2 (5,196.00 x 1,035.72 um); the strip's worst edge needs 74% of its router tracks | runs 15 and 17 |
-| Partition utilization at start | 52% | 55.2% after the ECO | floorplan check, run 17 |
-| Channels between partitions | 30 um | 20.00 um | floorplan check, run 17 |
-| Restore-buffer peak | 1,024 bytes | 642 in the sign-off bench; 830 at 6 roots and 947 at 8 with staggered reads | bench `test=contention`, run 17; `make bench-round-trip`, `bench-roots-8`, run 16 |
-| Coverage of lines and branches | 90% | 97.9% and 97.4% (partition run) | run 17 |
-| Mutants caught | 85% of all, 70% of control | top 90% (27 of 30) and 85% (17 of 20); partition 86.7% and 95% | run 17 |
-| Syndrome-to-locator round trip, no contention | 44 clocks | 40 from the first syndrome beat (35 from the last, as the specification counts) | `make bench-round-trip`, run 16; cycle for cycle the same after the slices (`191626b`) |
-| Timing models against the routed block | never optimistic | never optimistic, at most 97.1 ps pessimistic (bound 100 ps), every mode, slow and fast | `make check-handoff`, run 17 |
-| Supply current, 15 years at 125 C | carried limit | worst 0.945 (partition, a Metal1 rail) and 0.667 (top) | `make check-supply-em`, run 17 |
+| Partition cells (planned 14,000) | 28,000 | 14,333 synthesized, 17,972 placed | run 19 |
+| Top cells of its own (planned 34,000) | 68,000 | 36,079 synthesized, 52,347 placed | run 19 |
+| Partition area | 880,000 um2 | 841,049 um2 (1,229.28 x 684.18 um) | run 19 |
+| Die area, 5:1 | 5,400,000 um2 | 5,381,601 um2 (5,196.00 x 1,035.72 um); the strip's worst edge needs 74% of its router tracks | runs 15 and 19 |
+| Partition utilization at start | 52% | 55.1% after the ECO | floorplan check, run 19 |
+| Channels between partitions | 30 um | 20.00 um | floorplan check, run 19 |
+| Restore-buffer peak | 1,024 bytes | 642 in the sign-off bench; 830 at 6 roots and 947 at 8 with staggered reads | bench `test=contention`, `make bench-round-trip`, `bench-roots-8`, run 19 |
+| Coverage of lines and branches | 90% | top 97.6% and 95.5%; partition 97.9% and 97.4% | run 19 |
+| Mutants caught | 85% of all, 70% of control | top 90% (27 of 30) and 85% (17 of 20); partition 86.7% and 95% | run 19 |
+| Syndrome-to-locator round trip, no contention | 44 clocks | 40 from the first syndrome beat (35 from the last, as the specification counts) | `make bench-round-trip`, run 19 |
+| Timing models against the routed block | never optimistic | never optimistic, at most 88.6 ps pessimistic (bound 100 ps), every mode, slow and fast | `make check-handoff`, run 19 |
+| Supply current, 15 years at 125 C | carried limit | worst 0.837 (partition, a Metal1 rail) and 0.747 (top) | `make check-supply-em`, run 19 |
 
 ## Layout of the repository
 
@@ -123,8 +132,8 @@ coverage through the sign-off command (and the partition's coverage alone), the
 flow through global placement of the partition with its checks and an
 equivalence proof of its netlist, the early constraint check of both levels,
 and the testbench's round-trip probes and 8-root workload with their bad
-inputs. On a clean checkout of `5ba8165`, with an empty home, it took
-12 min 55 s and passed.
+inputs. On a clean checkout of `081b785`, with an empty home, it took
+16 min 45 s and passed.
 
 `make place-top` synthesizes and places both levels, `make signoff-build`
 takes both to GDS, and `make signoff` then runs the sign-off command on both
@@ -132,7 +141,7 @@ levels with its release bars, the partition first (`SIGNOFF_FLAGS=` runs
 them without), and the project's own checks: `check-clock-trunks`,
 `check-flat-timing` (one session for each corner), `check-merged-coupling`,
 `strip-crossings`, `check-ir-drop`, `check-supply-em`, `four-state` and
-`scan-shift`. On a clean checkout of `5ba8165` it took 30 min 54 s. `make handoff` writes the
+`scan-shift`. On a clean checkout of `081b785` it took 35 min 4 s. `make handoff` writes the
 hand-off views of both levels into `build/handoff/` and the manifest
 `handoff/MANIFEST.txt`, and `make check-handoff` checks them. `make
 check-bad-inputs` shows each of the project's checks failing on a bad input
