@@ -179,27 +179,34 @@ Power-up
    a clock. Every port, the NAND channels included, is then idle before the
    first clock edge (both ``ce_n`` bits, ``we_n`` and ``re_n`` high, ``cle``,
    ``ale``, ``dq_oe``, ``dqs_oe`` and ``wp_n`` low).
-2. Start both clocks, and keep each pin low for at least four clocks of its
-   domain with its clock running.
+2. Start both clocks, and keep ``rst_n`` low for at least 10 ``clk`` clocks
+   and ``axil_rst_n`` low for at least four ``axil_clk`` clocks, each with its
+   clock running.
 3. Release the pins in either order. Each domain leaves reset two to three of
    its clocks after its pin rises.
 
 After ``rst_n`` is released, the block resets every die (FFh), switches it to
 NV-DDR2 and shows busy in STATUS until all four channels have answered. A
 CONTROL write or a MAP_DATA access responds SLVERR until the core has left
-reset. The bad-block maps are SRAMs without reset, so you must scan or write
+reset, and a MAP_DATA access goes on responding SLVERR while STATUS reads
+0x10 (busy), until STATUS bit 4 falls. The bad-block maps are SRAMs without reset, so you must scan or write
 them before you arm or restore.
 
 Only the clear at power-up acts without a clock. If only ``rst_n`` is low at
 power-up, the synchronizers start in an unknown state, and the NAND outputs can
 change in the first two clocks until the reset has passed its synchronizer.
-While one pin is low, a glitch low on the other clears both domains at once.
+While one pin is low, a glitch low on the other clears both domains at once,
+so a glitch on ``rst_n`` while ``axil_rst_n`` is low is a reset of the core
+shorter than 10 clocks, which is not allowed while a channel reads.
 
 One pin alone
 ~~~~~~~~~~~~~
 
-``rst_n`` alone resets the core and the four partitions on a ``clk`` edge. The
-NAND outputs go idle, any sequence is abandoned, and the erase limits go to 0,
+``rst_n`` alone resets the core and the four partitions on a ``clk`` edge. Hold
+it low for at least 10 ``clk`` clocks, longer than the PHY's read latency of up
+to 8 clocks, and never pulse it shorter while a channel reads: bytes requested
+before a shorter reset arrive after it and are counted against no request, and
+the next restore then never ends. The NAND outputs go idle, any sequence is abandoned, and the erase limits go to 0,
 so nothing is armed. The AXI4-Lite registers and the map SRAMs keep their
 contents. When ``rst_n`` rises again, the dies get the boot reset.
 
@@ -218,8 +225,10 @@ Power fail
 
 ``power_fail`` is asynchronous and active high. It passes a two-stage
 synchronizer on ``clk`` and then a second sample, and it counts as high when
-two consecutive synchronized samples are high. The dump starts on the clock
-after the filtered level rises, about four clocks after the pin. The path from
+two consecutive synchronized samples are high. At the ports, a dump from idle
+shows as ``s_axis_tready`` rising on the seventh ``clk`` edge after
+``power_fail`` rises, or the eighth when the first edge misses the pin, and up
+to four edges later while a MAP_DATA access is being served. The path from
 the pin to the synchronizer is bounded at 7.5 ns inside the block.
 
 ================================  =========================
@@ -248,7 +257,9 @@ die is armed.
 =========  ====================================================================  ===============================
 State      In flight when ``power_fail`` rises                                   Dump starts after at most
 =========  ====================================================================  ===============================
-idle       nothing, or a MAP_DATA access, which completes first                  five clocks, nine with the
+idle       nothing, or a MAP_DATA access, which completes first                  ``s_axis_tready`` on the 7th
+                                                                                 ``clk`` edge (8th if the first
+                                                                                 misses), up to 4 more with the
                                                                                  access
 scan       the marker read started on each die, and the map bits of the reads    one page read (tR)
            answered are kept
@@ -256,9 +267,10 @@ arm        the erase or marker read started on each die, and the marker         
            program of an erase that fails, which moves the erase limit if it     program (max(tBERS, tR) +
            passes                                                                tPROG)
 restore    the READs of up to two stripes, one on each die of every channel.     two page reads and transfers
-           Their bytes are dropped, the beat on offer on ``m_axis`` is            at the restore rate (2 (tR +
-           completed, and no beat carries ``m_axis_tlast``                       8,640 x 8 / ``CHIEN_ROOTS``
-                                                                                 clocks))
+           Their bytes are dropped, the beat on offer on ``m_axis`` is           at the restore rate (2 (tR +
+           completed, and no beat carries ``m_axis_tlast``. The dump starts      8,640 x 8 / ``CHIEN_ROOTS``
+           once the DRAM controller has taken the beat on offer, so keep         clocks)), counted from that
+           taking ``m_axis`` beats until ``s_axis_tready`` rises                 beat
 dump       the dump itself, which goes on unchanged                              no new dump
 =========  ====================================================================  ===============================
 

@@ -81,8 +81,9 @@ AXI4-Stream
 the stream, and a beat is taken in a clock in which ``s_axis_tvalid`` and
 ``s_axis_tready`` are both high. The stream has no byte enables, so every beat
 carries 8 bytes, the one with ``s_axis_tlast`` included. Lane c goes to channel
-c, its low byte first. When the vault is full, ``s_axis_tready`` stays high and
-the beats are dropped up to and including the one with ``s_axis_tlast``.
+c, its low byte first. When the vault is full, the beats are still taken, at up
+to two beats every three clocks, and dropped up to and including the one with
+``s_axis_tlast``.
 
 ``m_axis`` carries the restore, with the same lanes. A beat that is offered stays
 offered, with ``m_axis_tdata`` and ``m_axis_tlast`` unchanged, until it is taken.
@@ -102,13 +103,14 @@ Cycle         cle  ale  we_n  re_n  dq_oe  dqs_oe  dq_out
 command       1    0    0     1     1      0       command byte
 address       0    1    0     1     1      0       address byte
 data in       0    0    1     1     1      1       data byte
-read request  0    0    1     0     0      0       0
-idle          0    0    1     1     0      0       0
+read request  0    0    1     0     0      0       unchanged
+idle          0    0    1     1     0      0       unchanged
 ============  ===  ===  ====  ====  =====  ======  ============
 
 Before a die has been switched to NV-DDR2, the block sends only SDR cycles of 16
 clocks. In each, ``cle``, ``ale``, ``dq_oe`` and ``dq_out`` hold the values below
-for all 16 clocks and ``we_n`` is low in clocks 2 to 11. The PHY passes them
+for all 16 clocks, and of the 16 clocks, numbered 0 to 15, ``we_n`` is low in
+clocks 2 to 11. The PHY passes them
 through unchanged, and the die latches the byte at the rising edge of ``we_n``.
 
 ================  ===  ===  =====  ==============
@@ -141,10 +143,13 @@ domain.
 Every access responds OKAY, except these, which respond SLVERR and have no
 effect:
 
-* a read or write of MAP_DATA while the state in STATUS is not idle,
+* a read or write of MAP_DATA while STATUS shows busy,
 * a write of MAP_DATA to a word that holds a block below its die's erase limit,
 * a read or write of MAP_DATA or a write of CONTROL while ``rst_n`` holds the
   core in reset.
+
+A MAP_DATA write that ``rst_n`` cuts responds SLVERR and may have been done.
+The word is then the old one or the new one.
 
 Unmapped addresses read 0, and writes to them or to read-only registers are
 ignored. Writes honour ``s_axil_wstrb``, except that a MAP_DATA write always
@@ -174,7 +179,7 @@ Offset  Name             Access  Reset        Domain  Fields
 0x28    RESTORE_LEN      RW      0            axil    [31:0] beats to restore, 0 for up to the page flagged last
 0x2C    DUMP_BEATS       RO      0            core    [31:0] beats taken by the last dump
 0x30    RESTORE_BEATS    RO      0            core    [31:0] beats sent by the last restore
-0x34    CORRECTED_BITS   RO      0            core    [31:0] bits corrected since the last restore start
+0x34    CORRECTED_BITS   RO      0            core    [31:0] data bits flipped, in sectors not flagged uncorrectable, since the last restore start
 0x38    UNCORRECTABLE    RO      0            core    [31:0] uncorrectable sectors since the last restore start
 0x3C    PROGRAM_FAILS    RO      0            core    [31:0] failed pages since the last dump start
 0x40    LAST_FAIL        RO      0            core    [31:30] channel, [29] die, [28:8] row of the last failed page
@@ -222,8 +227,8 @@ SCAN_BLOCKS
   Values above 8,192 scan 8,192 blocks.
 
 AGE
-  At the end of each dump AGE becomes the dump's own AGE plus 1, whatever was
-  written during the dump.
+  At the end of each dump AGE becomes the dump's own AGE plus 1, wrapping from
+  0xFFFF_FFFF to 0, whatever was written during the dump.
 
 DUMP_BEATS
   Beats dropped after the vault became full are counted.
@@ -234,7 +239,7 @@ LAST_FAIL
 MAP_ADDR and MAP_DATA
   Bit b of word w of a die's map is block ``32 w + b``, and 1 means bad.
   MAP_ADDR does not advance by itself. Map access is allowed only while STATUS
-  shows idle. While a die is armed, its words that hold a block below its
+  shows idle and not busy. While a die is armed, its words that hold a block below its
   erase limit (``32 w`` below ERASE_LIMIT) are read-only. The core takes the
   written word with the request, so a reset of the AXI4-Lite domain alone after
   that leaves the old word or the new one.
@@ -257,11 +262,11 @@ Bit  Event            Set when
 0    scan done        a scan ends, whether it completed or was stopped
 1    arm done         an arming ends, whether it completed or was stopped
 2    dump done        a dump ends
-3    restore done     a restore ends, whether it completed or was stopped
+3    restore done     a restore ends, whether it completed or was stopped, once its last beat has been taken from ``m_axis``
 4    uncorrectable    a sector is counted in UNCORRECTABLE
 5    program fail     a page is counted in PROGRAM_FAILS
 6    unconfirmed      a page is counted in UNCONFIRMED
-7    vault full       a dump runs out of erased blocks
+7    vault full       a dump drops beats because no erased block is left
 8    command ignored  a CONTROL write is ignored
 ===  ===============  ===================================================
 
@@ -316,7 +321,7 @@ Port                  Dir  Width  Description
 ``rd_record``         out  1      1 on the 21 record bytes that open each page
 ``rd_sector_end``     out  1      1 on the last data byte of each sector
 ``rd_uncorrectable``  out  1      with ``rd_sector_end``, the sector could not be corrected
-``rd_corrected``      out  4      with ``rd_sector_end``, bits corrected in the sector (0 to 12)
+``rd_corrected``      out  4      with ``rd_sector_end``, data bits flipped in the sector if not uncorrectable (0 to 12)
 ``rd_ready``          in   1      ready with slack
 ``syn_valid``         out  1      syndrome beat valid, 6 beats in a row per sector
 ``syn_data``          out  26     beat b holds S(4b+1) in [12:0] and S(4b+3) in [25:13]
@@ -468,7 +473,8 @@ Requests that meet
    * - A write to FILL_PEAK in the same clock as a new peak
      - The peak restarts from the fill of the clock after the write.
    * - A read and a write taken in the same clock
-     - The read returns the value from before the write.
+     - The read returns the value from before the write, except MAP_DATA,
+       where the read returns the word written.
    * - Commands for the two dies of a channel
      - Run in order. A command for one die may start while the other die is
        busy, and responses come in the order in which the commands close.
@@ -515,4 +521,6 @@ After ``axil_rst_n`` rises, an access that arrives in the first clock waits unti
 the reset has passed its synchronizer (two ``axil_clk`` clocks) and is then
 served as usual. After ``rst_n`` rises, a CONTROL write or a MAP_DATA access
 responds SLVERR until the core's synchronizer releases it (two ``clk`` clocks)
-and STATUS bit 5 falls. Every other access is served as usual throughout.
+and STATUS bit 5 falls, and a MAP_DATA access goes on responding SLVERR until
+the boot reset of the dies has ended and STATUS bit 4 falls. Every other access
+is served as usual throughout.

@@ -130,8 +130,13 @@ both asserts and releases the internal reset on a rising edge of the domain's
 clock, two to three clocks after the pin. Every partition takes the raw ``rst_n``
 and has its own synchronizer, and the top's power-up clear on ``rst_clear_n``. A reset of one domain alone therefore changes the
 other domain's inputs only on a clock edge, as a timed synchronous path, and never
-through an unclocked reset-to-output change. You must hold each reset pin low for
-at least four clocks of its domain with the clock running. While both pins are
+through an unclocked reset-to-output change. You must hold ``rst_n`` low for at
+least 10 ``clk`` clocks and ``axil_rst_n`` low for at least four ``axil_clk``
+clocks, each with its clock running. The internal reset lasts as long as the
+pin, and the ``rst_n`` reset must outlast the PHY's read latency of up to 8
+clocks, or bytes requested before it arrive after the partitions have left it
+and are counted against no request. A shorter low pulse on ``rst_n``, a glitch
+included, is therefore not allowed while a channel reads. While both pins are
 low, no domain runs, so every synchronizer of both levels is cleared at once
 without a clock: the top's two by the OR of the two pins, and each partition's
 by the same signal on its ``rst_clear_n`` port. The block's ports, the NAND
@@ -173,11 +178,12 @@ top        bit 23             1       clk flip-flops, a lockup latch,
 
 The partition's ``scan_out`` and the top's ``scan_out[23:16]`` are tied to 0 in
 the RTL until the chains are stitched. No chain is longer than 700 flip-flops,
-and none ends on the first stage of a synchronizer. The top has 5,030 clk
-flip-flops, more than seven chains can hold, so all eight of its chains carry
-658 or 659 flip-flops: chain 23 shifts 420 clk flip-flops first, then passes
-through a lockup latch (``sg13g2_dllrq_1``, its reset tied inactive), which is
-open while clk is low, to the 239 axil_clk flip-flops. No other chain changes clock.
+and none ends on the first stage of a synchronizer. The top has more clk
+flip-flops than seven chains can hold, so all eight of its chains carry them:
+chain 23 shifts clk flip-flops first, then passes through a lockup latch
+(``sg13g2_dllrq_1``, its reset tied inactive), which is open while clk is low,
+to the 239 axil_clk flip-flops. No other chain changes clock. "Tinamou-NVC
+integration notes", section Scan, gives the length of every chain.
 
 
 Data flow
@@ -444,8 +450,8 @@ gets a PROGRAM for each stripe and uses cache program (15h), which lets one die
 program while the other takes data. When the stripe after k has no
 erased block left on its die in any channel, the vault is full. Stripe k is then
 the last one written, its records carry 0xF8, and the top sets ``cmd_final`` on
-its programs. The dump sets IRQ bit 7 and takes and drops the rest of the stream
-up to ``tlast``. If stripe 0 has no erased block, nothing is written.
+its programs. If beats remain after stripe k, the dump sets IRQ bit 7 and
+takes and drops them up to ``tlast``. If stripe 0 has no erased block, nothing is written.
 
 The last stripe of a dump closes every die. The partition programs a page with
 10h, and reports it as final, when ``cmd_final`` is set or when the page's first
@@ -504,8 +510,9 @@ The restore ends at the first of these:
 * the last beat of stripe k, when stripe k+1 has no good block left on its die in
   some channel.
 
-``tlast`` marks the last beat sent. With RESTORE_LEN at 0 the last stripe is sent
-whole, padding included. To restore the exact length, you set RESTORE_LEN to the
+``tlast`` marks the last beat sent. A restore ends, and sets IRQ bit 3, once its
+last beat has been taken from ``m_axis``, and STATUS shows the restore until
+then. With RESTORE_LEN at 0 the last stripe is sent whole, padding included. To restore the exact length, you set RESTORE_LEN to the
 image length in beats, which DUMP_BEATS gave after the dump.
 
 No READ is issued after the restore knows its end, and none beyond the stripes
@@ -618,8 +625,8 @@ to a die whose array is still programming.
 Dies power up in the SDR data interface at timing mode 0, and a reset (FFh)
 returns them to it. Every cycle that may reach a die in SDR is therefore sent as
 an SDR cycle of 16 clocks. The die's ``ce_n`` bit is low and ``cle``, ``ale`` and
-``dq_out`` hold the cycle's values for all 16 clocks, while ``we_n`` is low in
-clocks 2 to 11 (75 ns). The die latches the byte at the rising edge of ``we_n``.
+``dq_out`` hold the cycle's values for all 16 clocks, and of the 16 clocks,
+numbered 0 to 15, ``we_n`` is low in clocks 2 to 11 (75 ns). The die latches the byte at the rising edge of ``we_n``.
 This meets the mode-0 limits on write pulse, write cycle, setup and hold, and the
 PHY passes such cycles through unchanged. A die in NV-DDR2 that is reset through a
 PHY in NV-DDR2 mode takes FFh on ten consecutive clocks, which only restarts its
@@ -653,10 +660,17 @@ this section uses as the transfer time. With pages alternating between the two
 dies and cache program, a die gets a page every 2T, so a channel keeps one byte a
 clock while the program time is at most 2T = 129.6 us. Without cache read, a die
 must finish one transfer before its next read, so the read time must be at most
-T = 64.8 us. For slower parts the rate, as a fraction of one byte a clock, is::
+T = 64.8 us. Below 8 roots a page's transfer is paced to the search at
+ceil(4,252 / ``CHIEN_ROOTS``) clocks a codeword, so it takes
+``T_R = T + 15 (ceil(4,252 / CHIEN_ROOTS) - 532)`` clocks instead of T (11,295
+clocks, 84.7 us, at 6 roots), and a channel reads a page every
+max(T_R, (tR + T_R) / 2) clocks (12,314 clocks at tR 100 us and 6 roots). For
+slower parts the rate, as a fraction of one byte a clock, is::
 
     program  f = min(1, 2T / tPROG)
-    read     f = min(1, 2T / (tR + T))
+    read     f = min(T / T_R, 2T / (tR + T_R))
+
+At 8 roots T_R equals T, and the read rows of the table below are at 8 roots.
 
 ===========  ==========  ============  =========================
 Part time    Fraction f  Channel MB/s  Image MB/s, four channels
@@ -733,17 +747,27 @@ Its largest fill is::
   = 667   of 1,024 bytes
 
 The 20 parity clocks after a sector's data bring no data into the buffer, and
-they cover the syndrome unit's own latency. With ``CHIEN_ROOTS`` below 8 the
-reads are paced down with the search, and the fill does not grow. The channel
-stops its read requests while the buffer has fewer than 64 free bytes beyond
-those already requested, which covers the PHY's read latency of up to 8 clocks.
+they cover the syndrome unit's own latency. The channel stops its read requests
+while the buffer has fewer than 64 free bytes beyond those already requested,
+which covers the PHY's read latency of up to 8 clocks.
 
-The sum above holds while the channels read in step, and it does not count
-the skew between channels. The testbench's staggered restore (page reads 130
+With ``CHIEN_ROOTS`` below 8 the sum does not bound the fill of channels in
+step. The reads are paced at ceil(4,252 / ``CHIEN_ROOTS``) clocks a codeword,
+but a codeword still arrives at one byte a clock, and the search also halts
+while the 21 record bytes of each page go out, which the pacing does not count.
+The fill therefore grows by up to 21 x ``CHIEN_ROOTS`` / 8 bytes a page (16 at 6
+roots) until the room check above stops the reads, at 1,024 - 64 bytes plus
+those already requested. The testbench's workload with the channels in step
+(``+round_trip_stagger=0``) reaches 669 bytes at 6 roots over 6 pages a
+channel, and the same workload with its stripe count raised reached 736 bytes
+over 11 pages and 969 over 41 (run 19). The fill never exceeds the buffer's
+1,024 bytes.
+
+At 8 roots the sum above holds while the channels read in step (654 bytes in
+the same workload), and it does not count the skew between channels. The testbench's staggered restore (page reads 130
 clocks apart from channel to channel) reaches 830 bytes at 6 roots and 947
 bytes at 8 roots, within the 1,024 bytes of the buffer but over the 667 of the
-sum. The read pacing above keeps the fill below the buffer's size in any
-case.
+sum. The room check keeps the fill below the buffer's size in any case.
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

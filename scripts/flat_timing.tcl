@@ -110,7 +110,7 @@ report [expr {[llength $partitions] == 4}] "[llength $partitions] partition inst
 
 # Annotate the top's wires, then each partition's under its instance
 puts "Reading parasitics ([elapsed])"
-puts "  note  one extraction of each level, at nominal RC, serves every corner"
+puts "  note  each level's own extraction of the $::env(CORNER) corner"
 # CHANNEL_SPEF gives one extraction for every partition, or one for each in
 # the order of their names (an extraction of the merged layout differs by
 # what the top runs over each partition)

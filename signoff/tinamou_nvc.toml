@@ -76,4 +76,4 @@ reason = "registers are 32 bits wide and addressed by byte, so the two low addre
 [[allow]]
 what = "latch"
 names = ["scan_lockup_23"]
-reason = "lockup latch where scan chain 23 passes from the axil_clk flip-flops to the clk flip-flops"
+reason = "lockup latch where scan chain 23 passes from the clk flip-flops to the axil_clk flip-flops"

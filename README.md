@@ -96,7 +96,7 @@ and `doc/reliability.rst` what the 15-year grade rests on.
 | Die area, 5:1 | 5,400,000 um2 | 5,381,601 um2 (5,196.00 x 1,035.72 um); the strip's worst edge needs 74% of its router tracks | runs 15 and 19 |
 | Partition utilization at start | 52% | 55.1% after the ECO | floorplan check, run 19 |
 | Channels between partitions | 30 um | 20.00 um | floorplan check, run 19 |
-| Restore-buffer peak | 1,024 bytes | 642 in the sign-off bench; 830 at 6 roots and 947 at 8 with staggered reads | bench `test=contention`, `make bench-round-trip`, `bench-roots-8`, run 19 |
+| Restore-buffer peak | 1,024 bytes | 642 in the sign-off bench; 830 at 6 roots and 947 at 8 with staggered reads; in step 654 at 8 roots, and at 6 roots a fill that grows with the restore's length up to the room check (669 over 6 pages, 969 over 41) | bench `test=contention`, `make bench-round-trip`, `bench-roots-8`, bench `test=workload +round_trip_stagger=0`, run 19 |
 | Coverage of lines and branches | 90% | top 97.6% and 95.5%; partition 97.9% and 97.4% | run 19 |
 | Mutants caught | 85% of all, 70% of control | top 90% (27 of 30) and 85% (17 of 20); partition 86.7% and 95% | run 19 |
 | Syndrome-to-locator round trip, no contention | 44 clocks | 40 from the first syndrome beat (35 from the last, as the specification counts) | `make bench-round-trip`, run 19 |
