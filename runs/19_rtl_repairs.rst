@@ -26,7 +26,7 @@ lost (one offset in 23 of each)        dropped on their way to idle             
 A stopped sequence still started       a stop held back only the vault's next       the partition gets ``cmd_cancel``, which takes the
 commands that waited in a partition's  command                                      waiting commands out of its queue and answers each
 8-entry queue                                                                       with op 7; the vault pulses it at every stop
-A block whose erase and marker         the marker program's result was not         the marker goes on the last page if page 0 fails,
+A block whose erase and marker         the marker program's result was not          the marker goes on the last page if page 0 fails,
 program failed was skipped by the      checked                                      and the die's walk ends below a block that keeps
 dump and found good by the next scan                                                no marker
 A map bit set below an armed die's     only an arming marks host-set blocks, and    such a write responds SLVERR; a dump waits for a
