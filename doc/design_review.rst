@@ -59,9 +59,10 @@ the same.
        program time exceeds one page transfer (64.8 us). At 200 us a channel
        moved 62 MB/s instead of 133, and lane striping stalled all four.
      - Cache program on both dies, which keeps one byte a clock while the
-       program time is at most 129.6 us and the read time at most 64.8 us. The
-       specification tabulates the rate for slower parts, and the NAND model
-       states the times that it uses.
+       program time is at most 129.6 us and, at 8 Chien roots, the read time at
+       most 64.8 us. The specification tabulates the rate for slower parts and
+       gives the read fraction below 8 roots, and the NAND model states the
+       times that it uses.
      - bench run ``test=workload``, with the model's times printed beside the
        throughput figures (passes at ``e64e2a7``: 532 clocks a codeword on the
        dump, 709 at 6 roots on the restore, model times tPROG 100 us and tR

@@ -264,8 +264,8 @@ idle       nothing, or a MAP_DATA access, which completes first                 
 scan       the marker read started on each die, and the map bits of the reads    one page read (tR)
            answered are kept
 arm        the erase or marker read started on each die, and the marker          one erase or read and one
-           program of an erase that fails, which moves the erase limit if it     program (max(tBERS, tR) +
-           passes                                                                tPROG)
+           program of an erase that fails, if it has started, which moves the    program (max(tBERS, tR) +
+           erase limit if it passes                                              tPROG)
 restore    the READs of up to two stripes, one on each die of every channel.     two page reads and transfers
            Their bytes are dropped, the beat on offer on ``m_axis`` is           at the restore rate (2 (tR +
            completed, and no beat carries ``m_axis_tlast``. The dump starts      8,640 x 8 / ``CHIEN_ROOTS``
@@ -393,13 +393,15 @@ array                    8,192 blocks, 4 to 128 pages per block, three row bytes
 page                     at least 8,534 bytes (columns 0 to 8,533 are used)
 bad-block marker         column 8,192 of a block's first and last page
 program time             tPROG at most 129.6 us for one byte a clock
-read time                tR at most 64.8 us for one byte a clock
+read time                tR at most 64.8 us for one byte a clock (at 8 Chien roots)
 =======================  ===============================================================
 
 With slower parts the channel rate falls to ``min(1, 129.6 us / tPROG)`` of one
-byte a clock during a dump and ``min(1, 129.6 us / (tR + 64.8 us))`` during a
-restore. The specification, section NAND interface, tabulates both and gives
-the waits that the block counts between cycles (tADL, tWHR, tCCS and tRR).
+byte a clock during a dump and, at 8 Chien roots, ``min(1, 129.6 us / (tR +
+64.8 us))`` during a restore. Below 8 roots, and this build has 6, a restore
+never reaches one byte a clock: the specification, section NAND interface, Sustained rate, gives its
+read fraction. That section tabulates both rates and gives the waits that the
+block counts between cycles (tADL, tWHR, tCCS and tRR).
 Check those waits against your part's data sheet, because the block does not
 wait longer. The block corrects up to 12 bit errors in every 512-byte sector.
 

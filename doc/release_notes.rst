@@ -171,7 +171,7 @@ top's whole sign-off runs, and the project's own checks on the same layouts.
      - 90% / 85%
 
 The restore rate at 6 Chien roots a clock is the partition's own limit (the
-search takes ceil(4,256 / 6) clocks a sector). The whole block draws
+search takes ceil(4,252 / 6) = 709 clocks a sector). The whole block draws
 107.9 mW on the workload, the four partitions and the top together.
 
 

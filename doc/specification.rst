@@ -530,7 +530,10 @@ ABORT and power_fail
 A write of ABORT stops a scan, an arming or a restore. The block then issues no
 new command, and each partition drops the commands that still wait in its queue
 (``cmd_cancel``). The sequence ends when the commands already started have been
-answered. An arming still marks a block whose erase failed, on page 0 only.
+answered. An arming still marks a block whose erase failed, on page 0 only,
+if the marker program has started. One that still waits in the partition's
+queue is dropped like any other command. The block then stays set bad in the
+map without a marker, and the die's erase limit stays below it.
 A scan keeps the map bits written so far, and an arming keeps the erase limits
 reached so far. A stopped restore ends the stream without ``tlast``.
 
@@ -659,18 +662,22 @@ in the 8,640 clocks of one page transfer, ``T = 8,640 x 7.5 ns = 64.8 us``, whic
 this section uses as the transfer time. With pages alternating between the two
 dies and cache program, a die gets a page every 2T, so a channel keeps one byte a
 clock while the program time is at most 2T = 129.6 us. Without cache read, a die
-must finish one transfer before its next read, so the read time must be at most
-T = 64.8 us. Below 8 roots a page's transfer is paced to the search at
-ceil(4,252 / ``CHIEN_ROOTS``) clocks a codeword, so it takes
-``T_R = T + 15 (ceil(4,252 / CHIEN_ROOTS) - 532)`` clocks instead of T (11,295
-clocks, 84.7 us, at 6 roots), and a channel reads a page every
-max(T_R, (tR + T_R) / 2) clocks (12,314 clocks at tR 100 us and 6 roots). For
-slower parts the rate, as a fraction of one byte a clock, is::
+must finish one transfer before its next read, so at 8 roots the read time must
+be at most T = 64.8 us. Below 8 roots each of a page's 16 codewords starts
+ceil(4,252 / ``CHIEN_ROOTS``) clocks after the one before it, across the
+boundary between pages too, so a page's transfer takes
+``T_R = max(T, 16 ceil(4,252 / CHIEN_ROOTS))`` clocks (11,344 clocks, 85.1 us,
+at 6 roots), and a channel reads a page every max(T_R, (tR + T_R) / 2) clocks
+(12,339 clocks at tR 100 us and 6 roots). For slower parts the rate, as a
+fraction of one byte a clock, is::
 
     program  f = min(1, 2T / tPROG)
     read     f = min(T / T_R, 2T / (tR + T_R))
 
 At 8 roots T_R equals T, and the read rows of the table below are at 8 roots.
+At 6 roots f is 0.762 (101.6 MB/s a channel, 385.1 MB/s of image on four
+channels) for any tR up to T_R = 85.1 us, and 0.700 (93.4 and 354.1 MB/s) at
+tR 100 us.
 
 ===========  ==========  ============  =========================
 Part time    Fraction f  Channel MB/s  Image MB/s, four channels
