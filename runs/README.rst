@@ -22,7 +22,8 @@ channel, and closes the top on 5,196.00 x 1,035.72 um (5.38 mm2) with the
 partition's Metal5 band. Run 18 is release 1.0: both levels with the release
 bars from a clean checkout of ``5ba8165``. Run 19 builds the RTL of
 ``42dcf9e``, which mends five faults that the testbench found in release
-1.0, and run 20 is release 1.1. Later RTL changes need a reason from a report, a review or a
+1.0, and run 20 is release 1.1. Run 21 repeats release 1.1's run on a new
+machine with the sign-off command at version 1.6d. Later RTL changes need a reason from a report, a review or a
 failing test.
 
 .. csv-table::

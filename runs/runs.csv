@@ -33,3 +33,5 @@ Run,Record,Commit,Level,Stage,WNS (ns),TNS (ns),Hold WNS (ns),Overflow,DRC,Cell 
 19,19_rtl_repairs.rst,1ccc7b9,tinamou_nvc,"final after the RTL repairs, whole sign-off",+0.150,0,+0.101 (fast),"7,860 gcell edges over the adjusted capacity by 10,539 tracks, all with free tracks; worst strip edge at 74% of its tracks",0 (sign-off with extra rules),"806,575"
 20,20_release_1_1.rst,081b785,nvc_channel,"release 1.1: make signoff on a clean checkout, release bars",+0.178,0,+0.095 (fast),as run 19,0,"305,862"
 20,20_release_1_1.rst,081b785,tinamou_nvc,"release 1.1: make signoff on a clean checkout, release bars (extra DRC rules left out; run 19 ran them)",+0.150,0,+0.101 (fast),as run 19,0,"806,575"
+21,21_release_1_1_new_machine.rst,ae57d91,nvc_channel,"release 1.1 on a new machine, sign-off 1.6d: make signoff on a clean checkout, release bars",+0.178,0,+0.095 (fast),as run 19,0,"305,862"
+21,21_release_1_1_new_machine.rst,ae57d91,tinamou_nvc,"release 1.1 on a new machine, sign-off 1.6d: make signoff on a clean checkout, release bars (extra DRC rules left out; run 19 ran them)",+0.150,0,+0.101 (fast),as run 19,0,"806,575"

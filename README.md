@@ -60,6 +60,11 @@ project check, in 35 min 4 s in all (run 20). The hand-off views were
 rebuilt from these layouts (`make handoff`, 42 files in
 `handoff/MANIFEST.txt`) and pass `make check-handoff` and `make
 check-views`.
+Run 21 repeated that release run on a new machine with the sign-off command
+at version 1.6d, on a clean checkout of `ae57d91`: both levels' final DEF
+files came out byte for byte those of run 19, both release runs ended in
+SIGNOFF PASS (29 and 30 checks) with run 19's figures, and every project
+check passed, in 62 min 25 s on the slower cores.
 
 `signoff/pending` is empty: no item is open at either level. Three points
 stay open and are listed in run 19. Flat timing across both levels meets
@@ -75,8 +80,8 @@ and `doc/reliability.rst` what the 15-year grade rests on.
 
 | Target | Limit | Measured | Where from |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with record; with the release bars at `081b785` | runs 19 and 20 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with record and every DRC deck of the kit (the slowest 2,240 s); with the release bars at `081b785` | runs 19 and 20 |
+| Partition sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, whole run with record; with the release bars at `081b785`, and again with sign-off 1.6d | runs 19, 20 and 21 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks, whole run with record and every DRC deck of the kit (the slowest 2,240 s); with the release bars at `081b785`, and again with sign-off 1.6d | runs 19, 20 and 21 |
 | Setup at slow_1p08V_125C (5% OCV, 8% aging, 0.25 ns), every mode | 0 ns | partition +0.178 ns; top +0.150 ns; flat +0.008 ns | run 19 |
 | Hold at every corner, every mode | 0 ns | partition +0.095 ns; top +0.101 ns; flat +0.099 ns | run 19 |
 | Skew across both levels, flat | 0.6 ns | 0.556 ns slow, 0.307 ns fast | `make check-flat-timing`, run 19 |
@@ -156,7 +161,7 @@ writes `flow/rc_correlation.tcl`, `make power-sources` writes sign-off's
 supply feed points, and `make pin-table` the integration notes' pin table. The tools it needs are the
 machine's own: the synthesis, layout and equivalence programs named in
 `tools/README.rst`, OpenROAD-flow-scripts, Verilator, Yosys and the `signoff`
-command, which is the project's sign-off. Only SIGNOFF PASS counts as signed
+command (version 1.6d in run 21), which is the project's sign-off. Only SIGNOFF PASS counts as signed
 off. Make `build/` a link to a scratch folder before you build.
 
 The partition's Metal5 band over its north edge (`PARTITION_BAND_HEIGHT`,
